@@ -164,7 +164,8 @@ Beat     ``phy_wr<s>_data`` and ``phy_rd<s>_data``
 =======  ===========================================================
 
 In cycles without a beat, ``phy_wr<s>_valid`` is low and the data bits hold
-their last value. At the pins every data and valid bit changes within 45 ps of
+their last value. Before the first beat after power-up the data bits are
+undefined. At the pins every data and valid bit changes within 45 ps of
 the rising edge of ``tck<s>``, at the slow and fast corners.
 
 PHY read lanes
@@ -184,7 +185,8 @@ keep running during a core reset. A beat is taken at a rising edge of
 consecutive edges. Data and valid must be stable at the pin from 240 ps before
 to 240 ps after the edge. The lane has no backpressure: a beat taken on
 ``rck<s>`` is always delivered. Beats taken while the core reset is asserted,
-or before it has been released in the ``rck<s>`` domain, are discarded.
+or before it has been released in the ``rck<s>`` domain (up to about four
+cycles after ``core_rst_n`` rises), are discarded.
 
 Control port (AHB-Lite)
 -----------------------
@@ -198,7 +200,10 @@ and back. IDLE and BUSY transfers get a zero-wait OKAY response.
 
 Reads of unmapped offsets return 0 and writes to them are ignored, both with
 OKAY. Writes to read-only registers are ignored. Writing any value to a
-counter clears it. Counters are 32 bits and wrap.
+counter clears it, and an event in the same cycle as that write is not
+counted. Counters are 32 bits and wrap. An OKAY transfer has between 5 and 7
+wait states, and a read of ``SKETCH_VALUE`` can wait longer for a free sketch
+cycle.
 
 Registers
 ~~~~~~~~~
@@ -233,11 +238,12 @@ Offset   Name                 Type  Reset        Fields
 =======  ===================  ====  ===========  ===========================================
 
 ``FLUSH_DONE`` clears when ``FLUSH`` is written with 1 and rises when the flush
-has ended (see `Flush`_). ``SLOT_ACTIVE`` bit ``k`` is high while copy slot
+has ended (see `Flush`_). A write of ``FLUSH`` in the cycle that the flush ends
+wins, so ``FLUSH_DONE`` stays low. ``SLOT_ACTIVE`` bit ``k`` is high while copy slot
 ``k`` holds a page. A read of ``SKETCH_VALUE`` returns the counter's value at
 some cycle during the read's wait states, once every update accepted before
 the read has been applied. ``HOT_SELECT`` values at or above ``HOT_ENTRIES``
-read as an invalid entry.
+read as 0 in ``HOT_PAGE`` and ``HOT_STATE``.
 
 Promotion
 ---------
@@ -392,9 +398,12 @@ after ``core_rst_n`` has risen. Dirty lines of promoted pages are lost, so
 software flushes before a core reset.
 
 While the ``hclk`` copy of the core reset is asserted, the control port
-answers every NONSEQ transfer with the two-cycle ERROR response. A register
-write during the core reset has no effect, and a transfer waiting for the core
-side when the core reset is asserted ends with ERROR.
+answers every NONSEQ and SEQ transfer with the two-cycle ERROR response. That
+copy rises a few ``hclk`` cycles after ``core_rst_n``, so transfers in those
+cycles get ERROR too. A register write during the core reset has no effect,
+and a transfer waiting for the core side when the core reset is asserted ends
+with ERROR. A transfer cut off by either reset may or may not have taken
+effect.
 
 After the AHB reset, the control port answers the first transfer, even in the
 first cycle, like any other. It holds ``ahb_hreadyout`` low until the core
