@@ -66,10 +66,13 @@ request offered in the same cycle. It is low:
   has finished (see `Resets`_);
 * for two consecutive cycles for each directory row write (a fill, an
   invalidate or a dirty mark);
+* for one cycle for each directory set that a copy slot reads at its choice
+  or that the flush walk reads, since the directory SRAMs have one port;
 * while the write-completion queue has no free entry, so that every accepted
   write owns its completion entry;
 * while the pipeline is full behind a command that the scheduler has not
-  accepted.
+  accepted, or behind a read to a subchannel that already has 32 reads
+  outstanding.
 
 The host may withdraw or change a request while ``host_req_ready`` is low.
 Tags need not be unique.
@@ -132,6 +135,11 @@ The scheduler must keep these rules, which the block relies on:
 * it takes the write data of a write accepted at edge ``t`` from the write lane
   of its subchannel in the two cycles after edges ``t+2`` and ``t+3``.
 
+At most 32 reads a subchannel are outstanding, counted from the edge at which
+the scheduler accepts the read to the edge at which its beat 1 is taken from
+the read lane. The block offers no further read to a subchannel at that limit,
+so the full request rate holds for read latencies up to 64 cycles.
+
 The block offers the commands of demand requests in the order in which it
 accepted the requests. Copy commands are interleaved with them. Demand commands
 win the link, but a copy command that has lost eight times in a row wins the
@@ -149,9 +157,9 @@ Port                        Dir   Bits  Meaning
 ``phy_wr<s>_data``          out   288   beat: 256 data bits, then 32 check bits
 ==========================  ====  ====  ==========================================
 
-``tck<s>`` is ``core_clk`` passed through a clock gate. It runs from the first
-cycle after the core reset ends and stops low while the core reset is
-asserted. For a write accepted at edge ``t`` on subchannel ``s``, beat 0 is
+``tck<s>`` is ``core_clk`` passed through a clock gate. It stops low from the
+fourth ``core_clk`` edge after ``core_rst_n`` falls and runs again from the
+first cycle after the core reset ends in ``core_clk``. For a write accepted at edge ``t`` on subchannel ``s``, beat 0 is
 driven from edge ``t+2`` to edge ``t+3`` and beat 1 from edge ``t+3`` to edge
 ``t+4``, with ``phy_wr<s>_valid`` high for both. A PHY register on ``tck<s>``
 therefore captures beat 0 at edge ``t+3`` and beat 1 at edge ``t+4``.
@@ -384,9 +392,11 @@ synchronized into every clock domain of the block and may change at any time.
 ``ahb_hresetn`` is asserted and released on ``hclk`` edges, as AHB-Lite
 requires.
 
-While ``core_rst_n`` is asserted and until the clear sweep has ended,
-``host_req_ready``, ``host_rsp_valid``, ``sched_cmd_valid`` and
-``phy_wr<s>_valid`` are low, and ``tck<s>`` is stopped. The clear sweep takes
+``core_rst_n`` takes effect at the fourth ``core_clk`` edge after it falls,
+once it has passed the reset synchronizer. From then until the clear sweep
+has ended, ``host_req_ready``, ``host_rsp_valid``, ``sched_cmd_valid`` and
+``phy_wr<s>_valid`` are low, and ``tck<s>`` is stopped. Requests, responses
+and commands in the three cycles before that edge may still take place. The clear sweep takes
 256 cycles for the directory and 128 for the sketch, side by side, and
 ``host_req_ready`` rises in the cycle after both have ended.
 ``STATUS.CLEAR_BUSY`` is high meanwhile.
@@ -399,8 +409,9 @@ software flushes before a core reset.
 
 While the ``hclk`` copy of the core reset is asserted, the control port
 answers every NONSEQ and SEQ transfer with the two-cycle ERROR response. That
-copy rises a few ``hclk`` cycles after ``core_rst_n``, so transfers in those
-cycles get ERROR too. A register write during the core reset has no effect,
+copy is asserted from the third ``hclk`` edge after ``core_rst_n`` falls and
+released by the third ``hclk`` edge after it rises, so a transfer that starts
+in those cycles after the release gets ERROR too. A register write during the core reset has no effect,
 and a transfer waiting for the core side when the core reset is asserted ends
 with ERROR. A transfer cut off by either reset may or may not have taken
 effect.
