@@ -157,8 +157,8 @@ Port                        Dir   Bits  Meaning
 ``phy_wr<s>_data``          out   288   beat: 256 data bits, then 32 check bits
 ==========================  ====  ====  ==========================================
 
-``tck<s>`` is ``core_clk`` passed through a clock gate. It stops low from the
-fourth ``core_clk`` edge after ``core_rst_n`` falls and runs again from the
+``tck<s>`` is ``core_clk`` passed through a clock gate. It stops low by the
+fifth ``core_clk`` edge after ``core_rst_n`` falls and runs again from the
 first cycle after the core reset ends in ``core_clk``. For a write accepted at edge ``t`` on subchannel ``s``, beat 0 is
 driven from edge ``t+2`` to edge ``t+3`` and beat 1 from edge ``t+3`` to edge
 ``t+4``, with ``phy_wr<s>_valid`` high for both. A PHY register on ``tck<s>``
@@ -392,11 +392,11 @@ synchronized into every clock domain of the block and may change at any time.
 ``ahb_hresetn`` is asserted and released on ``hclk`` edges, as AHB-Lite
 requires.
 
-``core_rst_n`` takes effect at the fourth ``core_clk`` edge after it falls,
+``core_rst_n`` takes effect by the fifth ``core_clk`` edge after it falls,
 once it has passed the reset synchronizer. From then until the clear sweep
 has ended, ``host_req_ready``, ``host_rsp_valid``, ``sched_cmd_valid`` and
 ``phy_wr<s>_valid`` are low, and ``tck<s>`` is stopped. Requests, responses
-and commands in the three cycles before that edge may still take place. The clear sweep takes
+and commands up to the fourth edge may still take place. The clear sweep takes
 256 cycles for the directory and 128 for the sketch, side by side, and
 ``host_req_ready`` rises in the cycle after both have ended.
 ``STATUS.CLEAR_BUSY`` is high meanwhile.
