@@ -1,0 +1,291 @@
+Verification
+============
+
+The block is verified by one self-checking testbench, ``hpp_tb``, written from
+the interface specification and not from the RTL. It instantiates ``hpp`` once
+as ``dut`` with its default parameters, drives every port from models of the
+fabric router, the channel scheduler, the two DIMMs, the PHY and an AHB-Lite
+master, and compares everything that the block shows at its ports and
+registers with a reference model. A short four-state simulation in Icarus
+checks that no control output is unknown after reset.
+
+Testbench
+---------
+
+================================  ==============================================================
+File                              Contents
+================================  ==============================================================
+``tb/hpp_tb_pkg.sv``              register map, run state, scheduler settings, DIMM contents
+``tb/hpp_ref_model.sv``           reference model: host view of every line, address map,
+                                  configuration, sketch hash and counters, hot list
+``tb/hpp_sched_model.sv``         channel scheduler, both DIMMs and both PHY lanes
+``tb/hpp_ahb_master.sv``          AHB-Lite master
+``tb/hpp_tb.sv``                  clocks, resets, host agent, monitors and the twelve runs
+``tests/xprop/hpp_xprop_tb.sv``   four-state reset check
+``tests/xprop/run.sh``            builds and runs the four-state check in Icarus
+================================  ==============================================================
+
+List the bench files in the order of the table, after the RTL and the macro
+models. The time scale is 1 ns / 1 ps.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at the period given by ``+period_ns`` (0.937 ns), ``hclk`` at
+2.5 ns, and ``rck0`` and ``rck1`` at the ``core_clk`` period with a phase drawn
+from the seed. In the lanes run the two ``rck`` clocks are 1 ps and 2 ps
+slower than ``core_clk``, so that over the run their phases pass through every
+offset against ``core_clk`` and against each other. Each run starts with both
+resets asserted and releases ``core_rst_n`` between clock edges.
+
+Environment models
+~~~~~~~~~~~~~~~~~~
+
+The host agent offers one request per cycle at most, keeps every tag unique
+while it is outstanding and takes every response, since the response link has
+no ready. In some runs it withdraws or changes a request in cycles where
+``host_req_ready`` is low, which the specification allows.
+
+The scheduler model accepts commands with a per-run probability, or always. It
+keeps each subchannel's reads in acceptance order and returns each read as two
+beats on consecutive ``rck`` edges of its own lane, after a random latency. The
+read data is taken from the DIMM at edge *t* + 4 of a read accepted at edge
+*t*, when every write accepted before it has landed. A write accepted at edge
+*t* takes its beats at edges *t* + 3 and *t* + 4, and the model writes the line
+into its DIMM then. Lane beats are driven at the falling ``rck`` edge, half a
+period away from the sampling edge. When ``core_rst_n`` falls the model drops
+every command that it has accepted, and while the reset is asserted it sends
+random beats that the block must discard.
+
+Unwritten lines of both DIMMs hold pseudo-random data and check bits derived
+from the line address and the seed, so that a line read from the wrong address
+or with its check bits mixed is always seen.
+
+The AHB master runs one transfer at a time, with ``ahb_hready`` fed back from
+``ahb_hreadyout``. A test posts a transfer between ``hclk`` edges and the master
+starts its address phase at the next rising edge, which is how a transfer is
+placed in the first cycle after a reset.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model holds the host view of every line that the host has written, keyed
+by DIMM and DIMM line address, as the address map of the specification gives
+it. A read takes its expected data from the model at the edge at which the
+request is accepted, and a write updates the model at its own acceptance edge.
+A core reset loses whatever the DIMMs have not taken, so the model then takes
+its contents from the DIMM models.
+
+The model also holds the configuration registers, the reset value and the
+writable bits of every register, the sketch counters and the hot list. The
+sketch and hot list are exact only while nothing is promoted or held by a
+slot, which is true in the sketch run, where promotion stays off, and after
+every core reset. The hot list is compared as a set, and a check that would
+depend on which of two equal lowest estimates is replaced fails instead of
+passing.
+
+Checks
+------
+
+=====================================  ============================================================
+Check                                  Rule
+=====================================  ============================================================
+Read data                              equals the model's line at the request's acceptance,
+                                       all 576 bits
+One response a request                 every tag answered exactly once, with its write flag, a
+                                       zero data field for completions, and no response for an
+                                       unknown tag
+Write completion                       not before the edge at which its command could be accepted
+Completion queue                       no more than 17 writes without completions (16 in the
+                                       queue and one in the response register)
+Command link                           a command stays unchanged until accepted,
+                                       ``sched_cmd_sub`` equals ``sched_cmd_addr[0]``, and no
+                                       write is offered at the edge after a write to its
+                                       subchannel
+Write lanes                            ``phy_wr<s>_valid`` high at exactly *t* + 3 and *t* + 4 for
+                                       each write, data held in cycles without a beat
+Forwarded clocks                       every ``tck<s>`` edge on a ``core_clk`` edge, and an edge
+                                       at every ``core_clk`` edge once the block is out of reset
+``host_req_ready``                     changes only at ``core_clk`` edges
+Resets                                 ``host_req_ready``, ``host_rsp_valid``,
+                                       ``sched_cmd_valid``, ``phy_wr<s>_valid`` low and ``tck<s>``
+                                       stopped while ``core_rst_n`` is asserted, the valid
+                                       outputs low through the clear sweep, ``host_req_ready``
+                                       rising 256 to 272 edges after ``core_rst_n`` rises
+Control port in a core reset           a transfer started 4 ``hclk`` cycles or more after
+                                       ``core_rst_n`` falls and ending before it rises gets
+                                       ERROR, a transfer waiting when ``core_rst_n`` falls ends
+                                       before it rises, and an OKAY read returns the old or the
+                                       reset value
+AHB responses                          ERROR takes exactly two cycles, IDLE and BUSY get a
+                                       zero-wait OKAY, no transfer waits more than 400 ``hclk``
+                                       cycles
+Stranded reads                         at the end of a run the scheduler holds no read that the
+                                       block never took back
+=====================================  ============================================================
+
+In a quiet window, which is entered after promotion is switched off and
+``STATUS.SLOT_ACTIVE`` reads 0, no copy can run, so every command belongs to a
+demand request and the bench matches them in order. It then also checks the
+route of each request (DRAM, persistent page, or the frame
+``{PROMO_BASE, set, way, line}`` of its set), that no page changes way inside
+the window, and the latency. A request that finds the pipeline and the link
+free, with a scheduler that is always ready, must be accepted by the scheduler
+exactly five edges after it was accepted itself. A request behind another one
+must follow it by one edge, and a write held back by the spacing of writes to
+its subchannel ends the exact check until the pipeline is empty again. The
+``HITS`` counter is compared with the requests seen going to a frame.
+
+Running the testbench
+---------------------
+
+You build the bench with Verilator and run it once for each run name, from the
+root of the checkout::
+
+   verilator --binary --timing --top-module hpp_tb rtl/hpp_pkg.sv <other rtl/*.sv> \
+     sim/*.v tb/hpp_tb_pkg.sv tb/hpp_ref_model.sv tb/hpp_sched_model.sv \
+     tb/hpp_ahb_master.sv tb/hpp_tb.sv
+   obj_dir/Vhpp_tb +test=random +seed=3 +period_ns=0.937
+
+``+test`` selects the run and ``+seed`` the random choices. Each run prints its
+steps as it goes, prints the first 30 failed checks on lines that contain
+``MISMATCH``, and ends with ``BENCH PASS`` or with ``BENCH FAIL``, the number of
+failures and the first one. A
+watchdog ends a run that has not finished after 200 us of simulated time. The
+twelve runs take about 6 s together on the RTL.
+
+The workload run prints ``FIGURE host_gbps`` followed by the host throughput:
+64 bytes times the requests accepted in a 4,096-cycle window, divided by the
+window's length in nanoseconds. It fails below 68.0 GB/s.
+
+Runs
+----
+
+The last column names the findings of the design review (R1 to R12) and the
+sections of the specification that each run covers.
+
+================  ====================================================  ====================================
+Run               Drives and checks                                     Covers
+================  ====================================================  ====================================
+``workload``      Promotes eight pages and dirties them, then offers    throughput target, demand latency
+                  one request every cycle for 4,096 cycles with         bound, ``REQUESTS`` and ``HITS``
+                  promotion off and the scheduler always ready:
+                  reads on one subchannel and writes on the other,
+                  to frames, persistent pages and DRAM. Every command
+                  must come exactly five edges after its request.
+                  Promotions run after the window for power activity.
+``random``        Ten rounds of mixed traffic with a random             specification, sections Promotion
+                  ``PMEM_REGION``, ``PROMO_BASE``, threshold,           and Where requests meet
+                  scheduler readiness and read latency, over three
+                  crowded sets, with requests withdrawn while ready
+                  is low. Quiet windows compare every promoted frame
+                  with its page. Two flushes with promotion on, and
+                  a final flush after which every page must be in
+                  its persistent page.
+``copy_window``   Fills four sets with clean pages, dirties two of      R4, and reads of a hot page while
+                  them, then promotes a hot page into each set while    its clean victim is removed
+                  reading and writing the hot pages at half load.
+                  Each cycle with ``host_req_ready`` low must be
+                  explained by a directory row write (two cycles
+                  each, against ``DIR_WRITES``), a full completion
+                  queue, or a full pipeline.
+``same_set``      Four hot pages of one set at once must take four      R1, and a late hot-list entry
+                  ways. Two more must take the two clean ways, and
+                  two more after that two different dirty ways, with
+                  ``DEMOTIONS`` at 2. A page hammered at full rate
+                  while its slot takes it must be promoted once
+                  (``PROMOTIONS``, 64 ``COPY_LINES``) and leave the
+                  hot list.
+``dir_row``       Back-to-back first writes to the pages of sets 2k     R2
+                  and 2k+1 that share a way, in both orders. First
+                  writes to the four pages of set 2k+1 at 0 to 10
+                  cycles after the last copy write of a fill of set
+                  2k. A flush and a read-back of every page follow.
+``victim_race``   First writes to the four clean pages of a set at 0    R3
+                  to 7 cycles after the access that makes a page of
+                  that set hot. Writes to a page at 0 to 5 cycles
+                  after its last copy write, after which the page is
+                  evicted by new promotions and by a flush and read
+                  back.
+``lanes``         Ten batches of four promotions beside demand reads    R5, both lanes finishing a line in
+                  while both ``rck`` drift. Every copied line,          one cycle
+                  check bits included, is compared in the DRAM model
+                  and read back.
+``flush``         Starts a flush while four pages are being copied      R6, specification, section Flush
+                  and written, then checks ``FLUSH_DONE``, every
+                  persistent line in the DIMM model and every page's
+                  route. A second flush with promotion on must be
+                  followed by a promotion.
+``core_reset``    Three core resets of 64 cycles in mid-traffic with    R7, specification, section Resets
+                  copies running, with a request offered from the
+                  release and ``STATUS.CLEAR_BUSY`` read during the
+                  sweep. Configuration, counters, hot list, sketch
+                  and directory must read as reset. Then 32 core
+                  resets, each with one AHB transfer started in one
+                  ``hclk`` cycle from 8 before to 7 after the
+                  assertion or the release: ERROR, or OKAY with the
+                  right data, and a written register left as the
+                  response says.
+``ahb_reset``     Register semantics: reset values, writable bits,      R8, specification, section Control
+                  read-only and unmapped offsets, counters cleared by   port
+                  a write, ERROR for every other size and for
+                  misaligned addresses, IDLE, BUSY and unselected
+                  transfers, ``FLUSH``. Then six AHB resets of four
+                  ``hclk`` cycles in mid-traffic, each followed by a
+                  transfer in the first cycle after release, with
+                  configuration and ``REQUESTS`` unchanged.
+``resets``        An AHB reset at each cycle of a register write.       specification, section Resets
+                  Core resets of 64 cycles from random start states
+                  and at six phases against ``rck0``. Both resets
+                  together, with the AHB reset at four places in the
+                  core reset. Each reset is followed by a transfer
+                  in its first cycle and by the first host request.
+``sketch``        Exact counters and hot list against the model with    R11, R12, specification, section
+                  aging stopped, one page updated 600 times in a row,   Counting
+                  ``SKETCH_EN`` off, one sweep with no updates, and a
+                  core reset. Then 32 halving sweeps in which each of
+                  512 pages, which together reach every counter once,
+                  is updated once, so that every counter must stay at
+                  1. Last, 200 reads held by the scheduler, and a
+                  burst of returned reads while writes are accepted
+                  every cycle.
+================  ====================================================  ====================================
+
+The R11 sweeps do not depend on the order in which the sweep visits the words,
+because a counter at 1 that takes one update and one halving ends at 1 in
+either order, and a lost update or halving leaves 0 or 2. The update order
+only decides how close each update comes to its word's halving. Updates follow
+the counter index, once as if a word held four consecutive counters and once
+as if it held four counters 128 apart, and their start moves by one cycle from
+sweep to sweep, so that they pass each word at offsets from about 12 cycles
+before to 9 cycles after the detected start of its halving.
+
+Four-state reset check
+----------------------
+
+``tests/xprop/run.sh`` builds the RTL, the macro models and
+``hpp_xprop_tb`` with Icarus and simulates them. The AHB reset is held for 8
+``hclk`` cycles and the core reset for 80 core cycles. After the release the
+bench reads two registers, waits for the clear sweep, sends a read and two
+writes, and writes and reads a register. From the release on, every output
+except ``host_rsp_rdata``, ``phy_wr0_data`` and ``phy_wr1_data`` is sampled
+200 ps after each edge of ``core_clk`` and each rising edge of ``hclk``, away
+from the zero-delay ordering at the edge itself. The script fails when any of
+them is X or Z, and names the signals.
+
+Not covered
+-----------
+
+* Counter saturation at 65,535 and the 32-bit wrap of the event counters are
+  not reached in runs of this length.
+* Scan shift is not simulated here.
+* ``SLOT_ACTIVE`` is checked only as zero or nonzero, not bit by bit.
+* The order of the two responses when both lanes finish a line in one cycle
+  is free, so it is not checked, and neither is the alternation.
+* Outside quiet windows the bench does not tell copy commands from demand
+  commands, so routing and latency there are checked through the data only.
+* The late hot-list entry in the same_set run is provoked but not observed,
+  since the hot list cannot be read fast enough to see it.
+* The R11 sweeps reach the halving of a word at each offset only if the
+  words are visited in index order at eight-cycle steps. Any other order
+  still gets checked, but less closely.

@@ -1,0 +1,2599 @@
+// Hot-page promoter testbench
+
+`timescale 1ns/1ps
+
+module hpp_tb;
+
+  import hpp_tb_pkg::*;
+  import hpp_ref_model::*;
+
+  // clocks and resets
+  logic core_clk    = 1'b0;
+  logic hclk        = 1'b0;
+  logic rck0        = 1'b0;
+  logic rck1        = 1'b0;
+  logic core_rst_n  = 1'b0;
+  logic ahb_hresetn = 1'b0;
+
+  // host links
+  logic          host_req_valid = 1'b0;
+  logic          host_req_ready;
+  logic          host_req_write = 1'b0;
+  logic [45:0]   host_req_addr  = '0;
+  logic [7:0]    host_req_tag   = '0;
+  logic [575:0]  host_req_wdata = '0;
+  logic          host_rsp_valid;
+  logic          host_rsp_write;
+  logic [7:0]    host_rsp_tag;
+  logic [575:0]  host_rsp_rdata;
+
+  // scheduler and PHY
+  logic          sched_cmd_valid;
+  logic          sched_cmd_ready;
+  logic          sched_cmd_write;
+  logic          sched_cmd_pmem;
+  logic          sched_cmd_sub;
+  logic [33:0]   sched_cmd_addr;
+  logic          phy_rd0_valid;
+  logic [287:0]  phy_rd0_data;
+  logic          phy_rd1_valid;
+  logic [287:0]  phy_rd1_data;
+  logic          tck0;
+  logic          tck1;
+  logic          phy_wr0_valid;
+  logic [287:0]  phy_wr0_data;
+  logic          phy_wr1_valid;
+  logic [287:0]  phy_wr1_data;
+
+  // AHB-Lite
+  logic          ahb_hsel;
+  logic [11:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic          ahb_hready;
+  logic [31:0]   ahb_hwdata;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+
+  logic [15:0]   scan_out;
+
+  hpp dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .scan_en         (1'b0),
+    .scan_in         (16'd0),
+    .scan_out        (scan_out),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_write  (host_req_write),
+    .host_req_addr   (host_req_addr),
+    .host_req_tag    (host_req_tag),
+    .host_req_wdata  (host_req_wdata),
+    .host_rsp_valid  (host_rsp_valid),
+    .host_rsp_write  (host_rsp_write),
+    .host_rsp_tag    (host_rsp_tag),
+    .host_rsp_rdata  (host_rsp_rdata),
+    .sched_cmd_valid (sched_cmd_valid),
+    .sched_cmd_ready (sched_cmd_ready),
+    .sched_cmd_write (sched_cmd_write),
+    .sched_cmd_pmem  (sched_cmd_pmem),
+    .sched_cmd_sub   (sched_cmd_sub),
+    .sched_cmd_addr  (sched_cmd_addr),
+    .rck0            (rck0),
+    .phy_rd0_valid   (phy_rd0_valid),
+    .phy_rd0_data    (phy_rd0_data),
+    .rck1            (rck1),
+    .phy_rd1_valid   (phy_rd1_valid),
+    .phy_rd1_data    (phy_rd1_data),
+    .tck0            (tck0),
+    .phy_wr0_valid   (phy_wr0_valid),
+    .phy_wr0_data    (phy_wr0_data),
+    .tck1            (tck1),
+    .phy_wr1_valid   (phy_wr1_valid),
+    .phy_wr1_data    (phy_wr1_data),
+    .hclk            (hclk),
+    .ahb_hresetn     (ahb_hresetn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hready      (ahb_hready),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp)
+  );
+
+  hpp_sched_model sched (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rck0            (rck0),
+    .rck1            (rck1),
+    .sched_cmd_valid (sched_cmd_valid),
+    .sched_cmd_ready (sched_cmd_ready),
+    .sched_cmd_write (sched_cmd_write),
+    .sched_cmd_pmem  (sched_cmd_pmem),
+    .sched_cmd_sub   (sched_cmd_sub),
+    .sched_cmd_addr  (sched_cmd_addr),
+    .phy_rd0_valid   (phy_rd0_valid),
+    .phy_rd0_data    (phy_rd0_data),
+    .phy_rd1_valid   (phy_rd1_valid),
+    .phy_rd1_data    (phy_rd1_data),
+    .phy_wr0_valid   (phy_wr0_valid),
+    .phy_wr0_data    (phy_wr0_data),
+    .phy_wr1_valid   (phy_wr1_valid),
+    .phy_wr1_data    (phy_wr1_data)
+  );
+
+  hpp_ahb_master ahb (
+    .hclk      (hclk),
+    .hresetn   (ahb_hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  // feed HREADYOUT back as HREADY
+  assign ahb_hready = ahb_hreadyout;
+
+  // run options and clocks
+  string       test_name     = "random";
+  int unsigned seed          = 1;
+  real         period_ns     = 0.937;
+  int          period_ps     = 937;
+  int          hclk_ps       = 2500;
+  int          rck_ps [2]    = '{937, 937};
+  int          rck_phase [2] = '{0, 0};
+  int          hclk_phase    = 0;
+  bit          options_done  = 1'b0;
+  realtime     watchdog_ns   = 200_000.0;
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    void'($urandom(seed));
+    salt = {$urandom, $urandom};
+    rck_ps[0]    = period_ps;
+    rck_ps[1]    = period_ps;
+    rck_phase[0] = $urandom_range(period_ps - 1);
+    rck_phase[1] = $urandom_range(period_ps - 1);
+    hclk_phase   = $urandom_range(hclk_ps - 1);
+    // In lanes both rck run slow by 1 and 2 ps, so that their phases sweep
+    // past core_clk and past each other.
+    if (test_name == "lanes") begin
+      rck_ps[0] = period_ps + 1;
+      rck_ps[1] = period_ps + 2;
+    end
+    sketch_setup();
+    config_reset();
+    sketch_clear();
+    hot_clear();
+    $display("[%0t] test %0s seed %0d core_clk %0d ps rck0 %0d ps +%0d rck1 %0d ps +%0d hclk %0d ps +%0d",
+             $realtime, test_name, seed, period_ps, rck_ps[0], rck_phase[0], rck_ps[1], rck_phase[1],
+             hclk_ps, hclk_phase);
+    options_done = 1'b1;
+  end
+
+  initial begin
+    wait (options_done);
+    forever begin
+      cycle++;
+      core_rise_time = $realtime;
+      core_clk = 1'b1;
+      #((period_ps / 2) * 1ps);
+      core_clk = 1'b0;
+      #((period_ps - period_ps / 2) * 1ps);
+    end
+  end
+
+  initial begin
+    wait (options_done);
+    #(hclk_phase * 1ps);
+    forever begin
+      hclk = 1'b1;
+      #((hclk_ps / 2) * 1ps);
+      hclk = 1'b0;
+      #((hclk_ps - hclk_ps / 2) * 1ps);
+    end
+  end
+
+  initial begin
+    wait (options_done);
+    #(rck_phase[0] * 1ps);
+    forever begin
+      rck0 = 1'b1;
+      #((rck_ps[0] / 2) * 1ps);
+      rck0 = 1'b0;
+      #((rck_ps[0] - rck_ps[0] / 2) * 1ps);
+    end
+  end
+
+  initial begin
+    wait (options_done);
+    #(rck_phase[1] * 1ps);
+    forever begin
+      rck1 = 1'b1;
+      #((rck_ps[1] / 2) * 1ps);
+      rck1 = 1'b0;
+      #((rck_ps[1] - rck_ps[1] / 2) * 1ps);
+    end
+  end
+
+  function automatic void note(string message);
+    $display("[%0t] edge %0d: %0s", $realtime, cycle, message);
+  endfunction
+
+  // host agent, scoreboard and command tracker
+  typedef struct {
+    bit          idle;
+    bit          write;
+    logic [45:0] addr;
+    line_t       wdata;
+    int unsigned seq;
+  } host_item_t;
+
+  typedef struct {
+    bit              busy;
+    bit              write;
+    logic [45:0]     addr;
+    key_t            key;
+    line_t           expect_data;
+    longint unsigned accepted;
+    longint signed   command;
+    int unsigned     seq;
+  } tag_entry_t;
+
+  typedef struct {
+    bit              write;
+    bit              pmem;
+    logic [45:0]     addr;
+    logic [7:0]      tag;
+    longint unsigned accepted;
+    int unsigned     seq;
+  } demand_t;
+
+  typedef struct {
+    bit              pmem;
+    logic [33:0]     addr;
+  } route_t;
+
+  host_item_t      host_queue [$];
+  int unsigned     next_seq            = 1;
+  bit              offered             = 1'b0;
+  host_item_t      offered_item;
+  int unsigned     tag_pointer         = 0;
+  tag_entry_t      tag_table [256];
+  int unsigned     outstanding         = 0;
+  int unsigned     outstanding_writes  = 0;
+  int unsigned     max_writes_open     = 0;
+  longint unsigned requests_accepted   = 0;
+  longint unsigned responses_checked   = 0;
+  longint unsigned reads_checked       = 0;
+  bit              sketch_tracking     = 1'b0;
+
+  // reset and clear sweep
+  bit              checks_live         = 1'b0;
+  bit              ready_seen          = 1'b0;
+  longint unsigned release_edge        = 0;
+  longint unsigned ready_edge          = 0;
+  int unsigned     core_resets         = 0;
+  longint signed   tck_edge [2]        = '{-1, -1};
+  bit              tck_in_reset        = 1'b0;
+  longint unsigned reset_fall_edge     = 0;
+  int unsigned     reset_active_edges  = 0;
+  longint unsigned reset_active_last   = 0;
+  bit [4:0]        reset_active_mask   = 5'd0;
+
+  // quiet-window tracker
+  bit              quiet               = 1'b0;
+  bit              exact_latency       = 1'b0;
+  bit              contention          = 1'b0;
+  demand_t         demand_fifo [$];
+  longint signed   last_cmd_edge       = -100;
+  longint signed   last_wr_edge [2]    = '{-100, -100};
+  int unsigned     hits_seen           = 0;
+  route_t          route_of [int unsigned];
+  int              quiet_way [logic [33:0]];
+
+  // watched promotion set
+  int              watch_set           = -1;
+  int unsigned     watch_count         = 0;
+
+  // host_req_ready accounting
+  bit              ready_window        = 1'b0;
+  int unsigned     ready_low_other     = 0;
+  int unsigned     ready_low_queue     = 0;
+  int unsigned     ready_low_full      = 0;
+  int unsigned     accept_run          = 0;
+  int unsigned     ready_low_run       = 0;
+  int unsigned     ready_low_longest   = 0;
+
+  longint unsigned accepted_total      = 0;
+
+  // response wait limit
+  bit              idle_wait           = 1'b0;
+  int              idle_waited         = 0;
+  int              idle_limit          = 0;
+
+  initial begin
+    for (int t = 0; t < 256; t++)
+      tag_table[t] = '{busy: 1'b0, write: 1'b0, addr: '0, key: '0, expect_data: '0,
+                       accepted: 0, command: -1, seq: 0};
+    offered_item = '{idle: 1'b0, write: 1'b0, addr: '0, wdata: '0, seq: 0};
+  end
+
+  function automatic void on_accept();
+    tag_entry_t entry;
+    logic [7:0] tag;
+    tag = host_req_tag;
+    if (tag_table[tag].busy)
+      fail($sformatf("bench reused tag %0d while it was outstanding", tag));
+    entry.busy     = 1'b1;
+    entry.write    = host_req_write;
+    entry.addr     = host_req_addr;
+    entry.key      = line_key(host_req_addr);
+    entry.accepted = cycle;
+    entry.command  = -1;
+    entry.seq      = offered_item.seq;
+    if (host_req_write) begin
+      host_write(entry.key, host_req_wdata);
+      entry.expect_data = '0;
+      outstanding_writes++;
+      if (outstanding_writes > max_writes_open)
+        max_writes_open = outstanding_writes;
+      // Allow 17, because a completion in the response register has left the
+      // 16-entry queue.
+      if (outstanding_writes > 17)
+        fail($sformatf("%0d writes accepted without completions, the queue holds 16",
+                       outstanding_writes));
+    end else begin
+      entry.expect_data = host_read(entry.key);
+    end
+    tag_table[tag] = entry;
+    outstanding++;
+    requests_accepted++;
+    if (sketch_tracking && entry.key[34] && cfg_ctrl[CTRL_SKETCH_EN])
+      sketch_update(page_of(host_req_addr));
+    if (quiet)
+      demand_fifo.push_back('{write: host_req_write, pmem: entry.key[34], addr: host_req_addr,
+                              tag: tag, accepted: cycle, seq: entry.seq});
+    accepted_total++;
+  endfunction
+
+  function automatic void on_response();
+    tag_entry_t entry;
+    entry = tag_table[host_rsp_tag];
+    if (!entry.busy) begin
+      fail($sformatf("response with tag %0d, which has no request outstanding", host_rsp_tag));
+      return;
+    end
+    if (host_rsp_write !== entry.write) begin
+      fail($sformatf("tag %0d: response write flag %b for a %0s of %h", host_rsp_tag, host_rsp_write,
+                     entry.write ? "write" : "read", entry.addr));
+    end else if (entry.write) begin
+      if (host_rsp_rdata !== '0)
+        fail($sformatf("tag %0d: write completion with nonzero data", host_rsp_tag));
+      if (cycle < entry.accepted + 6)
+        fail($sformatf("tag %0d: completion %0d edges after acceptance, before its command could be accepted",
+                       host_rsp_tag, cycle - entry.accepted));
+      if (quiet && entry.command < 0)
+        fail($sformatf("tag %0d: completion of the write to %h before its command was accepted",
+                       host_rsp_tag, entry.addr));
+      outstanding_writes--;
+    end else begin
+      if (host_rsp_rdata !== entry.expect_data)
+        fail($sformatf("tag %0d: read of %h accepted at edge %0d returned wrong data, %0s",
+                       host_rsp_tag, entry.addr, entry.accepted,
+                       hex_diff(host_rsp_rdata, entry.expect_data)));
+      reads_checked++;
+    end
+    tag_table[host_rsp_tag].busy = 1'b0;
+    outstanding--;
+    responses_checked++;
+  endfunction
+
+  function automatic void on_command();
+    demand_t       demand;
+    longint signed expected;
+    int            way;
+    logic [33:0]   page;
+    bit            sub;
+    sub = sched_cmd_addr[0];
+
+    // count writes into the watched set
+    if (watch_set >= 0 && !sched_cmd_pmem && sched_cmd_write && sched_cmd_addr[33:17] == cfg_base &&
+        sched_cmd_addr[16:8] == watch_set[8:0])
+      watch_count++;
+
+    if (!quiet)
+      return;
+    if (demand_fifo.size() == 0) begin
+      fail($sformatf("%0s command to %0s %h with no demand request waiting, while no copy may run",
+                     sched_cmd_write ? "write" : "read", sched_cmd_pmem ? "pmem" : "DRAM", sched_cmd_addr));
+      return;
+    end
+    demand = demand_fifo.pop_front();
+    page   = demand.addr[45:12];
+    way    = -1;
+
+    // check route and address map
+    if (sched_cmd_write !== demand.write)
+      fail($sformatf("command write flag %b for a %0s of %h", sched_cmd_write,
+                     demand.write ? "write" : "read", demand.addr));
+    if (!demand.pmem) begin
+      if (sched_cmd_pmem || sched_cmd_addr !== demand.addr[39:6])
+        fail($sformatf("DRAM request %h sent to %0s %h", demand.addr,
+                       sched_cmd_pmem ? "pmem" : "DRAM", sched_cmd_addr));
+    end else if (sched_cmd_pmem) begin
+      if (sched_cmd_addr !== demand.addr[39:6])
+        fail($sformatf("persistent request %h sent to pmem %h", demand.addr, sched_cmd_addr));
+    end else begin
+      if (sched_cmd_addr[33:17] !== cfg_base || sched_cmd_addr[16:8] !== demand.addr[20:12] ||
+          sched_cmd_addr[5:0] !== demand.addr[11:6])
+        fail($sformatf("persistent request %h sent to DRAM %h, outside its set's frames (base %h)",
+                       demand.addr, sched_cmd_addr, cfg_base));
+      way = sched_cmd_addr[7:6];
+      hits_seen++;
+    end
+    if (demand.pmem) begin
+      if (quiet_way.exists(page) && quiet_way[page] != way)
+        fail($sformatf("page %h routed to way %0d and then to way %0d with no copy running",
+                       page, quiet_way[page], way));
+      quiet_way[page] = way;
+    end
+
+    // check latency
+    expected = longint'(demand.accepted) + 5;
+    if (expected <= last_cmd_edge)
+      expected = last_cmd_edge + 1;
+    if (demand.write && last_wr_edge[sub] + 1 >= expected) begin
+      contention = 1'b1;
+      expected   = last_wr_edge[sub] + 2;
+    end
+    if (cycle < demand.accepted + 5)
+      fail($sformatf("command for the request accepted at edge %0d offered after %0d edges",
+                     demand.accepted, cycle - demand.accepted));
+    else if (exact_latency && !contention && longint'(cycle) != expected)
+      fail($sformatf("command for the request %h accepted at edge %0d taken at edge %0d, expected %0d",
+                     demand.addr, demand.accepted, cycle, expected));
+    last_cmd_edge = longint'(cycle);
+    if (demand.write)
+      last_wr_edge[sub] = longint'(cycle);
+    if (demand_fifo.size() == 0)
+      contention = 1'b0;
+    if (tag_table[demand.tag].busy && tag_table[demand.tag].seq == demand.seq)
+      tag_table[demand.tag].command = longint'(cycle);
+    route_of[demand.seq] = '{pmem: sched_cmd_pmem, addr: sched_cmd_addr};
+  endfunction
+
+  // core_clk monitors and request driver
+  always @(posedge core_clk) begin
+    bit       accept;
+    int       free_tag;
+    bit [4:0] active;
+
+    // check outputs during reset
+    if (checks_live && !core_rst_n) begin
+      active = {host_req_ready, host_rsp_valid, sched_cmd_valid, phy_wr0_valid | phy_wr1_valid,
+                tck_in_reset};
+      tck_in_reset = 1'b0;
+      if (active != 5'd0) begin
+        reset_active_edges++;
+        reset_active_last = cycle;
+        reset_active_mask |= active;
+      end
+    end
+    if (checks_live && core_rst_n && !ready_seen) begin
+      if (host_rsp_valid || sched_cmd_valid || phy_wr0_valid || phy_wr1_valid)
+        fail($sformatf("a valid output high at edge %0d during the clear sweep", cycle));
+      if (host_req_ready) begin
+        ready_seen = 1'b1;
+        ready_edge = cycle;
+        if (cycle < release_edge + 256 || cycle > release_edge + 272)
+          fail($sformatf("host_req_ready rose %0d edges after core_rst_n, expected 256 for the clear sweep",
+                         cycle - release_edge));
+      end
+    end
+
+    // check forwarded clocks
+    for (int s = 0; s < 2; s++)
+      if (checks_live && core_rst_n && ready_seen && cycle > ready_edge + 1 &&
+          tck_edge[s] != longint'(cycle) && tck_edge[s] != longint'(cycle) - 1)
+        fail($sformatf("tck%0d missed the core_clk edge %0d", s, cycle - 1));
+
+    accept = core_rst_n && host_req_valid && host_req_ready;
+    if (accept)
+      on_accept();
+    if (host_req_ready)
+      accept_run = accept ? accept_run + 1 : 0;
+    if (core_rst_n && sched_cmd_valid && sched_cmd_ready)
+      on_command();
+    if (core_rst_n && host_rsp_valid)
+      on_response();
+
+    if (quiet && !host_req_ready && demand_fifo.size() > 0)
+      contention = 1'b1;
+
+    // sort host_req_ready low cycles
+    if (ready_window && core_rst_n && ready_seen) begin
+      if (!host_req_ready && outstanding_writes >= 15) begin
+        ready_low_queue++;
+        ready_low_run = 0;
+      end else if (!host_req_ready && accept_run >= 4) begin
+        ready_low_full++;
+        ready_low_run = 0;
+      end else if (!host_req_ready) begin
+        ready_low_other++;
+        ready_low_run++;
+        if (ready_low_run > ready_low_longest)
+          ready_low_longest = ready_low_run;
+      end else begin
+        ready_low_run = 0;
+      end
+    end
+
+    if (idle_wait) begin
+      idle_waited++;
+      if (idle_waited == idle_limit) begin
+        fail($sformatf("%0d requests still without a response after %0d cycles (%0d queued)",
+                       outstanding, idle_limit, host_queue.size()));
+        /*verilator unroll_disable*/
+        for (int t = 0; t < 256; t++)
+          if (tag_table[t].busy) begin
+            note($sformatf("waiting: tag %0d %0s %h accepted at edge %0d", t,
+                           tag_table[t].write ? "write" : "read", tag_table[t].addr, tag_table[t].accepted));
+            break;
+          end
+        finish_run();
+      end
+    end
+
+    // offer the next request
+    if (accept || !core_rst_n)
+      offered = 1'b0;
+    if (!offered && core_rst_n && host_queue.size() > 0) begin
+      if (host_queue[0].idle) begin
+        void'(host_queue.pop_front());
+      end else begin
+        free_tag = -1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 256; i++)
+          if (free_tag < 0 && !tag_table[(tag_pointer + i) % 256].busy)
+            free_tag = (tag_pointer + i) % 256;
+        if (free_tag >= 0) begin
+          offered_item = host_queue.pop_front();
+          offered      = 1'b1;
+          tag_pointer  = (free_tag + 1) % 256;
+          host_req_tag   <= free_tag[7:0];
+          host_req_wdata <= offered_item.write ? offered_item.wdata : random_line();
+        end
+      end
+    end
+    host_req_valid <= offered;
+    host_req_write <= offered_item.write;
+    host_req_addr  <= offered_item.addr;
+  end
+
+  // host_req_ready moves only at edges
+  always @(host_req_ready)
+    if (checks_live && core_rst_n && $realtime != core_rise_time)
+      fail($sformatf("host_req_ready changed between core_clk edges, after edge %0d", cycle));
+
+  // withdraw requests while ready is low
+  bit host_withdraw = 1'b0;
+
+  always @(negedge core_clk)
+    if (host_withdraw && offered && !host_req_ready && $urandom_range(3) == 0) begin
+      host_req_valid = 1'b0;
+      host_req_addr  = host_req_addr ^ 46'h3F_FFFF_FFC0;
+      host_req_write = !host_req_write;
+    end
+
+  always @(posedge tck0) begin
+    tck_edge[0] = longint'(cycle);
+    if ($realtime != core_rise_time)
+      fail("tck0 rose away from a core_clk edge");
+    if (checks_live && !core_rst_n)
+      tck_in_reset = 1'b1;
+  end
+
+  always @(posedge tck1) begin
+    tck_edge[1] = longint'(cycle);
+    if ($realtime != core_rise_time)
+      fail("tck1 rose away from a core_clk edge");
+    if (checks_live && !core_rst_n)
+      tck_in_reset = 1'b1;
+  end
+
+  // drop requests at a core reset
+  always @(negedge core_rst_n) begin
+    if (checks_live) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < 256; t++)
+        tag_table[t].busy = 1'b0;
+      outstanding        = 0;
+      outstanding_writes = 0;
+      offered            = 1'b0;
+      quiet              = 1'b0;
+      demand_fifo.delete();
+      hpp_ref_model::core_reset();
+      requests_accepted  = 0;
+      ready_seen         = 1'b0;
+      reset_fall_edge    = cycle;
+      reset_active_edges = 0;
+      reset_active_mask  = 5'd0;
+      core_resets++;
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    string names;
+    names = "";
+    if (reset_active_mask[4])
+      names = {names, " host_req_ready"};
+    if (reset_active_mask[3])
+      names = {names, " host_rsp_valid"};
+    if (reset_active_mask[2])
+      names = {names, " sched_cmd_valid"};
+    if (reset_active_mask[1])
+      names = {names, " phy_wr_valid"};
+    if (reset_active_mask[0])
+      names = {names, " tck"};
+    if (checks_live && reset_active_edges > 0)
+      fail($sformatf("while core_rst_n was asserted from edge %0d,%0s stayed active for %0d edges, the last at edge %0d",
+                     reset_fall_edge, names, reset_active_edges, reset_active_last));
+    release_edge = cycle;
+    ready_seen   = 1'b0;
+    checks_live  = 1'b1;
+  end
+
+  // host traffic helpers
+  logic [5:0]  dram_region = 6'h01;
+  logic [16:0] dram_high   = 17'h1_0000;
+
+  function automatic logic [33:0] make_page(logic [8:0] set, logic [18:0] tag);
+    return {cfg_region, tag, set};
+  endfunction
+
+  function automatic logic [45:0] dram_line(logic [16:0] line);
+    return {dram_region, dram_high, line, 6'd0};
+  endfunction
+
+  task automatic push_read(logic [45:0] addr);
+    host_queue.push_back('{idle: 1'b0, write: 1'b0, addr: addr, wdata: '0, seq: next_seq});
+    next_seq++;
+  endtask
+
+  task automatic push_write(logic [45:0] addr);
+    host_queue.push_back('{idle: 1'b0, write: 1'b1, addr: addr, wdata: random_line(), seq: next_seq});
+    next_seq++;
+  endtask
+
+  task automatic push_idle(int count);
+    repeat (count)
+      host_queue.push_back('{idle: 1'b1, write: 1'b0, addr: '0, wdata: '0, seq: 0});
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_host_idle(int limit = 200_000);
+    idle_limit  = limit;
+    idle_waited = 0;
+    idle_wait   = 1'b1;
+    while (host_queue.size() > 0 || offered || outstanding > 0)
+      @(posedge core_clk);
+    idle_wait = 1'b0;
+  endtask
+
+  // read a whole page
+  task automatic push_page_reads(logic [33:0] page);
+    for (int line = 0; line < 64; line++)
+      push_read(page_line_addr(page, line));
+  endtask
+
+  task automatic heat(logic [33:0] page, int count);
+    for (int i = 0; i < count; i++)
+      push_read(page_line_addr(page, i % 64));
+  endtask
+
+  // control port helpers
+  task automatic reg_write(logic [11:0] offset, logic [31:0] value);
+    logic [31:0] rdata;
+    int          status;
+    ahb.transfer(1'b1, offset, value, 3'd2, rdata, status);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("AHB write of %08h to %03h ended with status %0d", value, offset, status));
+      return;
+    end
+    case (offset)
+      REG_CTRL:          cfg_ctrl          = value & 32'h3;
+      REG_PMEM_REGION:   cfg_region        = value[5:0];
+      REG_PROMO_BASE:    cfg_base          = value[16:0];
+      REG_HOT_THRESHOLD: cfg_threshold     = value[15:0];
+      REG_AGING_PERIOD:  cfg_aging         = value;
+      REG_SKETCH_SELECT: cfg_sketch_select = value & 32'h7FF;
+      REG_HOT_SELECT:    cfg_hot_select    = value[4:0];
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_read(logic [11:0] offset, output logic [31:0] value);
+    int status;
+    ahb.transfer(1'b0, offset, 32'd0, 3'd2, value, status);
+    if (status != AHB_OKAY)
+      fail($sformatf("AHB read of %03h ended with status %0d", offset, status));
+  endtask
+
+  task automatic reg_expect(logic [11:0] offset, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(offset, value);
+    if (value !== expected)
+      fail($sformatf("%0s reads %08h, expected %08h", name, value, expected));
+  endtask
+
+  task automatic set_ctrl(bit promote, bit sketch_on);
+    reg_write(REG_CTRL, {30'd0, sketch_on, promote});
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, string what, int limit = 100_000);
+    logic [31:0]     status;
+    longint unsigned start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if ((status & mask) == value)
+        return;
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("STATUS %08h after %0d cycles waiting for %0s", status, limit, what));
+        finish_run();
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  // wait for free slots
+  task automatic wait_slots_idle(int limit = 100_000);
+    logic [31:0] status;
+    longint unsigned start;
+    int quiet_polls;
+    start = cycle;
+    quiet_polls = 0;
+    while (quiet_polls < 2) begin
+      reg_read(REG_STATUS, status);
+      if (status[7:4] == 4'd0 && !status[STATUS_FLUSH_BUSY])
+        quiet_polls++;
+      else
+        quiet_polls = 0;
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("copy slots still active (STATUS %08h) after %0d cycles", status, limit));
+        finish_run();
+      end
+      wait_cycles(32);
+    end
+  endtask
+
+  task automatic wait_counter(logic [11:0] offset, int unsigned target, string name, int limit = 100_000);
+    logic [31:0] value;
+    longint unsigned start;
+    start = cycle;
+    forever begin
+      reg_read(offset, value);
+      if (value >= target)
+        return;
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%0s reached %0d of %0d after %0d cycles", name, value, target, limit));
+        finish_run();
+      end
+      wait_cycles(32);
+    end
+  endtask
+
+  task automatic read_counter(logic [11:0] offset, output int unsigned value);
+    logic [31:0] data;
+    reg_read(offset, data);
+    value = data;
+  endtask
+
+  // stop copies, then map commands onto requests
+  task automatic enter_quiet(bit sketch_on = 1'b0);
+    wait_host_idle();
+    set_ctrl(1'b0, sketch_on);
+    wait_slots_idle();
+    demand_fifo.delete();
+    quiet_way.delete();
+    contention    = 1'b0;
+    last_cmd_edge = -100;
+    last_wr_edge  = '{-100, -100};
+    exact_latency = (sched_ready_pct == 100);
+    quiet         = 1'b1;
+  endtask
+
+  task automatic leave_quiet(bit promote = 1'b1, bit sketch_on = 1'b1);
+    wait_host_idle();
+    quiet = 1'b0;
+    demand_fifo.delete();
+    set_ctrl(promote, sketch_on);
+  endtask
+
+  // route of one line
+  task automatic probe(logic [45:0] addr, output bit pmem, output logic [33:0] target);
+    int unsigned seq;
+    seq = next_seq;
+    push_read(addr);
+    wait_host_idle();
+    if (!route_of.exists(seq)) begin
+      fail($sformatf("probe of %h saw no command", addr));
+      pmem   = 1'b1;
+      target = '0;
+      return;
+    end
+    pmem   = route_of[seq].pmem;
+    target = route_of[seq].addr;
+  endtask
+
+  // way of a page, or -1
+  task automatic probe_way(logic [33:0] page, output int way);
+    bit          pmem;
+    logic [33:0] target;
+    probe(page_line_addr(page, $urandom_range(63)), pmem, target);
+    way = pmem ? -1 : int'(target[7:6]);
+  endtask
+
+  // compare a frame with its page
+  task automatic check_frame(logic [33:0] page, int way);
+    key_t  frame_key;
+    key_t  page_key;
+    int    bad;
+    bad = 0;
+    /*verilator unroll_disable*/
+    for (int line = 0; line < 64; line++) begin
+      frame_key = {1'b0, frame_line(page[8:0], way[1:0], line[5:0])};
+      page_key  = {1'b1, page[27:0], line[5:0]};
+      if (dimm_read(frame_key) !== host_read(page_key)) begin
+        if (bad == 0)
+          fail($sformatf("frame of page %h (set %0d way %0d) line %0d: %0s", page, page[8:0], way, line,
+                         hex_diff(dimm_read(frame_key), host_read(page_key))));
+        bad++;
+      end
+    end
+  endtask
+
+  // compare the persistent DIMM
+  task automatic check_persistent_dimm();
+    int bad;
+    int lines;
+    bad   = 0;
+    lines = 0;
+    foreach (host_mem[key])
+      if (key[34]) begin
+        lines++;
+        if (dimm_read(key) !== host_mem[key]) begin
+          if (bad == 0)
+            fail($sformatf("persistent line %h holds stale data after the flush, %0s", key[33:0],
+                           hex_diff(dimm_read(key), host_mem[key])));
+          bad++;
+        end
+      end
+    foreach (dimm_mem[key])
+      if (key[34] && !host_mem.exists(key) && dimm_mem[key] !== init_line(key)) begin
+        if (bad == 0)
+          fail($sformatf("persistent line %h changed although the host never wrote it", key[33:0]));
+        bad++;
+      end
+    note($sformatf("persistent DIMM: %0d written lines compared, %0d wrong", lines, bad));
+  endtask
+
+  task automatic flush(bit promote_after, bit sketch_on = 1'b1);
+    logic [31:0] status;
+    quiet = 1'b0;
+    demand_fifo.delete();
+    reg_write(REG_CTRL, {29'd0, 1'b1, sketch_on, promote_after});
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_FLUSH_DONE] && status[STATUS_FLUSH_BUSY])
+      fail($sformatf("STATUS %08h: FLUSH_DONE still high while the new flush runs", status));
+    wait_status(32'h4, 32'h4, "FLUSH_DONE");
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_FLUSH_BUSY] || (!promote_after && status[7:4] != 4'd0))
+      fail($sformatf("STATUS %08h after FLUSH_DONE, expected no flush or slot active", status));
+    reg_expect(REG_CTRL, {30'd0, sketch_on, promote_after}, "CTRL after a flush");
+  endtask
+
+  // sketch readback
+  task automatic read_sketch(int row, logic [8:0] index, output logic [15:0] value);
+    logic [31:0] data;
+    reg_write(REG_SKETCH_SELECT, {21'd0, row[1:0], index});
+    reg_read(REG_SKETCH_VALUE, data);
+    value = data[15:0];
+  endtask
+
+  task automatic check_sketch_page(logic [33:0] page);
+    logic [15:0] value;
+    logic [8:0]  index;
+    for (int r = 0; r < 4; r++) begin
+      index = sketch_index(r, page);
+      read_sketch(r, index, value);
+      if (value !== sketch[r][index])
+        fail($sformatf("sketch row %0d counter %0d (page %h) reads %0d, expected %0d",
+                       r, index, page, value, sketch[r][index]));
+    end
+  endtask
+
+  task automatic check_hot_list();
+    logic [31:0] page_low;
+    logic [31:0] state;
+    logic [33:0] page;
+    int          found;
+    int          listed;
+    bit          seen [HOT_ENTRIES];
+    listed = 0;
+    for (int e = 0; e < HOT_ENTRIES; e++)
+      seen[e] = 1'b0;
+    if (hot_tie)
+      fail("hot-list check has two equal lowest estimates in its history, so its contents are not defined");
+    for (int e = 0; e < 32; e++) begin
+      reg_write(REG_HOT_SELECT, e);
+      reg_read(REG_HOT_PAGE, page_low);
+      reg_read(REG_HOT_STATE, state);
+      if (e >= HOT_ENTRIES) begin
+        if (state[31])
+          fail($sformatf("HOT_SELECT %0d is beyond the list but reads as valid", e));
+        continue;
+      end
+      if (!state[31])
+        continue;
+      listed++;
+      page  = {state[17:16], page_low};
+      found = -1;
+      for (int m = 0; m < HOT_ENTRIES; m++)
+        if (hot_valid[m] && hot_page[m] == page)
+          found = m;
+      if (found < 0) begin
+        fail($sformatf("hot entry %0d holds page %h with estimate %0d, which the model does not list",
+                       e, page, state[15:0]));
+      end else begin
+        if (seen[found])
+          fail($sformatf("page %h listed twice", page));
+        seen[found] = 1'b1;
+        if (state[15:0] !== hot_est[found])
+          fail($sformatf("hot entry for page %h has estimate %0d, expected %0d", page, state[15:0],
+                         hot_est[found]));
+      end
+    end
+    for (int m = 0; m < HOT_ENTRIES; m++)
+      if (hot_valid[m] && !seen[m])
+        fail($sformatf("hot list lacks page %h with estimate %0d", hot_page[m], hot_est[m]));
+    note($sformatf("hot list: %0d entries compared", listed));
+  endtask
+
+  // resets
+  // pulse the core reset now
+  task automatic core_reset_pulse(int cycles = 64);
+    core_rst_n = 1'b0;
+    #((cycles * period_ps + 1) * 1ps);
+    core_rst_n = 1'b1;
+  endtask
+
+  // pulse it between edges
+  task automatic core_reset_at_random_phase(int cycles = 64);
+    @(posedge core_clk);
+    #(($urandom_range(period_ps - 2) + 1) * 1ps);
+    core_reset_pulse(cycles);
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!ready_seen) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("host_req_ready did not rise within %0d cycles of the core reset", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic bring_up();
+    note("reset");
+    wait_cycles(8);
+    @(posedge hclk);
+    ahb_hresetn <= 1'b1;
+    wait_cycles(72);
+    #(($urandom_range(period_ps - 2) + 1) * 1ps);
+    core_rst_n = 1'b1;
+    wait_ready();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONFIG, HOT_ENTRIES, "CONFIG");
+    note("block out of reset");
+  endtask
+
+  // check configuration registers
+  task automatic check_config(string when);
+    reg_expect(REG_CTRL, cfg_ctrl, {"CTRL ", when});
+    reg_expect(REG_PMEM_REGION, {26'd0, cfg_region}, {"PMEM_REGION ", when});
+    reg_expect(REG_PROMO_BASE, {15'd0, cfg_base}, {"PROMO_BASE ", when});
+    reg_expect(REG_HOT_THRESHOLD, {16'd0, cfg_threshold}, {"HOT_THRESHOLD ", when});
+    reg_expect(REG_AGING_PERIOD, cfg_aging, {"AGING_PERIOD ", when});
+    reg_expect(REG_SKETCH_SELECT, cfg_sketch_select, {"SKETCH_SELECT ", when});
+    reg_expect(REG_HOT_SELECT, {27'd0, cfg_hot_select}, {"HOT_SELECT ", when});
+  endtask
+
+  // end of run
+  task automatic finish_run();
+    note($sformatf("%0d requests accepted, %0d responses checked (%0d reads), %0d commands, lane lines %0d/%0d",
+                   requests_accepted, responses_checked, reads_checked, cmd_reads + cmd_writes,
+                   lane_lines[0], lane_lines[1]));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %0s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  // drain copies, then check the scheduler
+  task automatic end_test();
+    wait_host_idle();
+    set_ctrl(1'b0, cfg_ctrl[CTRL_SKETCH_EN]);
+    wait_slots_idle();
+    for (int w = 0; w < 4000 && reads_pending != 0; w++)
+      @(posedge core_clk);
+    if (reads_pending != 0)
+      fail($sformatf("%0d reads accepted by the scheduler were never returned", reads_pending));
+    finish_run();
+  endtask
+
+  initial begin
+    wait (options_done);
+    #(watchdog_ns * 1ns);
+    fail($sformatf("watchdog: test %0s still running after %0t", test_name, $realtime));
+    finish_run();
+  end
+
+  // shared test steps
+  // page of its own set
+  function automatic logic [33:0] spread_page(int index, int tag);
+    return make_page(9'(index * 37 + 5), 19'(tag + index));
+  endfunction
+
+  // queue mixed traffic
+  task automatic push_mixed(logic [33:0] pages [$], int count, int write_pct, int dram_pct, int idle_pct);
+    logic [45:0] addr;
+    for (int i = 0; i < count; i++) begin
+      if (pages.size() == 0 || $urandom_range(99) < dram_pct)
+        addr = dram_line(17'($urandom_range(2047)));
+      else
+        addr = page_line_addr(pages[$urandom_range(pages.size() - 1)], $urandom_range(63));
+      if ($urandom_range(99) < write_pct)
+        push_write(addr);
+      else
+        push_read(addr);
+      if ($urandom_range(99) < idle_pct)
+        push_idle($urandom_range(4, 1));
+    end
+  endtask
+
+  // heat pages together
+  task automatic heat_together(logic [33:0] pages [$], int count);
+    for (int i = 0; i < count; i++)
+      foreach (pages[p])
+        push_read(page_line_addr(pages[p], i % 64));
+  endtask
+
+  task automatic promote_pages(logic [33:0] pages [$], int count_before);
+    heat_together(pages, cfg_threshold + 1);
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, count_before + pages.size(), "PROMOTIONS");
+    wait_slots_idle();
+  endtask
+
+  task automatic read_back(logic [33:0] pages [$]);
+    foreach (pages[p])
+      push_page_reads(pages[p]);
+    wait_host_idle();
+  endtask
+
+  task automatic expect_promoted(logic [33:0] page, output int way);
+    probe_way(page, way);
+    if (way < 0)
+      fail($sformatf("page %h is not promoted", page));
+    else
+      check_frame(page, way);
+  endtask
+
+  task automatic expect_persistent(logic [33:0] page);
+    int way;
+    probe_way(page, way);
+    if (way >= 0)
+      fail($sformatf("page %h is still in way %0d", page, way));
+  endtask
+
+  // workload run
+
+  task automatic test_workload();
+    logic [33:0]     hot  [$];
+    logic [33:0]     cold [$];
+    logic [33:0]     all  [$];
+    logic [45:0]     addr;
+    int              way;
+    int unsigned     value;
+    longint unsigned first;
+    longint unsigned count;
+    real             gbps;
+    bit              role;
+    bit              write;
+    bit              sub;
+    int              pick;
+
+    sched_ready_pct  = 100;
+    read_latency_min = 12;
+    read_latency_max = 12;
+
+    note("workload: promote eight pages ahead of the window");
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+    for (int i = 0; i < 8; i++)
+      hot.push_back(spread_page(i, 100));
+    for (int i = 0; i < 16; i++)
+      cold.push_back(spread_page(i + 8, 200));
+    promote_pages(hot, 0);
+
+    // Dirty every promoted page now, so that no dirty mark falls in the window.
+    foreach (hot[i])
+      push_write(page_line_addr(hot[i], 1));
+    wait_host_idle();
+
+    enter_quiet(1'b1);
+    foreach (hot[i])
+      expect_promoted(hot[i], way);
+    reg_write(REG_REQUESTS, 0);
+    reg_write(REG_HITS, 0);
+    requests_accepted = 0;
+    hits_seen         = 0;
+
+    note("workload: 4,096-cycle window at one request a cycle");
+    for (int i = 0; i < 4096 + 512; i++) begin
+      role  = (i / 512) % 2;
+      write = i % 2;
+      sub   = write ^ role;
+      pick  = $urandom_range(9);
+      if (pick < 4)
+        addr = page_line_addr(hot[$urandom_range(7)], {5'($urandom_range(31)), sub});
+      else if (pick < 7)
+        addr = page_line_addr(cold[$urandom_range(15)], {5'($urandom_range(31)), sub});
+      else
+        addr = dram_line({16'($urandom_range(4095)), sub});
+      if (write)
+        push_write(addr);
+      else
+        push_read(addr);
+    end
+
+    // count acceptances over 4,096 edges
+    while (requests_accepted < 200)
+      @(negedge core_clk);
+    first = accepted_total;
+    repeat (4096)
+      @(negedge core_clk);
+    count = accepted_total - first;
+    gbps  = 64.0 * count / (4096.0 * period_ps / 1000.0);
+    note($sformatf("workload: %0d requests in 4,096 cycles", count));
+    $display("FIGURE host_gbps %0.2f", gbps);
+    if (gbps < 68.0)
+      fail($sformatf("host throughput %0.2f GB/s, below 68.0", gbps));
+    wait_host_idle();
+
+    read_counter(REG_REQUESTS, value);
+    if (value != requests_accepted)
+      fail($sformatf("REQUESTS reads %0d, %0d accepted", value, requests_accepted));
+    read_counter(REG_HITS, value);
+    if (value != hits_seen)
+      fail($sformatf("HITS reads %0d, %0d requests went to a frame", value, hits_seen));
+
+    note("workload: promotions after the window");
+    leave_quiet(1'b1, 1'b1);
+    all = hot;
+    foreach (cold[i])
+      all.push_back(cold[i]);
+    push_mixed(all, 3000, 40, 20, 20);
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 24, "PROMOTIONS");
+    wait_slots_idle();
+    enter_quiet();
+    foreach (all[i])
+      expect_promoted(all[i], way);
+    read_back(cold);
+  endtask
+
+  // random run
+
+  task automatic test_random();
+    logic [33:0] pages [$];
+    logic [5:0]  region;
+    int          way;
+    int unsigned value;
+
+    region      = 6'($urandom_range(63, 2));
+    dram_region = region ^ 6'h11;
+    reg_write(REG_PMEM_REGION, region);
+    reg_write(REG_PROMO_BASE, $urandom_range(17'h1_FFFF));
+    dram_high        = cfg_base ^ 17'h1_5555;
+    sched_ready_pct  = $urandom_range(100, 60);
+    read_latency_min = $urandom_range(10, 6);
+    read_latency_max = $urandom_range(60, read_latency_min);
+    reg_write(REG_HOT_THRESHOLD, $urandom_range(6, 3));
+    host_withdraw = 1'b1;
+    note($sformatf("random: region %h base %h threshold %0d ready %0d%% latency %0d-%0d",
+                   cfg_region, cfg_base, cfg_threshold, sched_ready_pct, read_latency_min, read_latency_max));
+    set_ctrl(1'b1, 1'b1);
+
+    // crowd three sets
+    for (int s = 0; s < 3; s++)
+      for (int t = 0; t < 5; t++)
+        pages.push_back(make_page(9'(60 + 130 * s), 19'(900 + 8 * s + t)));
+    for (int i = 0; i < 5; i++)
+      pages.push_back(spread_page(i + 40, 1000));
+
+    for (int round = 0; round < 10; round++) begin
+      note($sformatf("random: round %0d", round));
+      push_mixed(pages, 2000, 40, 20, 20);
+      wait_host_idle();
+      if (round % 2 == 1) begin
+        enter_quiet();
+        foreach (pages[p]) begin
+          probe_way(pages[p], way);
+          if (way >= 0)
+            check_frame(pages[p], way);
+        end
+        leave_quiet();
+      end
+      if (round == 3 || round == 7) begin
+        note("random: flush with promotion kept on");
+        push_mixed(pages, 300, 40, 20, 20);
+        flush(1'b1);
+        wait_host_idle();
+      end
+    end
+
+    note("random: final flush");
+    push_mixed(pages, 300, 40, 20, 20);
+    flush(1'b0);
+    wait_host_idle();
+    check_persistent_dimm();
+    enter_quiet();
+    foreach (pages[p])
+      expect_persistent(pages[p]);
+    read_back(pages[0:4]);
+    read_counter(REG_REQUESTS, value);
+    if (value != requests_accepted)
+      fail($sformatf("REQUESTS reads %0d, %0d accepted", value, requests_accepted));
+  endtask
+
+  // copy_window run
+
+  task automatic test_copy_window();
+    logic [33:0] fill [$];
+    logic [33:0] hot  [$];
+    logic [33:0] all  [$];
+    logic [33:0] page;
+    int unsigned dir_before;
+    int unsigned dir_after;
+    int unsigned promotions;
+    logic [8:0]  sets [4];
+
+    sched_ready_pct  = 100;
+    read_latency_min = 10;
+    read_latency_max = 30;
+    host_withdraw    = 1'b1;
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+    for (int k = 0; k < 4; k++)
+      sets[k] = 9'(40 + 64 * k);
+
+    note("copy_window: four full sets of clean pages");
+    promotions = 0;
+    for (int w = 0; w < 4; w++) begin
+      fill.delete();
+      for (int k = 0; k < 4; k++)
+        fill.push_back(make_page(sets[k], 19'(300 + 4 * k + w)));
+      promote_pages(fill, promotions);
+      promotions += 4;
+      foreach (fill[i])
+        all.push_back(fill[i]);
+    end
+
+    // dirty two sets
+    for (int k = 0; k < 2; k++)
+      for (int w = 0; w < 4; w++)
+        push_write(page_line_addr(make_page(sets[k], 19'(300 + 4 * k + w)), 3));
+    wait_host_idle();
+
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("copy_window: round %0d, four hot pages with demand traffic at half load", round));
+      read_counter(REG_DIR_WRITES, dir_before);
+      ready_low_other   = 0;
+      ready_low_queue   = 0;
+      ready_low_full    = 0;
+      ready_low_run     = 0;
+      ready_low_longest = 0;
+      ready_window      = 1'b1;
+      hot.delete();
+      for (int k = 0; k < 4; k++)
+        hot.push_back(make_page(sets[k], 19'(400 + 4 * round + k)));
+      heat_together(hot, 5);
+      for (int i = 0; i < 1600; i++) begin
+        page = hot[$urandom_range(3)];
+        if ($urandom_range(1))
+          push_write(page_line_addr(page, $urandom_range(63)));
+        else
+          push_read(page_line_addr(page, $urandom_range(63)));
+        push_idle(1);
+      end
+      wait_host_idle();
+      wait_counter(REG_PROMOTIONS, promotions + 4, "PROMOTIONS");
+      promotions += 4;
+      wait_slots_idle();
+      ready_window = 1'b0;
+      read_counter(REG_DIR_WRITES, dir_after);
+      note($sformatf("copy_window: host_req_ready low %0d cycles (%0d with the completion queue full, %0d behind a full pipeline), %0d directory writes, longest run %0d",
+                     ready_low_other + ready_low_queue + ready_low_full, ready_low_queue, ready_low_full,
+                     dir_after - dir_before, ready_low_longest));
+      if (ready_low_other > 2 * (dir_after - dir_before))
+        fail($sformatf("host_req_ready low %0d cycles during copies, %0d directory writes account for %0d",
+                       ready_low_other, dir_after - dir_before, 2 * (dir_after - dir_before)));
+      if (ready_low_longest > 8)
+        fail($sformatf("host_req_ready low for %0d cycles in a row during copies", ready_low_longest));
+      foreach (hot[i])
+        all.push_back(hot[i]);
+    end
+
+    note("copy_window: flush and read back every page");
+    flush(1'b0);
+    wait_host_idle();
+    check_persistent_dimm();
+    enter_quiet();
+    read_back(all);
+  endtask
+
+  // same_set run
+
+  task automatic test_same_set();
+    logic [33:0] a [$];
+    logic [33:0] b [$];
+    logic [33:0] c [$];
+    logic [33:0] group [$];
+    logic [33:0] all [$];
+    logic [33:0] late [$];
+    logic [8:0]  set;
+    int          way_a [4];
+    int          way_b [2];
+    int          way;
+    int          evicted;
+    int unsigned copies_before;
+    int unsigned value;
+    logic [31:0] state;
+    logic [31:0] page_low;
+
+    sched_ready_pct  = 80;
+    read_latency_min = 8;
+    read_latency_max = 40;
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+    set = 9'($urandom_range(511));
+    for (int k = 0; k < 4; k++)
+      a.push_back(make_page(set, 19'(500 + k)));
+    for (int k = 0; k < 2; k++) begin
+      b.push_back(make_page(set, 19'(510 + k)));
+      c.push_back(make_page(set, 19'(520 + k)));
+    end
+
+    note($sformatf("same_set: four hot pages of set %0d at once", set));
+    promote_pages(a, 0);
+    enter_quiet();
+    for (int k = 0; k < 4; k++) begin
+      expect_promoted(a[k], way_a[k]);
+      for (int j = 0; j < k; j++)
+        if (way_a[j] == way_a[k] && way_a[k] >= 0)
+          fail($sformatf("pages %h and %h share way %0d of set %0d", a[j], a[k], way_a[k], set));
+    end
+    read_back(a);
+
+    note("same_set: two more pages take the two clean ways");
+    push_write(page_line_addr(a[0], 7));
+    push_write(page_line_addr(a[1], 8));
+    leave_quiet();
+    promote_pages(b, 4);
+    enter_quiet();
+    for (int k = 0; k < 2; k++) begin
+      expect_promoted(b[k], way_b[k]);
+      if (way_b[k] != way_a[2] && way_b[k] != way_a[3])
+        fail($sformatf("page %h took way %0d, the clean ways were %0d and %0d", b[k], way_b[k],
+                       way_a[2], way_a[3]));
+    end
+    if (way_b[0] == way_b[1])
+      fail($sformatf("pages %h and %h share way %0d", b[0], b[1], way_b[0]));
+    for (int k = 0; k < 2; k++) begin
+      probe_way(a[k], way);
+      if (way != way_a[k])
+        fail($sformatf("dirty page %h moved from way %0d to %0d", a[k], way_a[k], way));
+      expect_persistent(a[k + 2]);
+    end
+    read_counter(REG_DEMOTIONS, value);
+    if (value != 0)
+      fail($sformatf("DEMOTIONS reads %0d after clean victims only", value));
+    read_back(a);
+    read_back(b);
+
+    note("same_set: two dirty victims at once, with traffic in the copy windows");
+    push_write(page_line_addr(b[0], 9));
+    push_write(page_line_addr(b[1], 10));
+    leave_quiet();
+    heat_together(c, 5);
+    for (int i = 0; i < 400; i++) begin
+      if ($urandom_range(1))
+        push_write(page_line_addr(c[$urandom_range(1)], $urandom_range(63)));
+      else
+        push_read(page_line_addr(c[$urandom_range(1)], $urandom_range(63)));
+    end
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 8, "PROMOTIONS");
+    wait_slots_idle();
+    enter_quiet();
+    expect_promoted(c[0], way_b[0]);
+    expect_promoted(c[1], way_b[1]);
+    if (way_b[0] == way_b[1])
+      fail($sformatf("pages %h and %h share way %0d", c[0], c[1], way_b[0]));
+    evicted = 0;
+    group = '{a[0], a[1], b[0], b[1]};
+    foreach (group[g]) begin
+      probe_way(group[g], way);
+      if (way < 0)
+        evicted++;
+      else
+        check_frame(group[g], way);
+    end
+    if (evicted != 2)
+      fail($sformatf("%0d of the four dirty pages were evicted for two new pages", evicted));
+    read_counter(REG_DEMOTIONS, value);
+    if (value != 2)
+      fail($sformatf("DEMOTIONS reads %0d, expected 2", value));
+    all = a;
+    foreach (b[i])
+      all.push_back(b[i]);
+    foreach (c[i])
+      all.push_back(c[i]);
+    read_back(all);
+
+    note("same_set: a page hammered while its slot takes it");
+    late.push_back(make_page(9'(set ^ 9'h155), 19'(530)));
+    read_counter(REG_COPY_LINES, copies_before);
+    leave_quiet();
+    heat(late[0], 48);
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 9, "PROMOTIONS");
+    wait_slots_idle();
+    wait_cycles(500);
+    wait_slots_idle();
+    read_counter(REG_PROMOTIONS, value);
+    if (value != 9)
+      fail($sformatf("PROMOTIONS reads %0d, expected 9: a page was promoted twice", value));
+    read_counter(REG_COPY_LINES, value);
+    if (value - copies_before != 64)
+      fail($sformatf("%0d copy writes for one promotion", value - copies_before));
+    for (int e = 0; e < HOT_ENTRIES; e++) begin
+      reg_write(REG_HOT_SELECT, e);
+      reg_read(REG_HOT_PAGE, page_low);
+      reg_read(REG_HOT_STATE, state);
+      if (state[31] && {state[17:16], page_low} == late[0])
+        fail($sformatf("hot entry %0d still lists promoted page %h", e, late[0]));
+    end
+    enter_quiet();
+    expect_promoted(late[0], way);
+    read_back(late);
+
+    note("same_set: flush");
+    flush(1'b0);
+    check_persistent_dimm();
+    read_back(all);
+  endtask
+
+  // dir_row run
+
+  task automatic test_dir_row();
+    logic [33:0] low  [$];
+    logic [33:0] high [$];
+    logic [33:0] all  [$];
+    logic [33:0] hot  [$];
+    logic [33:0] by_way [2][4];
+    logic [8:0]  set;
+    int          way;
+    int unsigned promotions;
+    int          waited;
+
+    sched_ready_pct  = 100;
+    read_latency_min = 8;
+    read_latency_max = 24;
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+    promotions = 0;
+
+    for (int pair = 0; pair < 2; pair++) begin
+      set = 9'(2 * $urandom_range(60) + 128 * pair);
+      note($sformatf("dir_row: first writes to sets %0d and %0d of each way, back to back", set, set + 1));
+      low.delete();
+      high.delete();
+      for (int w = 0; w < 4; w++) begin
+        low.push_back(make_page(set, 19'(600 + 16 * pair + w)));
+        high.push_back(make_page(set + 1, 19'(608 + 16 * pair + w)));
+      end
+      promote_pages(low, promotions);
+      promotions += 4;
+      promote_pages(high, promotions);
+      promotions += 4;
+      enter_quiet();
+      for (int w = 0; w < 4; w++) begin
+        by_way[0][w] = low[w];
+        by_way[1][w] = high[w];
+      end
+      for (int w = 0; w < 4; w++) begin
+        expect_promoted(low[w], way);
+        if (way >= 0)
+          by_way[0][way] = low[w];
+        expect_promoted(high[w], way);
+        if (way >= 0)
+          by_way[1][way] = high[w];
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (pair == 0) begin
+          push_write(page_line_addr(by_way[0][w], 2 * w));
+          push_write(page_line_addr(by_way[1][w], 2 * w + 1));
+        end else begin
+          push_write(page_line_addr(by_way[1][w], 2 * w));
+          push_write(page_line_addr(by_way[0][w], 2 * w + 1));
+        end
+        push_idle(8);
+      end
+      wait_host_idle();
+      leave_quiet();
+      foreach (low[i])
+        all.push_back(low[i]);
+      foreach (high[i])
+        all.push_back(high[i]);
+    end
+
+    for (int m = 0; m < 6; m++) begin
+      set = 9'(2 * (140 + 3 * m));
+      note($sformatf("dir_row: dirty marks on set %0d while set %0d is filled, %0d cycles after its last copy write",
+                     set + 1, set, 2 * m));
+      high.delete();
+      for (int w = 0; w < 4; w++)
+        high.push_back(make_page(set + 1, 19'(700 + 8 * m + w)));
+      promote_pages(high, promotions);
+      promotions += 4;
+      hot.delete();
+      hot.push_back(make_page(set, 19'(760 + m)));
+      watch_set   = set;
+      watch_count = 0;
+      heat(hot[0], 5);
+      waited = 0;
+      while (watch_count < 64 && waited < 20_000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (watch_count < 64)
+        fail($sformatf("only %0d copy writes into set %0d", watch_count, set));
+      wait_cycles(2 * m);
+      foreach (high[i])
+        push_write(page_line_addr(high[i], 10 + i));
+      wait_host_idle();
+      watch_set = -1;
+      wait_counter(REG_PROMOTIONS, promotions + 1, "PROMOTIONS");
+      promotions += 1;
+      wait_slots_idle();
+      foreach (high[i])
+        all.push_back(high[i]);
+      all.push_back(hot[0]);
+    end
+
+    enter_quiet();
+    foreach (all[i])
+      expect_promoted(all[i], way);
+    leave_quiet();
+
+    note("dir_row: flush, then every line from its persistent page");
+    flush(1'b0);
+    check_persistent_dimm();
+    enter_quiet();
+    read_back(all);
+  endtask
+
+  // victim_race run
+
+  task automatic test_victim_race();
+    logic [33:0] victims [$];
+    logic [33:0] others  [$];
+    logic [33:0] late    [$];
+    logic [33:0] all     [$];
+    logic [33:0] hot;
+    logic [8:0]  set;
+    int unsigned promotions;
+    int          waited;
+
+    sched_ready_pct  = 90;
+    read_latency_min = 8;
+    read_latency_max = 30;
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+    promotions = 0;
+
+    for (int d = 0; d < 8; d++) begin
+      set = 9'(100 + 8 * d);
+      note($sformatf("victim_race: first writes to the clean pages of set %0d, %0d cycles after the hot page's last access",
+                     set, d));
+      victims.delete();
+      for (int w = 0; w < 4; w++)
+        victims.push_back(make_page(set, 19'(1100 + 8 * d + w)));
+      promote_pages(victims, promotions);
+      promotions += 4;
+      hot = make_page(set, 19'(1190 + d));
+      heat(hot, 3);
+      wait_host_idle();
+      push_read(page_line_addr(hot, 3));
+      push_idle(d);
+      foreach (victims[i])
+        push_write(page_line_addr(victims[i], 20 + i));
+      foreach (victims[i])
+        push_read(page_line_addr(victims[i], 20 + i));
+      for (int i = 0; i < 16; i++)
+        push_read(page_line_addr(hot, i));
+      wait_host_idle();
+      wait_counter(REG_PROMOTIONS, promotions + 1, "PROMOTIONS");
+      promotions += 1;
+      wait_slots_idle();
+      foreach (victims[i])
+        all.push_back(victims[i]);
+      all.push_back(hot);
+    end
+
+    for (int d = 0; d < 6; d++) begin
+      set = 9'(300 + 8 * d);
+      note($sformatf("victim_race: writes to the page filled in set %0d, %0d cycles after its last copy write", set, d));
+      others.delete();
+      for (int w = 0; w < 3; w++)
+        others.push_back(make_page(set, 19'(1300 + 8 * d + w)));
+      promote_pages(others, promotions);
+      promotions += 3;
+      foreach (others[i])
+        push_write(page_line_addr(others[i], 30 + i));
+      wait_host_idle();
+      hot = make_page(set, 19'(1390 + d));
+      watch_set   = set;
+      watch_count = 0;
+      heat(hot, 5);
+      waited = 0;
+      while (watch_count < 64 && waited < 20_000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (watch_count < 64)
+        fail($sformatf("only %0d copy writes into set %0d", watch_count, set));
+      wait_cycles(d);
+      for (int i = 0; i < 6; i++)
+        push_write(page_line_addr(hot, 40 + i));
+      wait_host_idle();
+      watch_set = -1;
+      wait_counter(REG_PROMOTIONS, promotions + 1, "PROMOTIONS");
+      promotions += 1;
+      wait_slots_idle();
+      foreach (others[i])
+        all.push_back(others[i]);
+      all.push_back(hot);
+      late.push_back(hot);
+    end
+
+    note("victim_race: evict the written pages through new promotions");
+    for (int round = 0; round < 2; round++) begin
+      others.delete();
+      for (int d = 0; d < 6; d++)
+        others.push_back(make_page(9'(300 + 8 * d), 19'(1500 + 8 * round + d)));
+      promote_pages(others, promotions);
+      promotions += 6;
+      foreach (others[i])
+        push_write(page_line_addr(others[i], 50));
+      wait_host_idle();
+      foreach (others[i])
+        all.push_back(others[i]);
+    end
+    enter_quiet();
+    read_back(late);
+    leave_quiet();
+
+    note("victim_race: flush and read back");
+    flush(1'b0);
+    check_persistent_dimm();
+    enter_quiet();
+    read_back(all);
+  endtask
+
+  // lanes run
+
+  task automatic test_lanes();
+    logic [33:0] batch [$];
+    logic [33:0] done  [$];
+    int          way;
+
+    sched_ready_pct  = 100;
+    read_latency_min = 8;
+    read_latency_max = 10;
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+
+    for (int n = 0; n < 10; n++) begin
+      note($sformatf("lanes: batch %0d, four promotions beside demand reads", n));
+      batch.delete();
+      for (int i = 0; i < 4; i++)
+        batch.push_back(spread_page(4 * n + i, 800));
+      heat_together(batch, 5);
+      if (done.size() > 0)
+        for (int i = 0; i < 256; i++)
+          push_read(page_line_addr(done[$urandom_range(done.size() - 1)], i % 64));
+      wait_host_idle();
+      wait_counter(REG_PROMOTIONS, 4 * (n + 1), "PROMOTIONS");
+      wait_slots_idle();
+      enter_quiet();
+      foreach (batch[i])
+        expect_promoted(batch[i], way);
+      read_back(batch);
+      leave_quiet();
+      foreach (batch[i])
+        done.push_back(batch[i]);
+    end
+    note($sformatf("lanes: %0d and %0d lines returned on lanes 0 and 1, %0d times both in one core cycle",
+                   lane_lines[0], lane_lines[1], lines_together));
+  endtask
+
+  // flush run
+
+  task automatic test_flush();
+    logic [33:0] first  [$];
+    logic [33:0] second [$];
+    logic [33:0] all    [$];
+    logic [31:0] status;
+    int unsigned value;
+    int          way;
+
+    sched_ready_pct  = 90;
+    read_latency_min = 8;
+    read_latency_max = 30;
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+
+    note("flush: six promoted pages, three of them dirty");
+    for (int i = 0; i < 6; i++)
+      first.push_back(spread_page(i, 1600));
+    promote_pages(first, 0);
+    for (int i = 0; i < 3; i++)
+      push_write(page_line_addr(first[i], 5));
+    wait_host_idle();
+
+    note("flush: start while four pages are being copied and written");
+    for (int i = 0; i < 4; i++)
+      second.push_back(spread_page(i + 10, 1700));
+    heat_together(second, 5);
+    all = first;
+    foreach (second[i])
+      all.push_back(second[i]);
+    push_mixed(all, 1200, 50, 0, 30);
+    do
+      reg_read(REG_STATUS, status);
+    while (status[7:4] == 4'd0 && host_queue.size() > 0);
+    if (status[7:4] == 4'd0)
+      fail("no copy was running when the flush should start");
+    note($sformatf("flush: STATUS %08h when the flush starts", status));
+    flush(1'b0);
+    wait_host_idle();
+    check_persistent_dimm();
+    enter_quiet();
+    foreach (all[i])
+      expect_persistent(all[i]);
+    read_back(all);
+
+    note("flush: promotion resumes after a flush");
+    leave_quiet(1'b0, 1'b1);
+    read_counter(REG_PROMOTIONS, value);
+    heat(spread_page(20, 1800), 5);
+    wait_host_idle();
+    flush(1'b1);
+    wait_counter(REG_PROMOTIONS, value + 1, "PROMOTIONS");
+    wait_slots_idle();
+    enter_quiet();
+    expect_promoted(spread_page(20, 1800), way);
+    read_back(all);
+  endtask
+
+  // core_reset run
+
+  realtime fall_time;
+  realtime rise_time;
+
+  task automatic timed_core_reset(int hclk_delay);
+    repeat (hclk_delay)
+      @(posedge hclk);
+    #(($urandom_range(hclk_ps - 2) + 1) * 1ps);
+    fall_time = $realtime;
+    core_reset_pulse(64);
+    rise_time = $realtime;
+  endtask
+
+  // transfer k hclk cycles from now
+  task automatic transfer_near_reset(int k, bit write, logic [11:0] offset, logic [31:0] wdata,
+                                     output int status, output logic [31:0] rdata);
+    repeat (k)
+      @(posedge hclk);
+    ahb.request(write, offset, wdata, 3'd2, 1'b1, 2'b10, rdata, status);
+    if (ahb.result_start < fall_time && ahb.result_stop > rise_time && rise_time > fall_time)
+      fail("AHB transfer started before core_rst_n fell and still waiting when it rose");
+    if (fall_time > 0 && ahb.result_start > fall_time + 4 * hclk_ps * 1ps && !core_rst_n &&
+        status != AHB_ERROR)
+      fail($sformatf("AHB %0s of %03h during the core reset ended with status %0d, expected ERROR",
+                     write ? "write" : "read", offset, status));
+  endtask
+
+  // AHB reset, then a first-cycle transfer
+  task automatic ahb_reset_then(int cycles, bit write, logic [11:0] offset, logic [31:0] wdata,
+                                output logic [31:0] rdata, output int status);
+    @(posedge hclk);
+    ahb_hresetn <= 1'b0;
+    fork
+      begin
+        repeat (cycles)
+          @(posedge hclk);
+        ahb_hresetn <= 1'b1;
+      end
+      begin
+        repeat (cycles - 1)
+          @(posedge hclk);
+        ahb.request(write, offset, wdata, 3'd2, 1'b1, 2'b10, rdata, status);
+      end
+    join
+  endtask
+
+  task automatic test_core_reset();
+    logic [33:0] pages [$];
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    int          result;
+    bit          clear_seen;
+
+    sched_ready_pct  = 80;
+    read_latency_min = 6;
+    read_latency_max = 40;
+    for (int i = 0; i < 10; i++)
+      pages.push_back(spread_page(i, 2000));
+
+    for (int n = 0; n < 3; n++) begin
+      note($sformatf("core_reset: reset %0d in mid-traffic with copies running", n));
+      reg_write(REG_HOT_THRESHOLD, 4);
+      reg_write(REG_AGING_PERIOD, 32'h0001_2345);
+      reg_write(REG_SKETCH_SELECT, 32'h0000_0123);
+      set_ctrl(1'b1, 1'b1);
+      push_mixed(pages, 400, 40, 20, 10);
+      heat_together(pages[0:3], 5);
+      push_mixed(pages, 2000, 40, 20, 10);
+      do
+        reg_read(REG_STATUS, status);
+      while (status[7:4] == 4'd0 && host_queue.size() > 0);
+      if (status[7:4] == 4'd0)
+        fail("no copy was running when the core reset should start");
+      host_queue.delete();
+      fork
+        core_reset_at_random_phase(64);
+        begin
+          wait (core_rst_n == 1'b0);
+          push_read(page_line_addr(pages[n], 0));
+          push_write(page_line_addr(pages[n + 1], 1));
+        end
+      join
+      sketch_tracking = 1'b1;
+
+      // watch the clear sweep
+      clear_seen = 1'b0;
+      while (!ready_seen) begin
+        ahb.transfer(1'b0, REG_STATUS, 32'd0, 3'd2, rdata, result);
+        if (result == AHB_OKAY && !ready_seen && rdata[STATUS_CLEAR_BUSY])
+          clear_seen = 1'b1;
+        if (result == AHB_OKAY && ready_seen && !rdata[STATUS_CLEAR_BUSY])
+          break;
+      end
+      if (!clear_seen)
+        fail("STATUS.CLEAR_BUSY never read high during the clear sweep");
+      wait_ready();
+      wait_host_idle();
+      check_config("after the core reset");
+      reg_expect(REG_STATUS, 32'd0, "STATUS after the core reset");
+      read_counter(REG_REQUESTS, value);
+      if (value != requests_accepted)
+        fail($sformatf("REQUESTS reads %0d after the core reset, %0d accepted since", value, requests_accepted));
+      reg_expect(REG_PROMOTIONS, 32'd0, "PROMOTIONS after the core reset");
+      check_hot_list();
+      check_sketch_page(pages[0]);
+      check_sketch_page(pages[n]);
+      enter_quiet(1'b1);
+      foreach (pages[i])
+        expect_persistent(pages[i]);
+      read_back(pages[0:3]);
+      leave_quiet(1'b0, 1'b1);
+      for (int i = 0; i < 4; i++)
+        check_sketch_page(pages[i]);
+      sketch_tracking = 1'b0;
+    end
+
+    note("core_reset: control port transfers in each hclk cycle around the reset");
+    for (int k = 0; k < 16; k++) begin
+      reg_write(REG_HOT_THRESHOLD, 32'h1000 + k);
+      push_mixed(pages, 200, 40, 20, 30);
+      fork
+        timed_core_reset(8);
+        begin
+          fall_time = 0;
+          rise_time = 0;
+          transfer_near_reset(k, k % 2 == 0, REG_HOT_THRESHOLD, 32'h2000 + k, result, rdata);
+          if (k % 2 == 1 && result == AHB_OKAY && rdata !== 32'h1000 + k && rdata !== 32'h40)
+            fail($sformatf("HOT_THRESHOLD read %08h near the core reset, expected %08h or the reset value",
+                           rdata, 32'h1000 + k));
+        end
+      join
+      host_queue.delete();
+      wait_ready();
+      note($sformatf("core_reset: %0s %0d hclk cycles from the reset ended with %0s", k % 2 == 0 ? "write" : "read",
+                     k - 8, result == AHB_OKAY ? "OKAY" : result == AHB_ERROR ? "ERROR" : "no response"));
+      reg_expect(REG_HOT_THRESHOLD, 32'h40, "HOT_THRESHOLD after a write near the core reset");
+
+      // transfer around the release
+      reg_write(REG_HOT_THRESHOLD, 32'h1000 + k);
+      fork
+        timed_core_reset(2);
+        begin
+          fall_time = 0;
+          rise_time = 0;
+          wait (core_rst_n == 1'b0);
+          #((64 * period_ps - 8 * hclk_ps) * 1ps);
+          transfer_near_reset(k, 1'b1, REG_HOT_THRESHOLD, 32'h3000 + k, result, rdata);
+          wait (core_rst_n == 1'b1);
+          wait_cycles(16);
+          cfg_threshold = result == AHB_OKAY ? 16'(32'h3000 + k) : 16'h40;
+          note($sformatf("core_reset: write %0d hclk cycles from the release ended with %0s", k - 8,
+                         result == AHB_OKAY ? "OKAY" : result == AHB_ERROR ? "ERROR" : "no response"));
+          reg_expect(REG_HOT_THRESHOLD, {16'd0, cfg_threshold},
+                     $sformatf("HOT_THRESHOLD after a write %0d hclk cycles before the core reset ends", 8 - k));
+          ahb.transfer(1'b0, REG_ID, 32'd0, 3'd2, rdata, result);
+          if (result == AHB_OKAY && rdata !== ID_VALUE)
+            fail($sformatf("ID read %08h after the core reset", rdata));
+        end
+      join
+      wait_ready();
+    end
+    note("core_reset: traffic after the last reset");
+    set_ctrl(1'b1, 1'b1);
+    reg_write(REG_HOT_THRESHOLD, 4);
+    push_mixed(pages, 1000, 40, 20, 10);
+    wait_host_idle();
+  endtask
+
+  // ahb_reset run
+
+  task automatic check_registers();
+    logic [11:0] rw_regs [7];
+    logic [11:0] ro_regs [6];
+    logic [11:0] unmapped [8];
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] pattern;
+    int          result;
+
+    rw_regs  = '{REG_CTRL, REG_PMEM_REGION, REG_PROMO_BASE, REG_HOT_THRESHOLD, REG_AGING_PERIOD,
+                 REG_SKETCH_SELECT, REG_HOT_SELECT};
+    ro_regs  = '{REG_ID, REG_STATUS, REG_CONFIG, REG_SKETCH_VALUE, REG_HOT_PAGE, REG_HOT_STATE};
+    unmapped = '{12'h020, 12'h024, 12'h038, 12'h03C, 12'h05C, 12'h074, 12'h100, 12'hFFC};
+
+    note("registers: reset values");
+    foreach (rw_regs[i])
+      reg_expect(rw_regs[i], reset_value(rw_regs[i]), $sformatf("register %03h after reset", rw_regs[i]));
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'd0, "STATUS after reset");
+    reg_expect(REG_CONFIG, HOT_ENTRIES, "CONFIG");
+    for (logic [11:0] offset = REG_REQUESTS; offset <= REG_COPY_LINES; offset += 4)
+      reg_expect(offset, 32'd0, $sformatf("counter %03h after reset", offset));
+    reg_expect(REG_SKETCH_VALUE, 32'd0, "SKETCH_VALUE after reset");
+    reg_read(REG_HOT_STATE, value);
+    if (value[31])
+      fail("HOT_STATE valid after reset");
+
+    note("registers: writable bits");
+    foreach (rw_regs[i]) begin
+      if (rw_regs[i] == REG_CTRL)
+        continue;
+      reg_write(rw_regs[i], 32'hFFFF_FFFF);
+      reg_expect(rw_regs[i], write_mask(rw_regs[i]), $sformatf("register %03h after writing ones", rw_regs[i]));
+      pattern = $urandom;
+      reg_write(rw_regs[i], pattern);
+      reg_expect(rw_regs[i], pattern & write_mask(rw_regs[i]), $sformatf("register %03h", rw_regs[i]));
+      reg_write(rw_regs[i], reset_value(rw_regs[i]));
+    end
+    reg_write(REG_CTRL, 32'hFFFF_FFFB);
+    reg_expect(REG_CTRL, 32'h3, "CTRL after writing ones except FLUSH");
+    reg_write(REG_CTRL, 32'h2);
+
+    note("registers: read-only and unmapped offsets");
+    foreach (ro_regs[i])
+      reg_write(ro_regs[i], 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 32'd0, "STATUS after a write");
+    reg_expect(REG_CONFIG, HOT_ENTRIES, "CONFIG after a write");
+    reg_expect(REG_SKETCH_VALUE, 32'd0, "SKETCH_VALUE after a write");
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'd0, $sformatf("unmapped offset %03h", unmapped[i]));
+    end
+    check_config("after writes to read-only and unmapped offsets");
+
+    note("registers: sizes and alignments that get ERROR");
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb.transfer(1'b1, REG_PMEM_REGION, 32'h15, 3'(size), rdata, result);
+      if (result != AHB_ERROR)
+        fail($sformatf("write with hsize %0d ended with status %0d, expected ERROR", size, result));
+      ahb.transfer(1'b0, REG_ID, 32'd0, 3'(size), rdata, result);
+      if (result != AHB_ERROR)
+        fail($sformatf("read with hsize %0d ended with status %0d, expected ERROR", size, result));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb.transfer(1'b1, REG_PMEM_REGION + 12'(offset), 32'h15, 3'd2, rdata, result);
+      if (result != AHB_ERROR)
+        fail($sformatf("write to %03h ended with status %0d, expected ERROR", REG_PMEM_REGION + offset, result));
+    end
+    check_config("after ERROR transfers");
+
+    note("registers: IDLE, BUSY and an unselected transfer");
+    ahb.request(1'b1, REG_CTRL, 32'hFFFF_FFFF, 3'd2, 1'b1, 2'b00, rdata, result);
+    ahb.request(1'b1, REG_CTRL, 32'hFFFF_FFFF, 3'd2, 1'b1, 2'b01, rdata, result);
+    ahb.request(1'b1, REG_PMEM_REGION, 32'h15, 3'd2, 1'b0, 2'b10, rdata, result);
+    check_config("after IDLE, BUSY and unselected transfers");
+    reg_expect(REG_STATUS, 32'd0, "STATUS after IDLE and BUSY");
+
+    note("registers: counters");
+    for (int i = 0; i < 100; i++)
+      push_read(dram_line(17'(i)));
+    wait_host_idle();
+    reg_expect(REG_REQUESTS, 32'(requests_accepted), "REQUESTS");
+    reg_write(REG_REQUESTS, 32'h1234_5678);
+    requests_accepted = 0;
+    reg_expect(REG_REQUESTS, 32'd0, "REQUESTS after it was written");
+    for (int i = 0; i < 10; i++)
+      push_write(dram_line(17'(i)));
+    wait_host_idle();
+    reg_expect(REG_REQUESTS, 32'd10, "REQUESTS after ten more");
+
+    note("registers: FLUSH starts a flush and reads as 0");
+    flush(1'b0, 1'b1);
+    reg_write(REG_CTRL, 32'h2);
+    reg_read(REG_STATUS, value);
+    if (!value[STATUS_FLUSH_DONE])
+      fail("FLUSH_DONE cleared by a CTRL write without FLUSH");
+    flush(1'b0, 1'b1);
+  endtask
+
+  task automatic test_ahb_reset();
+    logic [33:0] pages [$];
+    logic [31:0] rdata;
+    logic [31:0] pattern;
+    int          result;
+    int unsigned value;
+
+    check_registers();
+
+    note("ahb_reset: AHB reset alone in mid-traffic");
+    sched_ready_pct  = 85;
+    read_latency_min = 6;
+    read_latency_max = 30;
+    for (int i = 0; i < 10; i++)
+      pages.push_back(spread_page(i, 2200));
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+    push_mixed(pages, 6000, 40, 20, 30);
+    for (int n = 0; n < 6; n++) begin
+      reg_write(REG_HOT_THRESHOLD, 4 + n);
+      reg_write(REG_AGING_PERIOD, 32'h0020_0000 + n);
+      reg_write(REG_SKETCH_SELECT, $urandom_range(2047));
+      wait_cycles($urandom_range(300, 50));
+      pattern = $urandom_range(31);
+      if (n % 2 == 0) begin
+        ahb_reset_then(4, 1'b1, REG_HOT_SELECT, pattern, rdata, result);
+        if (result != AHB_OKAY)
+          fail($sformatf("write in the first cycle after the AHB reset ended with status %0d", result));
+        else
+          cfg_hot_select = pattern[4:0];
+        reg_expect(REG_HOT_SELECT, pattern, "HOT_SELECT written in the first cycle after the AHB reset");
+      end else begin
+        ahb_reset_then(4, 1'b0, REG_HOT_THRESHOLD, 32'd0, rdata, result);
+        if (result != AHB_OKAY || rdata !== 32'(4 + n))
+          fail($sformatf("read in the first cycle after the AHB reset: status %0d data %08h, expected %08h",
+                         result, rdata, 4 + n));
+      end
+      check_config("after the AHB reset");
+    end
+    wait_host_idle();
+    read_counter(REG_REQUESTS, value);
+    if (value != requests_accepted)
+      fail($sformatf("REQUESTS reads %0d, %0d accepted across the AHB resets", value, requests_accepted));
+  endtask
+
+  // resets run
+
+  task automatic restart_traffic(logic [33:0] pages [$]);
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+    push_mixed(pages, 1500, 40, 20, 20);
+  endtask
+
+  task automatic test_resets();
+    logic [33:0] pages [$];
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    int          result;
+    int          length;
+    int          offset;
+    int          status;
+
+    sched_ready_pct  = 85;
+    read_latency_min = 6;
+    read_latency_max = 30;
+    for (int i = 0; i < 10; i++)
+      pages.push_back(spread_page(i, 2400));
+    restart_traffic(pages);
+
+    // measure a write
+    reg_write(REG_HOT_SELECT, 3);
+    length = ahb.last_wait + 2;
+    note($sformatf("resets: a register write takes %0d hclk cycles", length));
+
+    for (int k = 0; k <= length; k++) begin
+      note($sformatf("resets: AHB reset at cycle %0d of a write", k));
+      previous = cfg_threshold;
+      fork
+        ahb.request(1'b1, REG_HOT_THRESHOLD, 32'h100 + k, 3'd2, 1'b1, 2'b10, rdata, status);
+        begin
+          @(negedge hclk);
+          repeat (k)
+            @(posedge hclk);
+          ahb_reset_then(4, 1'b0, REG_HOT_THRESHOLD, 32'd0, rdata, result);
+        end
+      join
+      if (result != AHB_OKAY)
+        fail($sformatf("read in the first cycle after the AHB reset ended with status %0d", result));
+      else if (rdata !== previous && rdata !== 32'h100 + k)
+        fail($sformatf("HOT_THRESHOLD %08h after an AHB reset during its write, expected %08h or %08h",
+                       rdata, previous, 32'h100 + k));
+      cfg_threshold = rdata[15:0];
+      reg_write(REG_HOT_SELECT, k);
+      reg_expect(REG_HOT_SELECT, k, "HOT_SELECT after the AHB reset");
+      check_config("after an AHB reset during a write");
+    end
+
+    for (int n = 0; n < 6; n++) begin
+      note($sformatf("resets: core reset alone, start state %0d", n));
+      wait_cycles($urandom_range(2000, 300));
+      core_reset_at_random_phase(64);
+      wait_ready();
+      wait_host_idle();
+      check_config("after the core reset");
+      reg_expect(REG_STATUS, 32'd0, "STATUS after the core reset");
+      restart_traffic(pages);
+    end
+
+    for (int n = 0; n < 6; n++) begin
+      offset = n * period_ps / 6;
+      note($sformatf("resets: core reset %0d ps after an rck0 edge, mid-traffic", offset));
+      wait_cycles($urandom_range(800, 200));
+      @(posedge rck0);
+      #((offset + 1) * 1ps);
+      core_reset_pulse(64);
+      wait_ready();
+      wait_host_idle();
+      check_config("after the core reset");
+      restart_traffic(pages);
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("resets: both resets together, AHB reset %0d hclk cycles into the core reset", n * 9));
+      wait_cycles($urandom_range(800, 200));
+      fork
+        core_reset_at_random_phase(64);
+        begin
+          repeat (n * 9)
+            @(posedge hclk);
+          ahb_reset_then(4, 1'b0, REG_ID, 32'd0, rdata, result);
+          if (result == AHB_OKAY && rdata !== ID_VALUE)
+            fail($sformatf("ID read %08h in the first cycle after both resets", rdata));
+          if (result != AHB_OKAY && result != AHB_ERROR)
+            fail($sformatf("read in the first cycle after both resets ended with status %0d", result));
+        end
+      join
+      wait_ready();
+      wait_host_idle();
+      check_config("after both resets");
+      restart_traffic(pages);
+    end
+    wait_host_idle();
+  endtask
+
+  // sketch run
+
+  logic [33:0] perfect_page [512];
+
+  function automatic int gf2_rank(logic [8:0] rows [9]);
+    logic [8:0] m [9];
+    int         rank;
+    int         pivot;
+    logic [8:0] tmp;
+    m    = rows;
+    rank = 0;
+    for (int bit_index = 8; bit_index >= 0; bit_index--) begin
+      pivot = -1;
+      for (int r = rank; r < 9; r++)
+        if (pivot < 0 && m[r][bit_index])
+          pivot = r;
+      if (pivot < 0)
+        continue;
+      tmp      = m[pivot];
+      m[pivot] = m[rank];
+      m[rank]  = tmp;
+      for (int r = 0; r < 9; r++)
+        if (r != rank && m[r][bit_index])
+          m[r] ^= m[rank];
+      rank++;
+    end
+    return rank;
+  endfunction
+
+  // The hash is linear, so a 9-bit page subspace on which every row's hash is
+  // one to one gives 512 pages that reach every counter exactly once.
+  task automatic build_perfect_set();
+    int          bits [9];
+    logic [8:0]  rows [9];
+    bit          good;
+    bit          used [28];
+    logic [33:0] base;
+    logic [33:0] page;
+    int          tries;
+    tries = 0;
+    do begin
+      tries++;
+      foreach (used[i])
+        used[i] = 1'b0;
+      for (int k = 0; k < 9; k++) begin
+        do
+          bits[k] = $urandom_range(27);
+        while (used[bits[k]]);
+        used[bits[k]] = 1'b1;
+      end
+      good = 1'b1;
+      for (int r = 0; r < 4; r++) begin
+        for (int k = 0; k < 9; k++)
+          rows[k] = hash_mask[r][bits[k]];
+        if (gf2_rank(rows) != 9)
+          good = 1'b0;
+      end
+    end while (!good && tries < 10_000);
+    if (!good) begin
+      fail("no page subspace maps onto every sketch counter");
+      finish_run();
+    end
+    base = {cfg_region, 28'($urandom)};
+    for (int k = 0; k < 9; k++)
+      base[bits[k]] = 1'b0;
+    for (int v = 0; v < 512; v++) begin
+      page = base;
+      for (int k = 0; k < 9; k++)
+        if (v[k])
+          page[bits[k]] = 1'b1;
+      perfect_page[sketch_index(0, page)] = page;
+    end
+    note($sformatf("sketch: page set found after %0d tries", tries));
+  endtask
+
+  task automatic test_sketch();
+    logic [33:0]     pages [$];
+    logic [33:0]     hammer;
+    logic [33:0]     idle_page;
+    logic [15:0]     value;
+    logic [31:0]     status;
+    int unsigned     drops;
+    longint unsigned sweep_start;
+    longint signed   start;
+    int              sweep_period;
+    int              index;
+    int              stall;
+    longint unsigned reads_before;
+
+    sched_ready_pct  = 100;
+    read_latency_min = 8;
+    read_latency_max = 16;
+
+    note("sketch: exact counts with aging stopped");
+    reg_write(REG_AGING_PERIOD, 0);
+    reg_write(REG_HOT_THRESHOLD, 20);
+    set_ctrl(1'b0, 1'b1);
+    sketch_tracking = 1'b1;
+    build_perfect_set();
+    for (int i = 0; i < 24; i++)
+      pages.push_back(perfect_page[(i * 97 + 11) % 512]);
+    foreach (pages[i])
+      heat(pages[i], 21 + (i * 7) % 24);
+    hammer = perfect_page[300];
+    heat(hammer, 600);
+    for (int i = 0; i < 8; i++)
+      heat(make_page(9'($urandom_range(511)), 19'($urandom)), i % 5 + 1);
+    wait_host_idle();
+    set_ctrl(1'b0, 1'b0);
+    idle_page = perfect_page[301];
+    heat(idle_page, 10);
+    wait_host_idle();
+    read_counter(REG_SKETCH_DROPS, drops);
+    if (drops != 0)
+      fail($sformatf("SKETCH_DROPS reads %0d with aging stopped", drops));
+    foreach (pages[i])
+      check_sketch_page(pages[i]);
+    check_sketch_page(hammer);
+    check_sketch_page(idle_page);
+    check_hot_list();
+
+    note("sketch: one halving sweep with no updates");
+    reg_write(REG_AGING_PERIOD, 1500);
+    do
+      reg_read(REG_STATUS, status);
+    while (!status[STATUS_SWEEP_BUSY]);
+    do
+      reg_read(REG_STATUS, status);
+    while (status[STATUS_SWEEP_BUSY]);
+    reg_write(REG_AGING_PERIOD, 0);
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 512; c++)
+        sketch[r][c] = sketch[r][c] >> 1;
+    foreach (pages[i])
+      check_sketch_page(pages[i]);
+    check_sketch_page(hammer);
+    check_hot_list();
+    sketch_tracking = 1'b0;
+
+    note("sketch: core reset clears the sketch and the hot list");
+    core_reset_at_random_phase(64);
+    wait_ready();
+    check_sketch_page(hammer);
+    check_hot_list();
+
+    note("sketch: every counter set to 1");
+    reg_write(REG_AGING_PERIOD, 0);
+    reg_write(REG_HOT_THRESHOLD, 16'hFFFF);
+    set_ctrl(1'b0, 1'b1);
+    for (int c = 0; c < 512; c++)
+      push_read(page_line_addr(perfect_page[c], c % 64));
+    wait_host_idle();
+    for (int r = 0; r < 4; r++) begin
+      read_sketch(r, 9'($urandom_range(511)), value);
+      if (value != 16'd1)
+        fail($sformatf("sketch row %0d reads %0d after one update of every counter", r, value));
+    end
+
+    // Each counter takes one update between two halvings, so it stays at 1
+    // whatever their order. Updates follow the counter index in one of two
+    // orders, so that they pass each word close to its halving whether a word
+    // holds four consecutive counters or four counters 128 apart.
+    sweep_period = 1536;
+    reg_write(REG_AGING_PERIOD, sweep_period);
+    do
+      reg_read(REG_STATUS, status);
+    while (status[STATUS_SWEEP_BUSY]);
+    do
+      reg_read(REG_STATUS, status);
+    while (!status[STATUS_SWEEP_BUSY]);
+    sweep_start = cycle - 4;
+    note($sformatf("sketch: halving sweep seen at edge %0d", sweep_start));
+    for (int j = 0; j < 32; j++) begin
+      start = longint'(sweep_start) + j * sweep_period + (j % 16) - 12;
+      while (longint'(cycle) < start - 8)
+        @(posedge core_clk);
+      push_idle(int'(start - longint'(cycle)) - 2);
+      for (int n = 0; n < 512; n++) begin
+        index = (j < 16) ? n : {n[1:0], n[8:2]};
+        push_read(page_line_addr(perfect_page[index], (n + j) % 64));
+        push_idle(1);
+      end
+      while (host_queue.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(48);
+      if (j % 8 == 7)
+        note($sformatf("sketch: sweep %0d, updates from edge %0d", j, start));
+      for (int q = 0; q < 8; q++) begin
+        index = (j * 37 + q * 67) % 512;
+        read_sketch(q % 4, 9'(index), value);
+        if (value != 16'd1)
+          fail($sformatf("sweep %0d: row %0d counter %0d reads %0d, one update and one halving from 1 give 1",
+                         j, q % 4, index, value));
+      end
+      stall = int'(longint'(cycle) - (longint'(sweep_start) + (j + 1) * sweep_period + ((j + 1) % 16) - 12));
+      if (stall > -16)
+        fail($sformatf("sweep %0d: counter reads ran %0d cycles into the next sweep's updates", j, stall + 16));
+    end
+    reg_write(REG_AGING_PERIOD, 0);
+    read_counter(REG_SKETCH_DROPS, drops);
+    if (drops != 0)
+      fail($sformatf("SKETCH_DROPS reads %0d, with updates every other cycle", drops));
+    for (int i = 0; i < 16; i++) begin
+      index = $urandom_range(511);
+      read_sketch(i % 4, 9'(index), value);
+      if (value != 16'd1)
+        fail($sformatf("row %0d counter %0d reads %0d after the sweeps", i % 4, index, value));
+    end
+
+    note("sketch: 200 reads held by the scheduler");
+    set_ctrl(1'b0, 1'b0);
+    hold_reads   = 1'b1;
+    reads_before = cmd_reads;
+    for (int i = 0; i < 200; i++)
+      push_read(dram_line(17'(3000 + i)));
+    for (int w = 0; w < 2000 && cmd_reads < reads_before + 200; w++)
+      @(posedge core_clk);
+    if (cmd_reads < reads_before + 200)
+      fail($sformatf("the block stopped offering reads with %0d held by the scheduler", cmd_reads - reads_before));
+    hold_reads = 1'b0;
+    wait_host_idle();
+
+    note("sketch: a burst of returned reads while a write is accepted every cycle");
+    hold_reads   = 1'b1;
+    reads_before = cmd_reads;
+    for (int i = 0; i < 64; i++)
+      push_read(dram_line(17'(3000 + i)));
+    for (int i = 0; i < 400; i++)
+      push_write(dram_line(17'(4000 + i)));
+    for (int i = 0; i < 200; i++) begin
+      push_read(dram_line(17'(5000 + i)));
+      push_write(dram_line(17'(6000 + i)));
+    end
+    for (int w = 0; w < 2000 && cmd_reads < reads_before + 64; w++)
+      @(posedge core_clk);
+    wait_cycles(40);
+    hold_reads = 1'b0;
+    wait_host_idle();
+    note($sformatf("sketch: at most %0d writes waited for their completions", max_writes_open));
+  endtask
+
+  // Give each test its own process. Verilator copies every task into its
+  // caller, and a single process holding all tests takes twenty minutes to build.
+  bit up = 1'b0;
+
+  initial begin
+    wait (options_done);
+    bring_up();
+    up = 1'b1;
+    if (!(test_name inside {"workload", "random", "copy_window", "same_set", "dir_row", "victim_race",
+                            "lanes", "flush", "core_reset", "ahb_reset", "resets", "sketch"})) begin
+      fail($sformatf("unknown test %0s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "random") begin
+      test_random();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "copy_window") begin
+      test_copy_window();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "same_set") begin
+      test_same_set();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "dir_row") begin
+      test_dir_row();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "victim_race") begin
+      test_victim_race();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "lanes") begin
+      test_lanes();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "flush") begin
+      test_flush();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "ahb_reset") begin
+      test_ahb_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "resets") begin
+      test_resets();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (up);
+    if (test_name == "sketch") begin
+      test_sketch();
+      end_test();
+    end
+  end
+
+endmodule
