@@ -67,7 +67,8 @@ request offered in the same cycle. It is low:
 * for two consecutive cycles for each directory row write (a fill, an
   invalidate or a dirty mark);
 * for one cycle for each directory set that a copy slot reads at its choice
-  or that the flush walk reads, since the directory SRAMs have one port;
+  or that the flush walk reads, since the directory SRAMs have one port (only
+  when a request was offered in the cycle before);
 * while the write-completion queue has no free entry, so that every accepted
   write owns its completion entry;
 * while the pipeline is full behind a command that the scheduler has not
@@ -123,7 +124,7 @@ Port                        Dir   Bits  Meaning
 ==========================  ====  ====  ==========================================
 
 Once offered, a command stays on the link unchanged until the scheduler
-accepts it. A demand request that finds the pipeline and the link free is
+accepts it. Read beats that arrive for no outstanding read are dropped. A demand request that finds the pipeline and the link free is
 offered in the cycle after edge 4, counting its acceptance as edge 0, so a
 ready scheduler accepts it at edge 5.
 
@@ -136,9 +137,11 @@ The scheduler must keep these rules, which the block relies on:
   of its subchannel in the two cycles after edges ``t+2`` and ``t+3``.
 
 At most 32 reads a subchannel are outstanding, counted from the edge at which
-the scheduler accepts the read to the edge at which its beat 1 is taken from
-the read lane. The block offers no further read to a subchannel at that limit,
-so the full request rate holds for read latencies up to 64 cycles.
+the scheduler accepts the read to the ``core_clk`` edge at which its beat 1
+leaves the lane's FIFO. That edge comes at most six ``core_clk`` edges after
+beat 1 is taken at ``rck<s>``. The block offers no further read to a
+subchannel at that limit, so the full request rate holds for read latencies
+(acceptance to beat 1 at the pin) up to 58 cycles.
 
 The block offers the commands of demand requests in the order in which it
 accepted the requests. Copy commands are interleaved with them. Demand commands
@@ -244,6 +247,11 @@ Offset   Name                 Type  Reset        Fields
 0x070    ``HOT_STATE``        RO    —            [15:0] estimate, [17:16] ``P[33:32]``,
                                                  [31] valid
 =======  ===================  ====  ===========  ===========================================
+
+A write of ``FLUSH`` while a flush is running is ignored. ``DIR_WRITES``
+counts row writes (the clear sweep is not counted), ``PROMOTIONS`` counts
+fills as they are written, ``DEMOTIONS`` counts dirty copies as they end, and
+``HITS`` and ``COPY_LINES`` count commands as the scheduler accepts them.
 
 ``FLUSH_DONE`` clears when ``FLUSH`` is written with 1 and rises when the flush
 has ended (see `Flush`_). A write of ``FLUSH`` in the cycle that the flush ends

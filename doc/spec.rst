@@ -128,9 +128,16 @@ Edge   Stage
 
 An uncontended request is therefore on the command port four cycles after it
 is accepted, one under the bound of five. The spare cycle is kept for a wire
-stage if placement needs it. When the scheduler holds a command, the pipeline
-stops behind it and ``host_req_ready`` falls. A directory read that is in
-flight when the pipeline stops is read again, so its result is never lost.
+stage if placement needs it. The lookup pipeline never stops. When the
+scheduler holds a command, routed commands wait in a five-entry route queue
+behind the command register, and ``host_req_ready`` falls before the queue can
+overflow. A command counts as offered once it has entered that queue, which
+keeps the order of rule 5.
+
+Write data waits in an eight-entry line buffer in ``hpp_host_if`` from
+acceptance until its two beats leave on the write lane. At full rate a write
+holds its entry for eight edges (four in the pipeline, up to two in the route
+queue, two beats), so eight entries never stall a write stream.
 
 Migration
 ---------
@@ -175,8 +182,20 @@ The migration protocol was model-checked before its RTL was written (see
 7. Flush stops new slots, waits until every slot has finished its copy,
    directory write and drain, then walks the directory. It demotes each dirty
    page through a slot and invalidates each clean one with the same drain.
-   ``FLUSH_DONE`` rises when the walk ends with no slot active. Promoted dirty
+   ``FLUSH_DONE`` rises when the walk ends with no slot active. The walk takes
+   the lowest valid way of a set that no slot holds. Promoted dirty
    data is volatile until demoted, so software flushes before a core reset.
+
+The lowest free slot takes each choice. A slot records page, way and victim
+in the cycle after the decision, then waits until every request in flight has
+been offered before its first copy command, and takes the victim's clean or
+dirty state at the end of that wait, so a dirty mark still in the pipeline is
+seen. An invalid victim needs no invalidate write. A late dirty mark (rule 6)
+is written only when the fill was clean and the write had no directory hit.
+The rotating victim pointer is one for the block and moves to the way after
+each promotion's victim. The starvation count of the command port counts only
+cycles in which a copy command could have gone, and only a copy's win resets
+it.
 
 The copy buffer holds 128 lines shared by the four slots. Bank ``2s+h`` holds
 half ``h`` of the lines of subchannel ``s``, and the check-bit file holds the
