@@ -1,0 +1,434 @@
+Physical design
+===============
+
+The block is placed and routed as one flat level in ASAP7. Synthesis runs in
+OpenROAD-flow-scripts, and every later step is an OpenROAD script of the
+project's own under ``flow/scripts``. Each stage reads the database of the stage
+before it and writes its own, so you can restart a run from the stage that
+changed. Floorplan, macro places, pins and the power grid are derived from the
+synthesized netlist and the LEF views, and found by query, so the same scripts
+serve whatever the RTL becomes until RTL freeze fixes the outline.
+
+Running the flow
+----------------
+
+Run the flow from the project's root. Every output goes to ``build/flow``.
+
+.. code-block:: text
+
+   make -f flow/flow.mk synth        # ORFS synthesis, build/flow/orfs/...
+   make -f flow/flow.mk floorplan    # 2_1 to 2_4
+   make -f flow/flow.mk global_place # 3_1 and 3_2, as far as CI runs
+   make -f flow/flow.mk place        # 3_1 to 3_4
+   make -f flow/flow.mk check        # floorplan and scan targets on 3_4
+   make -f flow/flow.mk image        # build/flow/reports/3_4_dplace.png
+
+``NUM_CORES`` (default 8) sets the thread count of every OpenROAD session, so
+runs repeat. ``HOT_ENTRIES`` (default 16) sets the top parameter of the same
+name. The sources come from ``design.json`` and the constraints from
+``constraints/hpp_func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Database
+     - Script
+     - Step
+   * - ``1_2_yosys.v``
+     - ``flow/config.mk``
+     - Synthesis at the slow corner (``CORNER = WC``), LVT and RVT, with
+       ``DFFHQx4`` barred because it has no scan twin
+   * - ``2_1_floorplan.odb``
+     - ``floorplan.tcl``
+     - Outline, macros, tap cells
+   * - ``2_2_scan.odb``
+     - ``scan_swap.tcl``
+     - ``DFFHQN`` swapped to ``SDFH``, ``SE`` on ``scan_en``
+   * - ``2_3_pdn.odb``
+     - ``pdn.tcl``
+     - Power grid, supply connectivity check
+   * - ``2_4_pins.odb``
+     - ``pins.tcl``
+     - Pins, clear of the supply straps
+   * - ``3_1_gplace.odb``
+     - ``global_place.tcl``
+     - Lane regions, port buffers, fanout trees, timing-driven global
+       placement
+   * - ``3_2_stitch.odb``
+     - ``scan_stitch.tcl``
+     - Scan chains stitched by location, constraint check
+   * - ``3_3_repair.odb``
+     - ``repair.tcl``
+     - Tie cells, slew and capacitance repair, setup repair
+   * - ``3_4_dplace.odb``
+     - ``detail_place.tcl``
+     - Legal placement, setup repair of what legalization lost, placed
+       timing and cell reports
+
+A stage fails, and writes no database, on any of these: a constraint that
+names nothing, a macro that overlaps another or breaks the edge rule, a supply
+pin left unconnected, a port without a place, an unconstrained endpoint after
+stitching, or more than a quarter of the cells in SLVT.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist. The script adds the cell area,
+counting every flop at the size of its scan twin, to the area of the 13 macros
+(13,247 um2), divides by the 56% starting utilization and takes a 1.6:1
+rectangle. The height is rounded up to two rows (0.54 um) and the width to two
+sites (0.108 um).
+
+The directory ways are 84 um tall and stand over copy pair 0, which sits on the
+lane band, so the core can never be lower than the lane band, a copy bank, a
+3.2 um channel and a directory way:
+
+.. code-block:: text
+
+   least height = 20.0 + 46.8 + 3.2 + 84.0 = 154.0 um
+
+Where the area alone gives a lower core, the height is set to 154.44 um and
+the width is cut to keep 56%. The die adds 1.08 um (four rows) on every side
+of the core, so that the outer rails get their vias and the pins stay clear of
+the core grid. All places below count from the core's lower-left corner, which
+is at (1.08, 1.08) in the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - First synthesis of the RTL
+     - Value
+   * - Cells, flops
+     - 68,648, 15,868
+   * - Cell area with scan flops
+     - 10,672 um2
+   * - Macro area
+     - 13,247 um2
+   * - Core
+     - 261.036 x 163.620 um (aspect 1.60)
+   * - Utilization at the floorplan
+     - 56.0%
+
+The outline is fixed at RTL freeze. Until then it follows each synthesis.
+
+Macro placement
+---------------
+
+Every SRAM has its signal and supply pins on M4. The signal pins sit on the
+west edge of the LEF view, so ``R0`` faces them west and ``MY`` faces them
+east. No macro is rotated. A macro is either flush with a core edge (less than
+one row away) or at least 14 um from it, so that no short rows without taps
+form along the edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Master
+     - Width (um)
+     - Height (um)
+     - Instances
+   * - ``fakeram_256x128``
+     - 16.720
+     - 84.000
+     - 4 directory ways
+   * - ``fakeram7_64x256``
+     - 33.250
+     - 46.800
+     - 4 copy-buffer banks
+   * - ``fakeregfile_128x64``
+     - 8.360
+     - 33.600
+     - 4 sketch rows, 1 check-bit file
+
+The script finds each macro by its master and the index in its instance name
+(``u_lookup.g_way[w].u_dir_ram.u_macro`` and so on) and places it by rule. The
+core width ``W`` and height ``H`` are those of the outline. Each origin is
+snapped to the M4 pitch (0.048 um) in y, so the macro pins sit on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 29 29
+
+   * - Instance
+     - Orient
+     - Rule (lower-left)
+     - First synthesis (x0, y0 to x1, y1)
+   * - ``u_lookup.g_way[w]``, w = 0 to 3
+     - ``MY``
+     - x = 14 + 23.22 w, flush north
+     - way 0: 14.000, 79.608 to 30.720, 163.608
+   * - ``u_migrate.g_bank[0]``
+     - ``R0``
+     - x = W/2 - 43, y = 20
+     - 87.518, 19.992 to 120.768, 66.792
+   * - ``u_migrate.g_bank[1]``
+     - ``MY``
+     - against bank 0
+     - 120.768, 19.992 to 154.018, 66.792
+   * - ``u_migrate.g_bank[2]``
+     - ``R0``
+     - x = W - 74.5, y = 20
+     - 186.536, 19.992 to 219.786, 66.792
+   * - ``u_migrate.g_bank[3]``
+     - ``R0``
+     - flush east, y = 20
+     - 227.786, 19.992 to 261.036, 66.792
+   * - ``u_migrate.u_check_ram``
+     - ``R0``
+     - centred between the pairs, y = 20
+     - 166.097, 19.992 to 174.457, 53.592
+   * - ``u_sketch.g_row[r]``, r = 0 to 3
+     - ``R0``
+     - x = 113.38 + 14.86 r, centred between the copy buffer and the host band
+     - row 0: 113.380, 91.416 to 121.740, 125.016
+
+The directory ways step by 23.22 um, so each way leaves a 6.5 um channel east
+of its pins for its part of the tag compare and the SRAM input buffers. The
+four ways end at x = 100.4, and their channels at 106.9. Copy bank 0 and 1 stand
+back to back with their pins outward. Bank 3 is flush with the east edge, so
+both banks of pair 1 face west, with an 8 um channel between them. The
+check-bit file stands in the gap between the pairs, which it shares with the
+pins of banks 1 and 2.
+
+The remaining area holds the logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Region
+     - Place (um)
+     - Content
+   * - Lane band
+     - y 0 to 20, full width
+     - Subchannel 0 in the west half, subchannel 1 in the east half
+   * - West strip
+     - x 0 to 14, above the lane band
+     - Scheduler and AHB pins and registers
+   * - Host band
+     - x 107 to W, y H - 14 to H
+     - Host request and response pins and registers
+   * - Centre
+     - between the macro groups
+     - Lookup, command, migration control, hot list, response merge
+
+The lane band is the only placement region. During global placement each read
+lane (``u_rd_lane<s>``) and write lane (``u_wr_lane<s>``) is held in the half
+of the band of its subchannel, because the read window leaves about 190 ps from
+pin to capture flop. The region is removed before legalization, since the
+detailed placer would keep the port and repair buffers out of it. The other
+regions are where the placer puts the logic when left to the pins and macros.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 18 30
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span (um)
+   * - South
+     - ``phy_rd<s>_*``, ``phy_wr<s>_*``, ``rck<s>``, ``tck<s>``
+     - M5, M7
+     - subchannel 0 in x 1 to W/2 - 1, subchannel 1 in x W/2 + 1 to W - 1
+   * - North
+     - ``host_req_*``, then ``host_rsp_*``
+     - M5, M7
+     - x 107.9 to W - 1
+   * - West
+     - ``ahb_*``, ``hclk`` (y 24 to 90), ``sched_*`` (y 94 to H - 14)
+     - M4, M6
+     - as listed
+   * - East
+     - ``core_clk``, ``core_rst_n``, ``scan_*``
+     - M4, M6
+     - y 72.8 to H - 14, above copy pair 1
+
+On the north and south edges the pins keep the order given below. They
+alternate between M5 and M7, and each takes the first free track at or after
+its share of the edge, clear of the supply straps and two pitches from the last
+pin on its layer.
+
+The PHY sees each subchannel as one group of 580 pins, from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Position
+     - Pins
+   * - 1 to 288
+     - ``phy_rd<s>_data[7:0]``, ``phy_wr<s>_data[7:0]``,
+       ``phy_rd<s>_data[15:8]``, ``phy_wr<s>_data[15:8]``, and so on to byte 17,
+       lowest bit first
+   * - 289 to 292
+     - ``phy_rd<s>_valid``, ``rck<s>``, ``tck<s>``, ``phy_wr<s>_valid``
+   * - 293 to 580
+     - bytes 18 to 35 of both lanes in the same interleave
+
+Subchannel 0 takes the west half of the edge and subchannel 1 the east half,
+so ``rck<s>``, ``tck<s>`` and the two valid bits sit at the middle of their
+half. On the north edge the request pins come first (``valid``, ``ready``,
+``write``, ``addr[45:0]``, ``tag[7:0]``, ``wdata[575:0]``), then the response
+(``valid``, ``write``, ``tag[7:0]``, ``rdata[575:0]``), each bus lowest bit
+first.
+
+Power grid
+----------
+
+The grid uses M1 to M7 only. The M7 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Direction
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - horizontal
+     - rails on the rows
+   * - M5
+     - 0.120
+     - 5.4
+     - vertical
+     - core straps, VSS 0.192 um from VDD
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal
+     - core straps
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+     - block supply pins
+   * - M5 (macros)
+     - 0.120
+     - 3.0
+     - vertical
+     - across each macro's M4 supply rails, tied to M6
+
+The vias between M6 and M7 are placed at a cut pitch of 0.08 um, because the
+default arrays break the 45 nm cut spacing of V6. The grid stage checks both
+nets with ``check_power_grid`` and fails if any instance has a supply pin
+without a net. The static drop limit is 3% per rail at 4 mW per SRAM (an
+estimate, since the views carry no power).
+
+Scan
+----
+
+Flops are swapped after the floorplan. ``DFFHQNx<n>`` becomes ``SDFHx<n>`` of
+the same threshold voltage, with ``D``, ``CLK`` and ``QN`` kept and ``SE`` tied
+to ``scan_en``. ``SDFH`` has only ``QN``, like the flop it replaces, so the
+function is unchanged, but every chain stage inverts: the value at
+``scan_out[c]`` is the value shifted in at ``scan_in[c]`` inverted once per flop
+of the chain. The swap stops on any register without a scan twin (a flop with
+asynchronous reset, a latch or ``DFFHQx4``). The twelve ICG clock gates take
+``scan_en`` on ``SE`` in the RTL already, and the swap connects any that
+does not.
+
+After global placement the flops are grouped by the clock that reaches their
+``CLK`` pin, and the 16 chains are shared out by flop count with at least one a
+domain. Within a domain the flops are ordered along a serpentine of 10 um
+bands (west to east, then east to west) and cut into equal chains. A chain
+never ends on a synchronizer flop (``*sync*.stage_q``), because its output
+would then leave the block unsynchronized. Each ``scan_in`` port gets a
+``BUFx2`` at the first flop of its chain, and each ``scan_out`` port one at the
+last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Flops in the domain
+   * - 0 to 10
+     - ``core_clk``
+     - 1,170 to 1,172
+     - 12,890
+   * - 11, 12
+     - ``rck0``
+     - 724
+     - 1,448
+   * - 13, 14
+     - ``rck1``
+     - 724
+     - 1,448
+   * - 15
+     - ``hclk``
+     - 82
+     - 82
+
+The scan ports are constrained by chain clock in the SDC, so if a new netlist
+changes this share-out, both SDC files must change with it.
+``build/flow/reports/scan_chains.txt`` lists every chain in shift order, for
+the shift simulation.
+
+Placement
+---------
+
+Placement runs at the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints, their 5% derates and the 10% derate on the SRAMs. Before placing,
+the script removes the synthesis buffers, buffers every port, and builds fanout
+trees on nets of more than 24 pins. Repair after placement works without SLVT
+for slew and capacitance, and with SLVT for setup. Setup is repaired once more
+after legalization, which otherwise costs about 50 ps on the worst path.
+
+``scan_en`` is left free in the flow, so that shift paths are timed and
+repaired with the functional ones. The enable only switches in shift mode, so
+the flow bounds it with ``set_max_delay 7000 -from [get_ports scan_en]`` (the
+shift budget). This bound is the flow's own. Sign-off holds ``scan_en`` at 0 in
+``func`` and times it in ``shift``.
+
+The write-lane paths (groups ``tck0`` and ``tck1``) cannot be judged before the
+clock tree. With ideal clocks ``tck`` arrives at its pin at time 0, while the
+data carries the flop and its output buffer, so these groups show a few hundred
+picoseconds of negative slack that the lane tree removes. Setup repair
+therefore leaves the ``phy_wr*`` ports out, and you should read the placed
+timing by group.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's settings
+to the floorplan and scan targets. It prints a line for each item and ends
+with ``check_floorplan: pass``, or with the number of failures and exit code 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - Outline
+     - Utilization at the floorplan within one point of 56%, core aspect
+       1.5 to 1.7
+   * - Macros
+     - 13 macros, ``R0`` or ``MY``, fixed, no overlap, flush with each core
+       edge or at least 14 um from it
+   * - Pins
+     - Every signal port placed on its interface's edge, the south pins of each
+       subchannel in PHY order
+   * - Layers
+     - Pins, supply wires and the flow's routing settings within M1 to M7
+   * - Chains
+     - 16 chains, each traced from ``scan_in[c]`` through ``SI`` and ``QN`` to
+       ``scan_out[c]`` on the clock that the SDC gives its ports, every scan
+       flop on exactly one chain, no chain ending on a synchronizer flop
+
+Run it with ``make -f flow/flow.mk check``. To check another database, set
+``CHECK_ODB`` and run ``openroad -exit scripts/check_floorplan.tcl`` with the
+flow's environment.

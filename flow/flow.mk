@@ -1,0 +1,105 @@
+# Implementation flow for hpp
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+NUM_CORES ?= 8
+HOT_ENTRIES ?= 16
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_ROOT FLOW_BUILD NUM_CORES
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export SDC_FUNC ?= $(FLOW_ROOT)/constraints/hpp_func.sdc
+
+# Synthesis through ORFS
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/hpp/base
+export SYNTH_NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
+RTL_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell jq -r '.files[]' $(FLOW_ROOT)/design.json))
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/orfs \
+	NUM_CORES=$(NUM_CORES) \
+	HOT_ENTRIES=$(HOT_ENTRIES) \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	SDC_FILE=$(SDC_FUNC) \
+	VERILOG_FILES="$(RTL_FILES)"
+
+# Libraries and views for the stages
+VT_FLAVOURS = LVT RVT SLVT
+MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeram7_64x256
+corner_libs = $(foreach vt,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))
+export LIBS_SS := $(call corner_libs,SS)
+export LIBS_FF := $(call corner_libs,FF)
+export MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+STAGE_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+STAGE_COMMON = $(STAGE_SCRIPTS)/load.tcl $(SDC_FUNC)
+
+define run_stage
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	cd $(FLOW_BUILD) && openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/$(1).log $(STAGE_SCRIPTS)/$(2)
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan global_place place check image clean-place clean-floorplan
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(FLOW_ROOT)/flow/config.mk $(SDC_FUNC) $(RTL_FILES)
+	mkdir -p $(FLOW_BUILD)/orfs
+	cd $(FLOW_BUILD) && $(ORFS_MAKE) synth
+
+floorplan: $(FLOW_BUILD)/2_4_pins.odb
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(STAGE_SCRIPTS)/floorplan.tcl $(STAGE_COMMON)
+	$(call run_stage,2_1_floorplan,floorplan.tcl)
+
+$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(STAGE_SCRIPTS)/scan_swap.tcl $(STAGE_COMMON)
+	$(call run_stage,2_2_scan,scan_swap.tcl)
+
+$(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb $(STAGE_SCRIPTS)/pdn.tcl $(STAGE_COMMON)
+	$(call run_stage,2_3_pdn,pdn.tcl)
+
+$(FLOW_BUILD)/2_4_pins.odb: $(FLOW_BUILD)/2_3_pdn.odb $(STAGE_SCRIPTS)/pins.tcl $(STAGE_COMMON)
+	$(call run_stage,2_4_pins,pins.tcl)
+
+# Global placement with the chains stitched, as far as CI runs the flow
+global_place: $(FLOW_BUILD)/3_2_stitch.odb
+
+place: $(FLOW_BUILD)/3_4_dplace.odb
+
+$(FLOW_BUILD)/3_1_gplace.odb: $(FLOW_BUILD)/2_4_pins.odb $(STAGE_SCRIPTS)/global_place.tcl $(STAGE_COMMON)
+	$(call run_stage,3_1_gplace,global_place.tcl)
+
+$(FLOW_BUILD)/3_2_stitch.odb: $(FLOW_BUILD)/3_1_gplace.odb $(STAGE_SCRIPTS)/scan_stitch.tcl $(STAGE_COMMON)
+	$(call run_stage,3_2_stitch,scan_stitch.tcl)
+
+$(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_stitch.odb $(STAGE_SCRIPTS)/repair.tcl $(STAGE_COMMON)
+	$(call run_stage,3_3_repair,repair.tcl)
+
+$(FLOW_BUILD)/3_4_dplace.odb: $(FLOW_BUILD)/3_3_repair.odb $(STAGE_SCRIPTS)/detail_place.tcl $(STAGE_COMMON)
+	$(call run_stage,3_4_dplace,detail_place.tcl)
+
+# Floorplan and scan targets on the placed design
+check: $(FLOW_BUILD)/3_4_dplace.odb
+	cd $(FLOW_BUILD) && CHECK_ODB=$(FLOW_BUILD)/3_4_dplace.odb openroad -exit -no_splash \
+		-threads $(NUM_CORES) -log logs/check_floorplan.log $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Draw the layout with headless Qt
+image: $(FLOW_BUILD)/3_4_dplace.odb
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/image.log $(STAGE_SCRIPTS)/image.tcl
+
+clean-place:
+	rm -f $(FLOW_BUILD)/3_*.odb
+
+clean-floorplan: clean-place
+	rm -f $(FLOW_BUILD)/2_*.odb
