@@ -285,15 +285,23 @@ whose index ``h_r(P)`` is the XOR of the constants ``M_r[i]`` over the bits
 An update adds 1 to each of the four counters, saturating at 65,535. Its
 estimate is the least of the four new values. When the estimate reaches
 ``HOT_THRESHOLD`` the page is offered to the hot list. If the page is listed,
-its estimate is replaced. Otherwise it takes a free entry, or replaces the
-entry with the lowest estimate if that estimate is lower than its own.
+its estimate is replaced. Otherwise it takes the free entry with the lowest index, or replaces the
+entry with the lowest estimate (the highest index among equals) if that
+estimate is lower than its own. The slots are offered the entry with the
+highest estimate (the lowest index among equals).
 
 Every ``AGING_PERIOD`` cycles a halving sweep shifts every counter right by one
 bit. The sweep takes one cycle in eight from the updates while it runs (1,024
 cycles). An update and a halving of the same counter take effect in the order
-of their cycles, so neither is lost. The update queue holds two updates; an
-update that finds it full is dropped and counted in ``SKETCH_DROPS``. The
-hot list is not aged.
+of their cycles, so neither is lost. The update queue holds two updates. An
+update is dropped and counted in ``SKETCH_DROPS`` when the queue holds two and
+none leaves in that cycle, so a sweep under a full update stream drops about
+126 updates. The hot list is not aged.
+
+Sweeps start exactly ``AGING_PERIOD`` cycles apart, or back to back when the
+period is under 1,024 cycles. Writing 0 stops new sweeps and lets a running
+one finish. No sweep starts during the clear sweep after reset. Aging runs
+whether or not ``SKETCH_EN`` is set.
 
 Copy slots
 ~~~~~~~~~~

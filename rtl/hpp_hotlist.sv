@@ -177,10 +177,9 @@ module hpp_hotlist #(
   end
 
   // Update a listed page, else fill a free entry, else replace a lower one.
-  // Listing was found a cycle early and only the entry changed at the last
-  // edge (a replacement or a removal) can alter it. The offer beats the lowest
-  // entry exactly when it beats any entry, so the late lowest-entry vector
-  // only steers the write.
+  // Listing comes from the offer stage, and only a replacement or a removal at
+  // the last edge can change it. An offer beats the lowest entry exactly when
+  // it beats some entry, so the late lowest-entry vector only steers the write.
   assign listed = (offer_listed_q & !(offer_on_lowest_q & replaced_q) & !(offer_on_candidate_q & removed_q)) | (offer_repeat_q & wrote_new_q);
   assign any_free = |first_free;
   assign beats_lowest = |count_above;

@@ -64,14 +64,14 @@ module hpp_sketch (
   logic [8:0]   issue_index [ROWS];
   logic [8:0]   update_index [ROWS];
 
-  // Access stage: address at the register files
+  // Access stage
   logic         access_valid_q;
   operation_t   access_op_q;
   logic [8:0]   access_index_q [ROWS];
   logic [33:0]  access_page_q;
   logic         access_read;
 
-  // Merge stage: read data, bypass and arithmetic
+  // Merge stage
   logic         merge_valid_q;
   operation_t   merge_op_q;
   logic [8:0]   merge_index_q [ROWS];
@@ -85,7 +85,7 @@ module hpp_sketch (
   logic [15:0]  next_count [ROWS];
   logic [63:0]  result_word [ROWS];
 
-  // Write stage: word and mask at the register files
+  // Write stage
   logic         write_valid_q;
   operation_t   write_op_q;
   logic [6:0]   write_word_q [ROWS];
@@ -291,7 +291,6 @@ module hpp_sketch (
   // Merge stage
   assign merge_writes = merge_valid_q & (merge_op_q != OP_PROBE);
 
-  // Compare word addresses a cycle early so the merge mux selects straight from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_valid_q <= 1'b0;
@@ -300,6 +299,7 @@ module hpp_sketch (
     end
   end
 
+  // Compare word addresses a cycle early so the merge mux selects straight from flops
   always_ff @(posedge clk) begin
     merge_op_q <= access_op_q;
     merge_page_q <= access_page_q;

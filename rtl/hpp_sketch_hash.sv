@@ -7,12 +7,20 @@ module hpp_sketch_hash #(
   output logic [8:0]  index
 );
 
-  localparam logic [15:0] MULTIPLIER [4] = '{16'h02D5, 16'h01B3, 16'h03A7, 16'h00CB};
+  // Multiplier C_r of this row
+  function automatic int row_multiplier();
+    case (ROW)
+      0: return 32'h2D5;
+      1: return 32'h1B3;
+      2: return 32'h3A7;
+      default: return 32'h0CB;
+    endcase
+  endfunction
 
   // Constant M_r[i] for page bit i
   function automatic logic [8:0] page_bit_constant(input int bit_number);
     logic [15:0] product;
-    product = 16'((bit_number + 1) * int'(MULTIPLIER[ROW]));
+    product = 16'((bit_number + 1) * row_multiplier());
     return product[8:0] ^ product[15:7];
   endfunction
 
