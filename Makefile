@@ -4,31 +4,37 @@ include flow/flow.mk
 
 CONFIG := signoff/hpp.toml
 SIGNOFF_CORES ?= 8
+GPLACE_ODB := $(FLOW_BUILD)/3_2_stitch.odb
 
-.PHONY: all test ci bench function model xprop early signoff clean
+.PHONY: all test ci function xprop gplace-check early model clean
 
 all: place
 
 # Test command of the repository
 test: ci
 
-ci: function place check early
+ci: function xprop gplace-check early
 
 # Bench, design and mutants on the RTL
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
 
-# Constraints and taps on the placed database
-early: $(FLOW_BUILD)/3_4_dplace.odb
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/3_4_dplace.odb --out build/signoff/early
+# Four-state reset simulation
+xprop:
+	sh tests/xprop/run.sh
+
+# Floorplan and scan targets after global placement and stitching
+gplace-check: $(GPLACE_ODB)
+	cd $(FLOW_BUILD) && CHECK_ODB=$(GPLACE_ODB) openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/check_gplace.log $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Constraints and taps on the globally placed database
+early: $(GPLACE_ODB)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GPLACE_ODB) --out build/signoff/early
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
-
-# Four-state reset simulation
-xprop:
-	sh tests/xprop/run.sh
 
 clean:
 	rm -rf build/*
