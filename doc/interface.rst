@@ -295,8 +295,8 @@ bit. The sweep takes one cycle in eight from the updates while it runs (1,024
 cycles). An update and a halving of the same counter take effect in the order
 of their cycles, so neither is lost. The update queue holds two updates. An
 update is dropped and counted in ``SKETCH_DROPS`` when the queue holds two and
-none leaves in that cycle, so a sweep under a full update stream drops about
-126 updates. The hot list is not aged.
+none leaves in that cycle, so a sweep under a full update stream drops 126
+or 127 updates, depending on the queue's state when it starts. The hot list is not aged.
 
 Sweeps start exactly ``AGING_PERIOD`` cycles apart, or back to back when the
 period is under 1,024 cycles. Writing 0 stops new sweeps and lets a running

@@ -53,9 +53,13 @@ read data is taken from the DIMM at edge *t* + 4 of a read accepted at edge
 *t*, when every write accepted before it has landed. A write accepted at edge
 *t* takes its beats at edges *t* + 3 and *t* + 4, and the model writes the line
 into its DIMM then. Lane beats are driven at the falling ``rck`` edge, half a
-period away from the sampling edge. When ``core_rst_n`` falls the model drops
-every command that it has accepted, and while the reset is asserted it sends
-random beats that the block must discard.
+period away from the sampling edge. The model counts each read as outstanding
+from its acceptance to the rising ``rck`` edge that takes its beat 1. When
+``core_rst_n`` falls the model drops every command that it has accepted, and
+while the reset is asserted it sends random beats that the block must discard.
+It takes no command while ``core_rst_n`` is low, including any that the block
+still offers in the four edges after the fall, because the scheduler is reset
+with the block.
 
 Unwritten lines of both DIMMs hold pseudo-random data and check bits derived
 from the line address and the seed, so that a line read from the wrong address
@@ -104,19 +108,29 @@ Command link                           a command stays unchanged until accepted,
                                        subchannel
 Write lanes                            ``phy_wr<s>_valid`` high at exactly *t* + 3 and *t* + 4 for
                                        each write, data held in cycles without a beat
-Forwarded clocks                       every ``tck<s>`` edge on a ``core_clk`` edge, and an edge
-                                       at every ``core_clk`` edge once the block is out of reset
+Forwarded clocks                       every ``tck<s>`` edge on a ``core_clk`` edge, ``tck<s>``
+                                       low whenever ``core_clk`` is low, and an edge at every
+                                       ``core_clk`` edge once the block is out of reset
 ``host_req_ready``                     changes only at ``core_clk`` edges
 Resets                                 ``host_req_ready``, ``host_rsp_valid``,
-                                       ``sched_cmd_valid``, ``phy_wr<s>_valid`` low and ``tck<s>``
-                                       stopped while ``core_rst_n`` is asserted, the valid
-                                       outputs low through the clear sweep, ``host_req_ready``
-                                       rising 256 to 272 edges after ``core_rst_n`` rises
-Control port in a core reset           a transfer started 4 ``hclk`` cycles or more after
-                                       ``core_rst_n`` falls and ending before it rises gets
-                                       ERROR, a transfer waiting when ``core_rst_n`` falls ends
-                                       before it rises, and an OKAY read returns the old or the
-                                       reset value
+                                       ``sched_cmd_valid`` and ``phy_wr<s>_valid`` low, and no
+                                       ``tck<s>`` edge, from the fifth ``core_clk`` edge after
+                                       ``core_rst_n`` falls until it rises, the valid outputs
+                                       low through the clear sweep, ``host_req_ready`` rising
+                                       256 to 272 edges after ``core_rst_n`` rises
+Control port in a core reset           every transfer in every run, judged against the ``hclk``
+                                       edges *F* and *R* after which ``core_rst_n`` last fell
+                                       and rose: ERROR when its address phase is at *R* or
+                                       earlier and it ends at *F* + 5 or later, either response
+                                       when its address phase is at *R* + 1 to *R* + 3, and OKAY
+                                       otherwise. A transfer waiting when ``core_rst_n`` falls
+                                       ends before it rises, and an OKAY read returns the old or
+                                       the reset value
+Outstanding reads                      no read offered to a subchannel that has 32 reads
+                                       outstanding, counted from the scheduler's acceptance to
+                                       the ``rck<s>`` edge that takes beat 1. In a quiet window
+                                       the oldest demand read, once due, is on the link unless
+                                       its subchannel had 32 outstanding at the edge before
 AHB responses                          ERROR takes exactly two cycles, IDLE and BUSY get a
                                        zero-wait OKAY, no transfer waits more than 400 ``hclk``
                                        cycles
@@ -136,6 +150,18 @@ must follow it by one edge, and a write held back by the spacing of writes to
 its subchannel ends the exact check until the pipeline is empty again. The
 ``HITS`` counter is compared with the requests seen going to a frame.
 
+The bench explains every cycle in which ``host_req_ready`` is low in the
+copy_window run and during one flush walk. The allowance is two cycles for each
+directory row write (``DIR_WRITES``), one for each directory set that a slot
+reads at its choice, and one for each set that the flush walk reads, besides
+cycles with the completion queue full or the pipeline full. A slot's choice
+cannot be seen at the ports, so the copy_window run arranges that every choice
+ends in a promotion and counts the choices in ``PROMOTIONS``. Each hot page is
+picked so that one of its sketch counters is still 0 and no other page of the
+round reaches it, which makes its estimate equal its own count. Four reads then
+list it exactly once, and the sketch is switched off before any further
+request, so that no late hot-list entry adds a choice.
+
 Running the testbench
 ---------------------
 
@@ -150,9 +176,8 @@ root of the checkout::
 ``+test`` selects the run and ``+seed`` the random choices. Each run prints its
 steps as it goes, prints the first 30 failed checks on lines that contain
 ``MISMATCH``, and ends with ``BENCH PASS`` or with ``BENCH FAIL``, the number of
-failures and the first one. A
-watchdog ends a run that has not finished after 200 us of simulated time. The
-twelve runs take about 6 s together on the RTL.
+failures and the first one. A watchdog ends a run that has not finished after
+200 us of simulated time. The twelve runs take about 10 s together on the RTL.
 
 The workload run prints ``FIGURE host_gbps`` followed by the host throughput:
 64 bytes times the requests accepted in a 4,096-cycle window, divided by the
@@ -182,31 +207,43 @@ Run               Drives and checks                                     Covers
                   with its page. Two flushes with promotion on, and
                   a final flush after which every page must be in
                   its persistent page.
-``copy_window``   Fills four sets with clean pages, dirties two of      R4, and reads of a hot page while
-                  them, then promotes a hot page into each set while    its clean victim is removed
-                  reading and writing the hot pages at half load.
-                  Each cycle with ``host_req_ready`` low must be
-                  explained by a directory row write (two cycles
-                  each, against ``DIR_WRITES``), a full completion
-                  queue, or a full pipeline.
+``copy_window``   Fills four sets with clean pages and dirties two of   R4, and reads of a hot page while
+                  them. In each of three rounds four pages of fresh     its clean victim is removed
+                  sets take every slot, a hot page of each full set
+                  is listed behind them, and the hot pages are read
+                  and written at half load while the slots take them.
+                  All four ``SLOT_ACTIVE`` bits must read 1 while
+                  the pages wait. Each cycle with ``host_req_ready``
+                  low must be explained by a directory row write, a
+                  slot's choice, a full completion queue or a full
+                  pipeline.
 ``same_set``      Four hot pages of one set at once must take four      R1, and a late hot-list entry
                   ways. Two more must take the two clean ways, and
                   two more after that two different dirty ways, with
                   ``DEMOTIONS`` at 2. A page hammered at full rate
-                  while its slot takes it must be promoted once
-                  (``PROMOTIONS``, 64 ``COPY_LINES``) and leave the
-                  hot list.
+                  while its slot takes it must be promoted once and
+                  leave the hot list, and a second hot page listed
+                  behind it must start its copy before the first
+                  page's copy ends (``PROMOTIONS``, 128
+                  ``COPY_LINES``). Last, with ``PMEM_REGION`` at 0, a
+                  dirty promoted page of tag 0 is read and written
+                  while the fourth slot fills an invalid way of its
+                  set.
 ``dir_row``       Back-to-back first writes to the pages of sets 2k     R2
                   and 2k+1 that share a way, in both orders. First
                   writes to the four pages of set 2k+1 at 0 to 10
                   cycles after the last copy write of a fill of set
                   2k. A flush and a read-back of every page follow.
-``victim_race``   First writes to the four clean pages of a set at 0    R3
-                  to 7 cycles after the access that makes a page of
-                  that set hot. Writes to a page at 0 to 5 cycles
-                  after its last copy write, after which the page is
-                  evicted by new promotions and by a flush and read
-                  back.
+``victim_race``   Twelve sets hold three dirty pages and one clean      R3
+                  one. With three slots busy, the fourth slot takes a
+                  hot page of the set while the clean page gets its
+                  first write 20 to 31 cycles after the hot access,
+                  on both sides of the choice. Writes to a page at 2
+                  to 9 cycles after its 63rd copy write, across the
+                  fill. The written pages are evicted by new
+                  promotions and by a flush and read back. Each step
+                  bounds ``DIR_WRITES`` by the fills, invalidates and
+                  marks that its writes can cause.
 ``lanes``         Ten batches of four promotions beside demand reads    R5, both lanes finishing a line in
                   while both ``rck`` drift. Every copied line,          one cycle
                   check bits included, is compared in the DRAM model
@@ -215,7 +252,9 @@ Run               Drives and checks                                     Covers
                   and written, then checks ``FLUSH_DONE``, every
                   persistent line in the DIMM model and every page's
                   route. A second flush with promotion on must be
-                  followed by a promotion.
+                  followed by a promotion. Last, a flush of an empty
+                  directory while a read is offered every cycle may
+                  hold ``host_req_ready`` low for at most 512 cycles.
 ``core_reset``    Three core resets of 64 cycles in mid-traffic with    R7, specification, section Resets
                   copies running, with a request offered from the
                   release and ``STATUS.CLEAR_BUSY`` read during the
@@ -241,14 +280,21 @@ Run               Drives and checks                                     Covers
                   core reset. Each reset is followed by a transfer
                   in its first cycle and by the first host request.
 ``sketch``        Exact counters and hot list against the model with    R11, R12, specification, section
-                  aging stopped, one page updated 600 times in a row,   Counting
-                  ``SKETCH_EN`` off, one sweep with no updates, and a
-                  core reset. Then 32 halving sweeps in which each of
-                  512 pages, which together reach every counter once,
-                  is updated once, so that every counter must stay at
-                  1. Last, 200 reads held by the scheduler, and a
-                  burst of returned reads while writes are accepted
-                  every cycle.
+                  aging stopped, one page updated 600 times in a row,   Counting, outstanding-read limit
+                  ``SKETCH_EN`` off, one page updated 65,600 times so
+                  that its counters saturate, one sweep with no
+                  updates, and a core reset. Then 32 halving sweeps
+                  in which each of 512 pages, which together reach
+                  every counter once, is updated once, so that every
+                  counter must stay at 1. An update every cycle
+                  through one sweep must raise ``SKETCH_DROPS`` by
+                  126 or 127. With the scheduler holding every read,
+                  the block must offer exactly 32 reads to each
+                  subchannel, and none past a subchannel at its
+                  limit. Reads at one a cycle, each with beat 1
+                  taken within 62 cycles, must never see
+                  ``host_req_ready`` low. Last, a burst of returned
+                  reads while writes are accepted every cycle.
 ================  ====================================================  ====================================
 
 The R11 sweeps do not depend on the order in which the sweep visits the words,
@@ -276,16 +322,24 @@ them is X or Z, and names the signals.
 Not covered
 -----------
 
-* Counter saturation at 65,535 and the 32-bit wrap of the event counters are
-  not reached in runs of this length.
+* The 32-bit wrap of the event counters is not reached in runs of this
+  length.
+* An update every cycle through a sweep may drop 126 or 127 updates, because
+  the specification does not say whether an update waits a cycle in the
+  two-entry queue. The bench accepts both.
+* A slot's choice is not seen at the ports. The copy_window run avoids choices
+  that do not end in a promotion (retries and late hot-list entries) instead
+  of counting them, and ``host_req_ready`` during a flush walk is checked only
+  on an empty directory.
 * Scan shift is not simulated here.
-* ``SLOT_ACTIVE`` is checked only as zero or nonzero, not bit by bit.
+* ``SLOT_ACTIVE`` is checked bit by bit only where all four slots are busy.
 * The order of the two responses when both lanes finish a line in one cycle
   is free, so it is not checked, and neither is the alternation.
 * Outside quiet windows the bench does not tell copy commands from demand
   commands, so routing and latency there are checked through the data only.
-* The late hot-list entry in the same_set run is provoked but not observed,
-  since the hot list cannot be read fast enough to see it.
+* The late hot-list entry in the same_set run is provoked but not read back,
+  since the hot list cannot be read fast enough to see it. Only its effect on
+  a second hot page is checked.
 * The R11 sweeps reach the halving of a word at each offset only if the
   words are visited in index order at eight-cycle steps. Any other order
   still gets checked, but less closely.

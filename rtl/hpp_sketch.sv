@@ -321,13 +321,24 @@ module hpp_sketch (
         merged_word[r] = read_data[r];
       end
 
-      current_count[r] = merged_word[r][16 * merge_index_q[r][1:0] +: 16];
+      // Select the counter with constant slices, since Yosys misreads a variable part-select write here
+      current_count[r] = 16'd0;
+      for (int c = 0; c < 4; c++) begin
+        if (merge_index_q[r][1:0] == c[1:0]) begin
+          current_count[r] = merged_word[r][16 * c +: 16];
+        end
+      end
       next_count[r] = (current_count[r] == 16'hFFFF) ? current_count[r] : current_count[r] + 16'd1;
 
       case (merge_op_q)
         OP_UPDATE: begin
-          result_word[r] = merged_word[r];
-          result_word[r][16 * merge_index_q[r][1:0] +: 16] = next_count[r];
+          for (int c = 0; c < 4; c++) begin
+            if (merge_index_q[r][1:0] == c[1:0]) begin
+              result_word[r][16 * c +: 16] = next_count[r];
+            end else begin
+              result_word[r][16 * c +: 16] = merged_word[r][16 * c +: 16];
+            end
+          end
         end
         OP_HALVE: begin
           for (int c = 0; c < 4; c++) begin

@@ -48,6 +48,9 @@ module hpp_sched_model
   bit           beat1_due  [2] = '{1'b0, 1'b0};
   longint signed last_beat1 [2] = '{-1, -2};
   logic [287:0] beat1_data [2] = '{288'd0, 288'd0};
+  bit           line_real  [2] = '{1'b0, 1'b0};
+  int unsigned  open_last  [2] = '{0, 0};
+  bit           beat1_sent [2] = '{1'b0, 1'b0};
 
   assign phy_rd0_valid = lane_valid[0];
   assign phy_rd0_data  = lane_data[0];
@@ -75,6 +78,9 @@ module hpp_sched_model
       write_queue[s].delete();
     end
     reads_pending = 0;
+    reads_open    = '{0, 0};
+    line_real     = '{1'b0, 1'b0};
+    beat1_sent    = '{1'b0, 1'b0};
     offer_held    = 1'b0;
   end
 
@@ -145,6 +151,18 @@ module hpp_sched_model
       if (sched_cmd_valid && sched_cmd_write && last_write[sched_cmd_addr[0]] + 1 == longint'(cycle))
         fail($sformatf("write to subchannel %0d offered at edge %0d, the edge after another write",
                        sched_cmd_addr[0], cycle));
+
+      // A beat 1 taken at this very instant still counts, because the block
+      // decided on the offer an edge earlier.
+      if (sched_cmd_valid && !sched_cmd_write && reads_open[sched_cmd_addr[0]] >= READ_LIMIT)
+        fail($sformatf("read to subchannel %0d offered at edge %0d with %0d reads outstanding",
+                       sched_cmd_addr[0], cycle, reads_open[sched_cmd_addr[0]]));
+
+      // a due read below the limit must be on the link
+      if (due_read_sub >= 0 && due_read_edge == cycle && !sched_cmd_valid &&
+          open_last[due_read_sub] < READ_LIMIT)
+        fail($sformatf("read to subchannel %0d held off the link at edge %0d with %0d reads outstanding at the edge before",
+                       due_read_sub, cycle, open_last[due_read_sub]));
     end
 
     // accept a command
@@ -160,10 +178,14 @@ module hpp_sched_model
                                                   due: cycle + $urandom_range(read_latency_max, read_latency_min),
                                                   taken: 1'b0, data: '0});
         reads_pending++;
+        reads_open[sched_cmd_addr[0]]++;
+        if (reads_open[sched_cmd_addr[0]] > reads_open_max[sched_cmd_addr[0]])
+          reads_open_max[sched_cmd_addr[0]] = reads_open[sched_cmd_addr[0]];
         cmd_reads++;
       end
     end
     offer_held   = core_rst_n && sched_cmd_valid && !sched_cmd_ready;
+    open_last    = reads_open;
     offer_fields = fields;
 
     sched_cmd_ready <= ($urandom_range(99) < sched_ready_pct);
@@ -177,6 +199,8 @@ module hpp_sched_model
       lane_valid[s] = 1'b1;
       lane_data[s]  = beat1_data[s];
       beat1_due[s]  = 1'b0;
+      beat1_sent[s] = line_real[s];
+      line_real[s]  = 1'b0;
       last_beat1[s] = longint'(cycle);
       if (last_beat1[1 - s] == longint'(cycle))
         lines_together++;
@@ -187,6 +211,7 @@ module hpp_sched_model
       lane_data[s]  = {r.data[543:512], r.data[255:0]};
       beat1_data[s] = {r.data[575:544], r.data[511:256]};
       beat1_due[s]  = 1'b1;
+      line_real[s]  = 1'b1;
       reads_pending--;
       lane_lines[s]++;
     end else if (!core_rst_n && reset_garbage && reset_seen && $urandom_range(3) == 0) begin
@@ -204,5 +229,15 @@ module hpp_sched_model
 
   always @(negedge rck0) lane_drive(0);
   always @(negedge rck1) lane_drive(1);
+
+  // count beat 1 as taken at the rck edge
+  task automatic lane_take(int s);
+    if (beat1_sent[s] && reads_open[s] > 0)
+      reads_open[s]--;
+    beat1_sent[s] = 1'b0;
+  endtask
+
+  always @(posedge rck0) lane_take(0);
+  always @(posedge rck1) lane_take(1);
 
 endmodule

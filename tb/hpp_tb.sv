@@ -156,6 +156,7 @@ module hpp_tb;
   int          hclk_phase    = 0;
   bit          options_done  = 1'b0;
   realtime     watchdog_ns   = 200_000.0;
+  realtime     hclk_rise_time = 0;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -202,6 +203,8 @@ module hpp_tb;
     wait (options_done);
     #(hclk_phase * 1ps);
     forever begin
+      hclk_edge++;
+      hclk_rise_time = $realtime;
       hclk = 1'b1;
       #((hclk_ps / 2) * 1ps);
       hclk = 1'b0;
@@ -290,10 +293,10 @@ module hpp_tb;
   longint unsigned ready_edge          = 0;
   int unsigned     core_resets         = 0;
   longint signed   tck_edge [2]        = '{-1, -1};
-  bit              tck_in_reset        = 1'b0;
   longint unsigned reset_fall_edge     = 0;
   int unsigned     reset_active_edges  = 0;
   longint unsigned reset_active_last   = 0;
+  longint unsigned reset_active_first  = 0;
   bit [4:0]        reset_active_mask   = 5'd0;
 
   // quiet-window tracker
@@ -307,9 +310,12 @@ module hpp_tb;
   route_t          route_of [int unsigned];
   int              quiet_way [logic [33:0]];
 
-  // watched promotion set
+  // watched promotion set and page
   int              watch_set           = -1;
   int unsigned     watch_count         = 0;
+  longint signed   watch_full_edge     = -1;
+  logic [33:0]     copy_watch_page     = '0;
+  longint signed   copy_seen_edge      = 0;
 
   // host_req_ready accounting
   bit              ready_window        = 1'b0;
@@ -319,6 +325,8 @@ module hpp_tb;
   int unsigned     accept_run          = 0;
   int unsigned     ready_low_run       = 0;
   int unsigned     ready_low_longest   = 0;
+  bit              ready_count         = 1'b0;
+  int unsigned     ready_low_total     = 0;
 
   longint unsigned accepted_total      = 0;
 
@@ -333,6 +341,19 @@ module hpp_tb;
                        accepted: 0, command: -1, seq: 0};
     offered_item = '{idle: 1'b0, write: 1'b0, addr: '0, wdata: '0, seq: 0};
   end
+
+  // record an output active in a core reset
+  function automatic void reset_activity(bit [4:0] active);
+    if (active == 5'd0)
+      return;
+    if (reset_active_last != cycle || reset_active_edges == 0) begin
+      if (reset_active_edges == 0)
+        reset_active_first = cycle;
+      reset_active_edges++;
+    end
+    reset_active_last = cycle;
+    reset_active_mask |= active;
+  endfunction
 
   function automatic void on_accept();
     tag_entry_t entry;
@@ -414,8 +435,16 @@ module hpp_tb;
 
     // count writes into the watched set
     if (watch_set >= 0 && !sched_cmd_pmem && sched_cmd_write && sched_cmd_addr[33:17] == cfg_base &&
-        sched_cmd_addr[16:8] == watch_set[8:0])
+        sched_cmd_addr[16:8] == watch_set[8:0]) begin
       watch_count++;
+      if (watch_count == 64)
+        watch_full_edge = longint'(cycle);
+    end
+
+    // A read of a watched page beyond the lines that the host read is a copy.
+    if (copy_seen_edge < 0 && sched_cmd_pmem && !sched_cmd_write &&
+        sched_cmd_addr[33:6] == copy_watch_page[27:0] && sched_cmd_addr[5:0] >= 6'd4)
+      copy_seen_edge = longint'(cycle);
 
     if (!quiet)
       return;
@@ -482,19 +511,10 @@ module hpp_tb;
   always @(posedge core_clk) begin
     bit       accept;
     int       free_tag;
-    bit [4:0] active;
 
-    // check outputs during reset
-    if (checks_live && !core_rst_n) begin
-      active = {host_req_ready, host_rsp_valid, sched_cmd_valid, phy_wr0_valid | phy_wr1_valid,
-                tck_in_reset};
-      tck_in_reset = 1'b0;
-      if (active != 5'd0) begin
-        reset_active_edges++;
-        reset_active_last = cycle;
-        reset_active_mask |= active;
-      end
-    end
+    // check outputs from the fifth edge of a core reset
+    if (checks_live && !core_rst_n && cycle >= reset_fall_edge + 5)
+      reset_activity({host_req_ready, host_rsp_valid, sched_cmd_valid, phy_wr0_valid | phy_wr1_valid, 1'b0});
     if (checks_live && core_rst_n && !ready_seen) begin
       if (host_rsp_valid || sched_cmd_valid || phy_wr0_valid || phy_wr1_valid)
         fail($sformatf("a valid output high at edge %0d during the clear sweep", cycle));
@@ -525,6 +545,9 @@ module hpp_tb;
 
     if (quiet && !host_req_ready && demand_fifo.size() > 0)
       contention = 1'b1;
+
+    if (ready_count && core_rst_n && !host_req_ready)
+      ready_low_total++;
 
     // sort host_req_ready low cycles
     if (ready_window && core_rst_n && ready_seen) begin
@@ -591,6 +614,16 @@ module hpp_tb;
     if (checks_live && core_rst_n && $realtime != core_rise_time)
       fail($sformatf("host_req_ready changed between core_clk edges, after edge %0d", cycle));
 
+  // mark the oldest demand read that is due on the link
+  always @(negedge core_clk) begin
+    due_read_sub = -1;
+    if (quiet && core_rst_n && demand_fifo.size() > 0 && !demand_fifo[0].write &&
+        demand_fifo[0].accepted + 5 <= cycle + 1) begin
+      due_read_sub  = int'(demand_fifo[0].addr[6]);
+      due_read_edge = cycle + 1;
+    end
+  end
+
   // withdraw requests while ready is low
   bit host_withdraw = 1'b0;
 
@@ -605,16 +638,103 @@ module hpp_tb;
     tck_edge[0] = longint'(cycle);
     if ($realtime != core_rise_time)
       fail("tck0 rose away from a core_clk edge");
-    if (checks_live && !core_rst_n)
-      tck_in_reset = 1'b1;
+    if (checks_live && !core_rst_n && cycle >= reset_fall_edge + 5)
+      reset_activity(5'b00001);
   end
 
   always @(posedge tck1) begin
     tck_edge[1] = longint'(cycle);
     if ($realtime != core_rise_time)
       fail("tck1 rose away from a core_clk edge");
-    if (checks_live && !core_rst_n)
-      tck_in_reset = 1'b1;
+    if (checks_live && !core_rst_n && cycle >= reset_fall_edge + 5)
+      reset_activity(5'b00001);
+  end
+
+  // tck is low whenever core_clk is
+  always @(negedge core_clk) begin
+    #1ps;
+    if (checks_live && (tck0 !== 1'b0 || tck1 !== 1'b0))
+      fail($sformatf("tck0 %b tck1 %b while core_clk is low after edge %0d", tck0, tck1, cycle));
+  end
+
+  // control port against the hclk copy of the core reset
+  bit              ahb_open        = 1'b0;
+  bit              ahb_open_legal  = 1'b0;
+  bit              ahb_open_write  = 1'b0;
+  logic [11:0]     ahb_open_addr   = '0;
+  longint signed   ahb_open_edge   = 0;
+  longint signed   hclk_fall_edge  = -1000;
+  longint signed   hclk_rise_edge  = -2000;
+  bit              hclk_fall_exact = 1'b1;
+  bit              hclk_rise_exact = 1'b1;
+  int unsigned     ahb_judged      = 0;
+
+  always @(negedge core_rst_n) begin
+    hclk_fall_edge  = longint'(hclk_edge);
+    hclk_fall_exact = $realtime != hclk_rise_time;
+  end
+
+  always @(posedge core_rst_n) begin
+    hclk_rise_edge  = longint'(hclk_edge);
+    hclk_rise_exact = $realtime != hclk_rise_time;
+  end
+
+  // The copy is asserted from hclk edge F+3 and released by R+3, where F and
+  // R are the last hclk edges before core_rst_n falls and rises.
+  function automatic void judge_ahb(bit error);
+    longint signed first;
+    longint signed last;
+    longint signed fall;
+    longint signed rise;
+    bit            rose;
+    bit            must_error;
+    bit            may_error;
+    string         name;
+    first = ahb_open_edge;
+    last  = longint'(hclk_edge);
+    fall  = hclk_fall_edge;
+    rise  = hclk_rise_edge;
+    rose  = rise > fall;
+    name  = $sformatf("AHB %0s of %03h with its address at hclk edge %0d and its end at %0d",
+                      ahb_open_write ? "write" : "read", ahb_open_addr, first, last);
+    if (!ahb_open_legal) begin
+      if (!error)
+        fail({name, ": OKAY for a size or alignment that must get ERROR"});
+      return;
+    end
+    must_error = (!rose || first <= rise) && last >= fall + 5;
+    may_error  = rose && first >= rise + 1 && first <= rise + 3;
+
+    // widen the bounds by an edge where a reset edge met an hclk edge
+    if (!hclk_fall_exact && (last == fall + 4 || last == fall + 5 || last == fall + 6))
+      return;
+    if (!hclk_rise_exact && (first == rise || first == rise + 4))
+      return;
+    ahb_judged++;
+    if (must_error && !error)
+      fail($sformatf("%0s: OKAY, but core_rst_n fell after hclk edge %0d%0s, so ERROR is due from edge %0d",
+                     name, fall, rose ? $sformatf(" and rose after %0d", rise) : "", fall + 5));
+    else if (error && !must_error && !may_error)
+      fail($sformatf("%0s: ERROR outside the core reset (last fall after hclk edge %0d, rise after %0d)",
+                     name, fall, rise));
+  endfunction
+
+  always @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      ahb_open = 1'b0;
+    end else begin
+      if (ahb_open && ahb_hreadyout === 1'b1) begin
+        judge_ahb(ahb_hresp === 1'b1);
+        ahb_open = 1'b0;
+      end
+      if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+        ahb_open       = 1'b1;
+        ahb_open_edge  = longint'(hclk_edge);
+        ahb_open_write = ahb_hwrite;
+        ahb_open_addr  = ahb_haddr;
+        ahb_open_legal = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
+      end
+    end
   end
 
   // drop requests at a core reset
@@ -652,8 +772,9 @@ module hpp_tb;
     if (reset_active_mask[0])
       names = {names, " tck"};
     if (checks_live && reset_active_edges > 0)
-      fail($sformatf("while core_rst_n was asserted from edge %0d,%0s stayed active for %0d edges, the last at edge %0d",
-                     reset_fall_edge, names, reset_active_edges, reset_active_last));
+      fail($sformatf("core_rst_n fell after edge %0d, and%0s stayed active at %0d edges from edge +%0d to +%0d, four are allowed",
+                     reset_fall_edge, names, reset_active_edges, reset_active_first - reset_fall_edge,
+                     reset_active_last - reset_fall_edge));
     release_edge = cycle;
     ready_seen   = 1'b0;
     checks_live  = 1'b1;
@@ -1035,9 +1156,9 @@ module hpp_tb;
 
   // end of run
   task automatic finish_run();
-    note($sformatf("%0d requests accepted, %0d responses checked (%0d reads), %0d commands, lane lines %0d/%0d",
+    note($sformatf("%0d requests accepted, %0d responses checked (%0d reads), %0d commands, lane lines %0d/%0d, %0d AHB transfers judged",
                    requests_accepted, responses_checked, reads_checked, cmd_reads + cmd_writes,
-                   lane_lines[0], lane_lines[1]));
+                   lane_lines[0], lane_lines[1], ahb_judged));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1286,20 +1407,64 @@ module hpp_tb;
 
   // copy_window run
 
+  // Pick a page with a counter at 0 that no other picked page reaches, so
+  // that its estimate equals its own count.
+  logic [33:0] exact_pages [$];
+  int          exact_rows  [$];
+
+  function automatic logic [33:0] exact_page(logic [8:0] set, int tag);
+    logic [33:0] page;
+    int          row;
+    bit          clash;
+    page = make_page(set, 19'(tag));
+    for (int t = tag; t < tag + 4096; t++) begin
+      page  = make_page(set, 19'(t));
+      clash = 1'b0;
+      foreach (exact_pages[i])
+        if (exact_pages[i] == page ||
+            sketch_index(exact_rows[i], page) == sketch_index(exact_rows[i], exact_pages[i]))
+          clash = 1'b1;
+      if (clash)
+        continue;
+      row = -1;
+      for (int r = 0; r < 4; r++) begin
+        clash = sketch[r][sketch_index(r, page)] != 16'd0;
+        foreach (exact_pages[i])
+          if (sketch_index(r, exact_pages[i]) == sketch_index(r, page))
+            clash = 1'b1;
+        if (row < 0 && !clash)
+          row = r;
+      end
+      if (row >= 0) begin
+        exact_pages.push_back(page);
+        exact_rows.push_back(row);
+        return page;
+      end
+    end
+    fail($sformatf("no page of set %0d has a free sketch counter", set));
+    return page;
+  endfunction
+
   task automatic test_copy_window();
-    logic [33:0] fill [$];
-    logic [33:0] hot  [$];
-    logic [33:0] all  [$];
+    logic [33:0] fill     [$];
+    logic [33:0] hot      [$];
+    logic [33:0] blockers [$];
+    logic [33:0] all      [$];
     logic [33:0] page;
     int unsigned dir_before;
     int unsigned dir_after;
+    int unsigned choices;
     int unsigned promotions;
+    int unsigned value;
+    logic [31:0] status;
     logic [8:0]  sets [4];
 
     sched_ready_pct  = 100;
     read_latency_min = 10;
     read_latency_max = 30;
     host_withdraw    = 1'b1;
+    sketch_tracking  = 1'b1;
+    reg_write(REG_AGING_PERIOD, 0);
     reg_write(REG_HOT_THRESHOLD, 4);
     set_ctrl(1'b1, 1'b1);
     for (int k = 0; k < 4; k++)
@@ -1324,18 +1489,45 @@ module hpp_tb;
     wait_host_idle();
 
     for (int round = 0; round < 3; round++) begin
-      note($sformatf("copy_window: round %0d, four hot pages with demand traffic at half load", round));
+      note($sformatf("copy_window: round %0d, four hot pages queued behind four busy slots, demand traffic at half load",
+                     round));
+      set_ctrl(1'b1, 1'b1);
+      exact_pages.delete();
+      exact_rows.delete();
+      blockers.delete();
+      hot.delete();
+      for (int k = 0; k < 4; k++)
+        blockers.push_back(exact_page(9'(300 + 8 * round + 2 * k), 800 + 64 * round + 16 * k));
+      for (int k = 0; k < 4; k++)
+        hot.push_back(exact_page(sets[k], 400 + 64 * round + 16 * k));
       read_counter(REG_DIR_WRITES, dir_before);
+      read_counter(REG_PROMOTIONS, value);
+      status = '0;
+      if (value != promotions)
+        fail($sformatf("PROMOTIONS reads %0d before round %0d, expected %0d", value, round, promotions));
       ready_low_other   = 0;
       ready_low_queue   = 0;
       ready_low_full    = 0;
       ready_low_run     = 0;
       ready_low_longest = 0;
       ready_window      = 1'b1;
-      hot.delete();
-      for (int k = 0; k < 4; k++)
-        hot.push_back(make_page(sets[k], 19'(400 + 4 * round + k)));
-      heat_together(hot, 5);
+
+      // Stop the sketch once every page is listed, so that no late entry
+      // adds a choice that the bench cannot see.
+      heat_together(blockers, 4);
+      heat_together(hot, 4);
+      while (host_queue.size() > 0 || offered)
+        @(posedge core_clk);
+      set_ctrl(1'b1, 1'b0);
+
+      // eight listed pages keep all four slots busy
+      for (int poll = 0; poll < 4 && status[7:4] != 4'hF; poll++)
+        reg_read(REG_STATUS, status);
+      if (status[7:4] != 4'hF)
+        fail($sformatf("round %0d: STATUS %08h with eight pages listed, expected every SLOT_ACTIVE bit set",
+                       round, status));
+
+      // traffic to the hot pages while the slots take them
       for (int i = 0; i < 1600; i++) begin
         page = hot[$urandom_range(3)];
         if ($urandom_range(1))
@@ -1345,22 +1537,29 @@ module hpp_tb;
         push_idle(1);
       end
       wait_host_idle();
-      wait_counter(REG_PROMOTIONS, promotions + 4, "PROMOTIONS");
-      promotions += 4;
+      wait_counter(REG_PROMOTIONS, promotions + 8, "PROMOTIONS");
       wait_slots_idle();
       ready_window = 1'b0;
       read_counter(REG_DIR_WRITES, dir_after);
-      note($sformatf("copy_window: host_req_ready low %0d cycles (%0d with the completion queue full, %0d behind a full pipeline), %0d directory writes, longest run %0d",
+      read_counter(REG_PROMOTIONS, value);
+      choices    = value - promotions;
+      promotions = value;
+      if (choices != 8)
+        fail($sformatf("round %0d: %0d promotions for eight listed pages", round, choices));
+      note($sformatf("copy_window: host_req_ready low %0d cycles (%0d with the completion queue full, %0d behind a full pipeline), %0d directory writes, %0d slot choices, longest run %0d",
                      ready_low_other + ready_low_queue + ready_low_full, ready_low_queue, ready_low_full,
-                     dir_after - dir_before, ready_low_longest));
-      if (ready_low_other > 2 * (dir_after - dir_before))
-        fail($sformatf("host_req_ready low %0d cycles during copies, %0d directory writes account for %0d",
-                       ready_low_other, dir_after - dir_before, 2 * (dir_after - dir_before)));
+                     dir_after - dir_before, choices, ready_low_longest));
+      if (ready_low_other > 2 * (dir_after - dir_before) + choices)
+        fail($sformatf("host_req_ready low %0d cycles during copies, %0d directory writes and %0d slot choices account for %0d",
+                       ready_low_other, dir_after - dir_before, choices, 2 * (dir_after - dir_before) + choices));
       if (ready_low_longest > 8)
         fail($sformatf("host_req_ready low for %0d cycles in a row during copies", ready_low_longest));
+      foreach (blockers[i])
+        all.push_back(blockers[i]);
       foreach (hot[i])
         all.push_back(hot[i]);
     end
+    sketch_tracking = 1'b0;
 
     note("copy_window: flush and read back every page");
     flush(1'b0);
@@ -1379,6 +1578,7 @@ module hpp_tb;
     logic [33:0] group [$];
     logic [33:0] all [$];
     logic [33:0] late [$];
+    logic [33:0] zero;
     logic [8:0]  set;
     int          way_a [4];
     int          way_b [2];
@@ -1479,37 +1679,88 @@ module hpp_tb;
       all.push_back(c[i]);
     read_back(all);
 
-    note("same_set: a page hammered while its slot takes it");
+    note("same_set: a page hammered while its slot takes it, and a second hot page beside it");
     late.push_back(make_page(9'(set ^ 9'h155), 19'(530)));
+    late.push_back(make_page(9'(set ^ 9'h0AA), 19'(531)));
     read_counter(REG_COPY_LINES, copies_before);
     leave_quiet();
+    watch_set       = late[0][8:0];
+    watch_count     = 0;
+    watch_full_edge = -1;
+    copy_watch_page = late[1];
+    copy_seen_edge  = -1;
     heat(late[0], 48);
+    heat(late[1], 4);
     wait_host_idle();
-    wait_counter(REG_PROMOTIONS, 9, "PROMOTIONS");
+    wait_counter(REG_PROMOTIONS, 10, "PROMOTIONS");
     wait_slots_idle();
+    watch_set = -1;
+
+    note($sformatf("same_set: second page first copied at edge %0d, first page's last copy write at edge %0d",
+                   copy_seen_edge, watch_full_edge));
+
+    // A late entry of the first page must not keep the free slots from the second.
+    if (copy_seen_edge < 0 || watch_full_edge < 0 || copy_seen_edge > watch_full_edge)
+      fail($sformatf("second hot page first copied at edge %0d, after the first page's last copy write at edge %0d",
+                     copy_seen_edge, watch_full_edge));
     wait_cycles(500);
     wait_slots_idle();
     read_counter(REG_PROMOTIONS, value);
-    if (value != 9)
-      fail($sformatf("PROMOTIONS reads %0d, expected 9: a page was promoted twice", value));
+    if (value != 10)
+      fail($sformatf("PROMOTIONS reads %0d, expected 10: a page was promoted twice", value));
     read_counter(REG_COPY_LINES, value);
-    if (value - copies_before != 64)
-      fail($sformatf("%0d copy writes for one promotion", value - copies_before));
+    if (value - copies_before != 128)
+      fail($sformatf("%0d copy writes for two promotions", value - copies_before));
     for (int e = 0; e < HOT_ENTRIES; e++) begin
       reg_write(REG_HOT_SELECT, e);
       reg_read(REG_HOT_PAGE, page_low);
       reg_read(REG_HOT_STATE, state);
-      if (state[31] && {state[17:16], page_low} == late[0])
-        fail($sformatf("hot entry %0d still lists promoted page %h", e, late[0]));
+      if (state[31] && ({state[17:16], page_low} == late[0] || {state[17:16], page_low} == late[1]))
+        fail($sformatf("hot entry %0d still lists promoted page %h", e, {state[17:16], page_low}));
     end
     enter_quiet();
     expect_promoted(late[0], way);
+    expect_promoted(late[1], way);
     read_back(late);
 
     note("same_set: flush");
     flush(1'b0);
     check_persistent_dimm();
     read_back(all);
+
+    // With region 0 the page of tag 0 looks like the never-written entry of an
+    // invalid way, so a slot that fills such a way must still leave it alone.
+    note("same_set: a promoted page of tag 0 while the last slot fills an invalid way of its set");
+    reg_write(REG_PMEM_REGION, 0);
+    set_ctrl(1'b1, 1'b1);
+    zero = make_page(9'(set ^ 9'h0F0), 19'd0);
+    read_counter(REG_PROMOTIONS, value);
+    promote_pages('{zero}, value);
+    for (int line = 0; line < 64; line += 4)
+      push_write(page_line_addr(zero, line));
+    wait_host_idle();
+    group.delete();
+    for (int k = 0; k < 3; k++)
+      group.push_back(make_page(9'(set ^ (9'h0F1 + 9'(k))), 19'(540 + k)));
+    read_counter(REG_PROMOTIONS, value);
+    heat_together(group, 5);
+    heat(make_page(9'(set ^ 9'h0F0), 19'd1), 4);
+    for (int i = 0; i < 300; i++) begin
+      if ($urandom_range(1))
+        push_write(page_line_addr(zero, $urandom_range(63)));
+      else
+        push_read(page_line_addr(zero, $urandom_range(63)));
+      push_idle(1);
+    end
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, value + 4, "PROMOTIONS");
+    wait_slots_idle();
+    group.push_back(zero);
+    group.push_back(make_page(9'(set ^ 9'h0F0), 19'd1));
+    read_back(group);
+    flush(1'b0);
+    check_persistent_dimm();
+    read_back(group);
   endtask
 
   // dir_row run
@@ -1629,10 +1880,14 @@ module hpp_tb;
     logic [33:0] others  [$];
     logic [33:0] late    [$];
     logic [33:0] all     [$];
+    logic [33:0] blockers [$];
     logic [33:0] hot;
     logic [8:0]  set;
     int unsigned promotions;
+    int unsigned dir_before;
+    int unsigned dir_after;
     int          waited;
+    int          d;
 
     sched_ready_pct  = 90;
     read_latency_min = 8;
@@ -1641,38 +1896,67 @@ module hpp_tb;
     set_ctrl(1'b1, 1'b1);
     promotions = 0;
 
-    for (int d = 0; d < 8; d++) begin
-      set = 9'(100 + 8 * d);
-      note($sformatf("victim_race: first writes to the clean pages of set %0d, %0d cycles after the hot page's last access",
+    // Fill the twelve sets in batches that each span four sets, so that the
+    // slots hold different sets when a single slot later takes a hot page.
+    note("victim_race: twelve sets of clean pages");
+    for (int b = 0; b < 12; b++) begin
+      victims.delete();
+      for (int i = 0; i < 4; i++)
+        victims.push_back(make_page(9'(100 + 8 * ((b + i) % 12)), 19'(1100 + 8 * ((b + i) % 12) + i)));
+      promote_pages(victims, promotions);
+      promotions += 4;
+    end
+
+    // Dirty three pages of the set first, so that the slot must choose the
+    // fourth, and keep three slots busy with pages of fresh sets, so that the
+    // last slot takes the hot page. The offsets put the clean page's first
+    // write on both sides of that choice.
+    for (int n = 0; n < 12; n++) begin
+      d   = 20 + n;
+      set = 9'(100 + 8 * n);
+      blockers.delete();
+      for (int k = 0; k < 3; k++)
+        blockers.push_back(make_page(9'(400 + 8 * n + k), 19'(1250 + 4 * n + k)));
+      note($sformatf("victim_race: first write to the one clean page of set %0d, %0d cycles after the hot page's last access",
                      set, d));
       victims.delete();
       for (int w = 0; w < 4; w++)
-        victims.push_back(make_page(set, 19'(1100 + 8 * d + w)));
-      promote_pages(victims, promotions);
-      promotions += 4;
-      hot = make_page(set, 19'(1190 + d));
+        victims.push_back(make_page(set, 19'(1100 + 8 * n + w)));
+      for (int w = 1; w < 4; w++)
+        push_write(page_line_addr(victims[w], 20 + w));
+      hot = make_page(set, 19'(1190 + n));
       heat(hot, 3);
       wait_host_idle();
+      read_counter(REG_DIR_WRITES, dir_before);
+      heat_together(blockers, 5);
       push_read(page_line_addr(hot, 3));
       push_idle(d);
-      foreach (victims[i])
-        push_write(page_line_addr(victims[i], 20 + i));
+      push_write(page_line_addr(victims[0], 20));
       foreach (victims[i])
         push_read(page_line_addr(victims[i], 20 + i));
       for (int i = 0; i < 16; i++)
         push_read(page_line_addr(hot, i));
       wait_host_idle();
-      wait_counter(REG_PROMOTIONS, promotions + 1, "PROMOTIONS");
-      promotions += 1;
+      wait_counter(REG_PROMOTIONS, promotions + 4, "PROMOTIONS");
+      promotions += 4;
       wait_slots_idle();
+      read_counter(REG_DIR_WRITES, dir_after);
+      if (dir_after - dir_before > 6)
+        fail($sformatf("%0d directory writes for one first write, one invalidate and four fills",
+                       dir_after - dir_before));
       foreach (victims[i])
         all.push_back(victims[i]);
+      foreach (blockers[i])
+        all.push_back(blockers[i]);
       all.push_back(hot);
     end
 
-    for (int d = 0; d < 6; d++) begin
+    // Copy writes come about seven cycles apart here, so counting from the
+    // 63rd puts the writes from just before the last one to just after the fill.
+    for (int d = 0; d < 8; d++) begin
       set = 9'(300 + 8 * d);
-      note($sformatf("victim_race: writes to the page filled in set %0d, %0d cycles after its last copy write", set, d));
+      note($sformatf("victim_race: writes to the page filled in set %0d, %0d cycles after its 63rd copy write",
+                     set, d + 2));
       others.delete();
       for (int w = 0; w < 3; w++)
         others.push_back(make_page(set, 19'(1300 + 8 * d + w)));
@@ -1681,18 +1965,19 @@ module hpp_tb;
       foreach (others[i])
         push_write(page_line_addr(others[i], 30 + i));
       wait_host_idle();
+      read_counter(REG_DIR_WRITES, dir_before);
       hot = make_page(set, 19'(1390 + d));
       watch_set   = set;
       watch_count = 0;
       heat(hot, 5);
       waited = 0;
-      while (watch_count < 64 && waited < 20_000) begin
+      while (watch_count < 63 && waited < 20_000) begin
         @(posedge core_clk);
         waited++;
       end
-      if (watch_count < 64)
+      if (watch_count < 63)
         fail($sformatf("only %0d copy writes into set %0d", watch_count, set));
-      wait_cycles(d);
+      wait_cycles(d + 2);
       for (int i = 0; i < 6; i++)
         push_write(page_line_addr(hot, 40 + i));
       wait_host_idle();
@@ -1700,6 +1985,12 @@ module hpp_tb;
       wait_counter(REG_PROMOTIONS, promotions + 1, "PROMOTIONS");
       promotions += 1;
       wait_slots_idle();
+
+      // one fill, and at most a mark from the slot and one from a lookup
+      read_counter(REG_DIR_WRITES, dir_after);
+      if (dir_after - dir_before < 1 || dir_after - dir_before > 3)
+        fail($sformatf("%0d directory writes for a fill and the first writes to its page",
+                       dir_after - dir_before));
       foreach (others[i])
         all.push_back(others[i]);
       all.push_back(hot);
@@ -1709,10 +2000,10 @@ module hpp_tb;
     note("victim_race: evict the written pages through new promotions");
     for (int round = 0; round < 2; round++) begin
       others.delete();
-      for (int d = 0; d < 6; d++)
+      for (int d = 0; d < 8; d++)
         others.push_back(make_page(9'(300 + 8 * d), 19'(1500 + 8 * round + d)));
       promote_pages(others, promotions);
-      promotions += 6;
+      promotions += 8;
       foreach (others[i])
         push_write(page_line_addr(others[i], 50));
       wait_host_idle();
@@ -1775,6 +2066,8 @@ module hpp_tb;
     logic [33:0] all    [$];
     logic [31:0] status;
     int unsigned value;
+    int unsigned dir_before;
+    int unsigned walk_low;
     int          way;
 
     sched_ready_pct  = 90;
@@ -1824,6 +2117,34 @@ module hpp_tb;
     enter_quiet();
     expect_promoted(spread_page(20, 1800), way);
     read_back(all);
+
+    note("flush: host_req_ready during a flush walk, with a read offered every cycle");
+    leave_quiet(1'b0, 1'b0);
+    flush(1'b0, 1'b0);
+    sched_ready_pct  = 100;
+    read_latency_min = 8;
+    read_latency_max = 8;
+    wait_cycles(4);
+    read_counter(REG_DIR_WRITES, dir_before);
+    for (int i = 0; i < 6000; i++)
+      push_read(dram_line(17'(i)));
+    while (requests_accepted == 0 || !offered)
+      @(posedge core_clk);
+    ready_low_total = 0;
+    ready_count     = 1'b1;
+    flush(1'b0, 1'b0);
+    ready_count = 1'b0;
+    walk_low    = ready_low_total;
+    if (host_queue.size() == 0)
+      fail("the reads ran out before the flush walk ended");
+    host_queue.delete();
+    wait_host_idle();
+    read_counter(REG_DIR_WRITES, value);
+    note($sformatf("flush: host_req_ready low %0d cycles during the walk, %0d directory writes", walk_low,
+                   value - dir_before));
+    if (walk_low > 512 + 2 * (value - dir_before))
+      fail($sformatf("host_req_ready low %0d cycles during a flush of an empty directory, the walk reads 512 sets",
+                     walk_low));
   endtask
 
   // core_reset run
@@ -1848,10 +2169,6 @@ module hpp_tb;
     ahb.request(write, offset, wdata, 3'd2, 1'b1, 2'b10, rdata, status);
     if (ahb.result_start < fall_time && ahb.result_stop > rise_time && rise_time > fall_time)
       fail("AHB transfer started before core_rst_n fell and still waiting when it rose");
-    if (fall_time > 0 && ahb.result_start > fall_time + 4 * hclk_ps * 1ps && !core_rst_n &&
-        status != AHB_ERROR)
-      fail($sformatf("AHB %0s of %03h during the core reset ended with status %0d, expected ERROR",
-                     write ? "write" : "read", offset, status));
   endtask
 
   // AHB reset, then a first-cycle transfer
@@ -2319,6 +2636,24 @@ module hpp_tb;
     note($sformatf("sketch: page set found after %0d tries", tries));
   endtask
 
+  // the scheduler holds every read, so the block must stop at the limit
+  task automatic wait_reads_held(longint unsigned first_read, int total, int open0, int open1);
+    longint unsigned last;
+    int              still;
+    last  = cmd_reads;
+    still = 0;
+    while (still < 200) begin
+      @(posedge core_clk);
+      still = (cmd_reads == last) ? still + 1 : 0;
+      last  = cmd_reads;
+    end
+    note($sformatf("sketch: %0d reads accepted and held, %0d and %0d open on the subchannels",
+                   cmd_reads - first_read, reads_open[0], reads_open[1]));
+    if (cmd_reads - first_read != longint'(total) || reads_open[0] != open0 || reads_open[1] != open1)
+      fail($sformatf("with every read held, %0d reads were offered (%0d and %0d open), expected %0d and %0d",
+                     cmd_reads - first_read, reads_open[0], reads_open[1], open0, open1));
+  endtask
+
   task automatic test_sketch();
     logic [33:0]     pages [$];
     logic [33:0]     hammer;
@@ -2332,6 +2667,9 @@ module hpp_tb;
     int              index;
     int              stall;
     longint unsigned reads_before;
+    longint unsigned requests_before;
+    logic [33:0]     saturated;
+    int unsigned     drops_after;
 
     sched_ready_pct  = 100;
     read_latency_min = 8;
@@ -2365,6 +2703,14 @@ module hpp_tb;
     check_sketch_page(idle_page);
     check_hot_list();
 
+    note("sketch: one page updated past saturation");
+    set_ctrl(1'b0, 1'b1);
+    saturated = perfect_page[302];
+    heat(saturated, 65_600);
+    wait_host_idle();
+    check_sketch_page(saturated);
+    check_hot_list();
+
     note("sketch: one halving sweep with no updates");
     reg_write(REG_AGING_PERIOD, 1500);
     do
@@ -2380,6 +2726,7 @@ module hpp_tb;
     foreach (pages[i])
       check_sketch_page(pages[i]);
     check_sketch_page(hammer);
+    check_sketch_page(saturated);
     check_hot_list();
     sketch_tracking = 1'b0;
 
@@ -2453,16 +2800,91 @@ module hpp_tb;
         fail($sformatf("row %0d counter %0d reads %0d after the sweeps", i % 4, index, value));
     end
 
-    note("sketch: 200 reads held by the scheduler");
+    note("sketch: an update every cycle through one halving sweep");
+    set_ctrl(1'b0, 1'b1);
+    read_counter(REG_SKETCH_DROPS, drops);
+    reg_write(REG_AGING_PERIOD, 2048);
+    do
+      reg_read(REG_STATUS, status);
+    while (!status[STATUS_SWEEP_BUSY]);
+    do
+      reg_read(REG_STATUS, status);
+    while (status[STATUS_SWEEP_BUSY]);
+    for (int n = 0; n < 6000; n++)
+      push_read(page_line_addr(perfect_page[n % 512], n % 64));
+    while (requests_accepted == 0 || host_queue.size() > 5990)
+      @(posedge core_clk);
+    ready_low_total = 0;
+    ready_count     = 1'b1;
+    do
+      reg_read(REG_STATUS, status);
+    while (!status[STATUS_SWEEP_BUSY] && host_queue.size() > 0);
+    do
+      reg_read(REG_STATUS, status);
+    while (status[STATUS_SWEEP_BUSY] && host_queue.size() > 0);
+    ready_count = 1'b0;
+    if (host_queue.size() == 0)
+      fail("the updates ran out before the halving sweep ended");
+    host_queue.delete();
+    wait_host_idle();
+    reg_write(REG_AGING_PERIOD, 0);
+    read_counter(REG_SKETCH_DROPS, drops_after);
+    note($sformatf("sketch: %0d updates dropped in one sweep, host_req_ready low %0d cycles",
+                   drops_after - drops, ready_low_total));
+
+    // The sweep takes 128 cycles. The two-entry queue absorbs two of them, or
+    // one where every update waits a cycle in it.
+    if (ready_low_total != 0)
+      fail($sformatf("host_req_ready low %0d cycles while updates came every cycle", ready_low_total));
+    else if (drops_after - drops < 126 || drops_after - drops > 127)
+      fail($sformatf("SKETCH_DROPS rose by %0d over one sweep with an update every cycle, expected 126 or 127",
+                     drops_after - drops));
+
+    note("sketch: reads held by the scheduler stop at 32 a subchannel");
     set_ctrl(1'b0, 1'b0);
     hold_reads   = 1'b1;
     reads_before = cmd_reads;
     for (int i = 0; i < 200; i++)
       push_read(dram_line(17'(3000 + i)));
-    for (int w = 0; w < 2000 && cmd_reads < reads_before + 200; w++)
+    wait_reads_held(reads_before, 2 * READ_LIMIT, READ_LIMIT, READ_LIMIT);
+    hold_reads = 1'b0;
+    wait_host_idle();
+
+    note("sketch: reads at one a cycle with a 56-cycle read latency");
+    enter_quiet();
+
+    // Beat 1 of each read is taken by edge 58, the longest latency at which
+    // the interface keeps the full rate, so no read may wait.
+    read_latency_min = 56;
+    read_latency_max = 56;
+    reads_open_max   = '{0, 0};
+    requests_before  = requests_accepted;
+    for (int i = 0; i < 1600; i++)
+      push_read(dram_line(17'(3400 + i)));
+    while (requests_accepted < requests_before + 200)
       @(posedge core_clk);
-    if (cmd_reads < reads_before + 200)
-      fail($sformatf("the block stopped offering reads with %0d held by the scheduler", cmd_reads - reads_before));
+    ready_low_total = 0;
+    ready_count     = 1'b1;
+    wait_cycles(1024);
+    ready_count = 1'b0;
+    note($sformatf("sketch: host_req_ready low %0d of 1,024 cycles, at most %0d and %0d reads open",
+                   ready_low_total, reads_open_max[0], reads_open_max[1]));
+    if (ready_low_total != 0)
+      fail($sformatf("host_req_ready low %0d cycles for reads alone with every read open for at most 58 cycles",
+                     ready_low_total));
+    wait_host_idle();
+    leave_quiet(1'b0, 1'b0);
+    read_latency_min = 8;
+    read_latency_max = 16;
+
+    note("sketch: reads behind a subchannel at its limit wait in order");
+    hold_reads   = 1'b1;
+    reads_before = cmd_reads;
+    for (int i = 0; i < 40; i++)
+      push_read(dram_line(17'(3200 + 2 * i)));
+    for (int i = 0; i < 40; i++)
+      push_read(dram_line(17'(3201 + 2 * i)));
+    wait_reads_held(reads_before, READ_LIMIT, READ_LIMIT, 0);
     hold_reads = 1'b0;
     wait_host_idle();
 

@@ -46,6 +46,7 @@ package hpp_tb_pkg;
   int unsigned     errors = 0;
   string           first_error = "";
   longint unsigned cycle = 0;
+  longint unsigned hclk_edge = 0;
   realtime         core_rise_time = 0;
 
   // scheduler model settings
@@ -61,6 +62,13 @@ package hpp_tb_pkg;
   longint unsigned lane_lines [2] = '{0, 0};
   longint unsigned lines_together = 0;
   int unsigned     reads_pending  = 0;
+  int unsigned     reads_open [2] = '{0, 0};
+  int unsigned     reads_open_max [2] = '{0, 0};
+
+  // outstanding reads a subchannel
+  localparam int READ_LIMIT = 32;
+  int          due_read_sub   = -1;
+  longint unsigned due_read_edge = 0;
 
   // report a failed check
   function automatic void fail(string message);
