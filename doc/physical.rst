@@ -63,8 +63,8 @@ name. The sources come from ``design.json`` and the constraints from
      - Tie cells, slew and capacitance repair, setup repair
    * - ``3_4_dplace.odb``
      - ``detail_place.tcl``
-     - Legal placement, setup repair of what legalization lost, placed
-       timing and cell reports
+     - Legal placement, setup and slew repair of what legalization lost,
+       placed timing and cell reports
 
 A stage fails, and writes no database, on any of these: a constraint that
 names nothing, a macro that overlaps another or breaks the edge rule, a supply
@@ -98,16 +98,16 @@ is at (1.08, 1.08) in the die.
    :header-rows: 1
    :widths: 50 50
 
-   * - First synthesis of the RTL
+   * - Synthesis of the current RTL
      - Value
    * - Cells, flops
-     - 68,648, 15,868
+     - 64,690, 16,421
    * - Cell area with scan flops
-     - 10,672 um2
+     - 10,633 um2
    * - Macro area
      - 13,247 um2
    * - Core
-     - 261.036 x 163.620 um (aspect 1.60)
+     - 260.604 x 163.620 um (aspect 1.59)
    * - Utilization at the floorplan
      - 56.0%
 
@@ -155,7 +155,7 @@ snapped to the M4 pitch (0.048 um) in y, so the macro pins sit on M4 tracks.
    * - Instance
      - Orient
      - Rule (lower-left)
-     - First synthesis (x0, y0 to x1, y1)
+     - Current RTL (x0, y0 to x1, y1)
    * - ``u_lookup.g_way[w]``, w = 0 to 3
      - ``MY``
      - x = 14 + 23.22 w, flush north
@@ -163,23 +163,23 @@ snapped to the M4 pitch (0.048 um) in y, so the macro pins sit on M4 tracks.
    * - ``u_migrate.g_bank[0]``
      - ``R0``
      - x = W/2 - 43, y = 20
-     - 87.518, 19.992 to 120.768, 66.792
+     - 87.302, 19.992 to 120.552, 66.792
    * - ``u_migrate.g_bank[1]``
      - ``MY``
      - against bank 0
-     - 120.768, 19.992 to 154.018, 66.792
+     - 120.552, 19.992 to 153.802, 66.792
    * - ``u_migrate.g_bank[2]``
      - ``R0``
      - x = W - 74.5, y = 20
-     - 186.536, 19.992 to 219.786, 66.792
+     - 186.104, 19.992 to 219.354, 66.792
    * - ``u_migrate.g_bank[3]``
      - ``R0``
      - flush east, y = 20
-     - 227.786, 19.992 to 261.036, 66.792
+     - 227.354, 19.992 to 260.604, 66.792
    * - ``u_migrate.u_check_ram``
      - ``R0``
      - centred between the pairs, y = 20
-     - 166.097, 19.992 to 174.457, 53.592
+     - 165.773, 19.992 to 174.133, 53.592
    * - ``u_sketch.g_row[r]``, r = 0 to 3
      - ``R0``
      - x = 113.38 + 14.86 r, centred between the copy buffer and the host band
@@ -334,7 +334,7 @@ to ``scan_en``. ``SDFH`` has only ``QN``, like the flop it replaces, so the
 function is unchanged, but every chain stage inverts: the value at
 ``scan_out[c]`` is the value shifted in at ``scan_in[c]`` inverted once per flop
 of the chain. The swap stops on any register without a scan twin (a flop with
-asynchronous reset, a latch or ``DFFHQx4``). The twelve ICG clock gates take
+asynchronous reset, a latch or ``DFFHQx4``). The 13 ICG clock gates take
 ``scan_en`` on ``SE`` in the RTL already, and the swap connects any that
 does not.
 
@@ -357,8 +357,8 @@ last.
      - Flops in the domain
    * - 0 to 10
      - ``core_clk``
-     - 1,170 to 1,172
-     - 12,890
+     - 1,213 to 1,223
+     - 13,443
    * - 11, 12
      - ``rck0``
      - 724
@@ -385,7 +385,8 @@ constraints, their 5% derates and the 10% derate on the SRAMs. Before placing,
 the script removes the synthesis buffers, buffers every port, and builds fanout
 trees on nets of more than 24 pins. Repair after placement works without SLVT
 for slew and capacitance, and with SLVT for setup. Setup is repaired once more
-after legalization, which otherwise costs about 50 ps on the worst path.
+after legalization, which otherwise costs about 50 ps on the worst path, and
+the slews that this sizing leaves are mended before the final legalization.
 
 ``scan_en`` is left free in the flow, so that shift paths are timed and
 repaired with the functional ones. The enable only switches in shift mode, so

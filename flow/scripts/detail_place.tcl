@@ -16,6 +16,12 @@ set_false_path -to $write_ports
 repair_timing -setup -setup_margin 0 -max_utilization 80
 unset_path_exceptions -to $write_ports
 
+# Mend the slews that sizing for setup left
+set_dont_use *_ASAP7_75t_SL
+repair_design
+unset_dont_use *_ASAP7_75t_SL
+set_flow_dont_use
+
 # Legalize the repair
 detailed_placement
 optimize_mirroring

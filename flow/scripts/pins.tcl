@@ -70,11 +70,12 @@ proc free_tracks {layer x_from x_to} {
 # Spread an ordered pin list along the north or south edge
 # Pins alternate between M5 and M7 and keep their order. Each takes the first free track
 # at or after its even share of the edge, past the previous pin and two pitches clear of
-# the last pin on its layer.
+# the last pin on its layer. The shares stop 2 um short of the end, which absorbs the
+# pins pushed past straps.
 set pin_length 0.256
 proc place_edge_pins {names x_from x_to y} {
   set count [llength $names]
-  set share [expr {($x_to - $x_from) / double($count)}]
+  set share [expr {($x_to - $x_from - 2.0) / double($count)}]
   foreach layer {M5 M7} {
     set tracks($layer) [free_tracks $layer $x_from $x_to]
     set next($layer) 0
