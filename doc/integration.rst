@@ -1,0 +1,73 @@
+Integration notes
+=================
+
+The block is hardened once and placed once for each of the controller's eight
+channels. This section tells you what the controller's top level must provide
+and what it receives.
+
+Hand-off views
+--------------
+
+=======================  =====================================================
+View                     Contents
+=======================  =====================================================
+GDS                      routed layout of ``hpp``
+LEF                      abstract with pins, obstructions and the M7 supply pins
+Liberty                  timing model at SS and FF, each written with one corner
+                         loaded, carrying the lane windows
+Netlist                  final Verilog netlist with scan
+SPEF                     extracted parasitics at SS and FF
+SDC                      ``func`` and ``shift`` constraints
+=======================  =====================================================
+
+The views are built by the flow from the routed database, which has not been
+reached yet (see the README's status).
+
+Placement
+---------
+
+The outline is fixed at RTL freeze from 56% utilization at about 1.6:1. At the
+last placed run the core is 260.604 x 163.620 um with a 1.08 um margin to the
+die edge. The host links face north, where the fabric router abuts, the
+scheduler and the control port face west, clock, reset and scan face east, and
+the four PHY lanes face south in the PHY's bit order (see the physical design
+section).
+
+Clocks and resets
+-----------------
+
+=============  ==============================================================
+Input          Requirement
+=============  ==============================================================
+``core_clk``   1.067 GHz from the chip PLL, on the east edge
+``hclk``       400 MHz fabric clock, asynchronous to ``core_clk``
+``rck0/1``     forwarded by the PHY with read data, 1.067 GHz, any phase,
+               running during a core reset
+``core_rst_n`` asserted for at least 64 ``core_clk`` cycles with every clock
+               running. The channel scheduler and the PHY data path must be
+               reset with it and drop the commands they have accepted.
+``ahb_hresetn`` asserted and released on ``hclk`` edges, at least 4 cycles
+=============  ==============================================================
+
+Software must flush the block (``CTRL.FLUSH``, then wait for
+``STATUS.FLUSH_DONE``) before a core reset or power-down, because promoted
+dirty lines live only in DRAM frames until they are demoted.
+
+The promotion area (``PROMO_BASE``) takes 8 MB of the DRAM DIMM, which the
+host's DRAM address map must leave out.
+
+Power
+-----
+
+The supply pins are the M7 straps of ``VDD`` and ``VSS``. The block's static
+IR drop, which the controller's grid adds to its own, has not been measured
+yet. The limit is 3% per rail with 4 mW per SRAM, an estimate because the
+SRAM views carry no power.
+
+Scan
+----
+
+Sixteen chains run between ``scan_in[k]`` and ``scan_out[k]``: chains 0 to 10
+on ``core_clk``, 11 and 12 on ``rck0``, 13 and 14 on ``rck1`` and 15 on
+``hclk``. ASAP7's scan flop has only an inverted output, so a bit is inverted once
+by every flop that it passes and leaves a chain of odd length inverted. Shift runs at 100 MHz on every clock with ``scan_en`` high.
