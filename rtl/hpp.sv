@@ -76,6 +76,30 @@ module hpp #(
     .rst_n_out (rst_n)
   );
 
+  // Give each large unit its own copy of the reset, one stage behind the
+  // synchronizer, so that no reset net spans the block. The read lanes keep
+  // the synchronizer output, so that their read side is in reset before the
+  // rck side moves the write pointer. The keep attribute holds the copies
+  // apart.
+  localparam int RESET_HOST = 0;
+  localparam int RESET_LOOKUP = 1;
+  localparam int RESET_SKETCH = 2;
+  localparam int RESET_HOTLIST = 3;
+  localparam int RESET_MIGRATE = 4;
+  localparam int RESET_CMD = 5;
+  localparam int RESET_LANE0 = 6;
+  localparam int RESET_LANE1 = 7;
+  localparam int RESET_CONTROL = 8;
+
+  logic [8:0] unit_rst_n;
+
+  for (genvar unit = 0; unit < 9; unit++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      unit_rst_n[unit] <= rst_n;
+    end
+  end
+
   // Scan chains are stitched after placement
   // verilator lint_off UNUSEDSIGNAL
   logic [15:0] scan_in_unused;
@@ -109,7 +133,8 @@ module hpp #(
   logic event_copy_line;
 
   // Request register to lookup
-  logic        pipeline_room;
+  logic        pipeline_room_idle;
+  logic        pipeline_room_accept;
   logic        accept;
   logic        request_valid;
   logic        request_write;
@@ -119,11 +144,12 @@ module hpp #(
   assign event_request = accept;
 
   // Read lanes
-  logic [1:0]        read_beat_valid;
-  logic [1:0]        read_beat_last;
+  logic [1:0]        read_beat_pop;
+  logic [1:0]        read_beat_pop_last;
   logic [1:0][287:0] read_beat_data;
-  logic [1:0]        demand_return_valid;
-  logic [1:0]        copy_return_valid;
+  logic [1:0]        demand_return_next;
+  logic [1:0]        copy_return_next;
+  logic [1:0]        return_last_next;
   logic [1:0][7:0]   return_id;
 
   // Write lanes
@@ -131,52 +157,55 @@ module hpp #(
   logic [1:0][287:0] write_beat_data;
   logic [287:0]      demand_lower_beat;
   logic [287:0]      demand_upper_beat;
-  logic [2:0]        demand_lower_index;
-  logic [2:0]        demand_upper_index;
+  logic [3:0][7:0]   demand_lower_select;
+  logic [3:0][7:0]   demand_upper_select;
   logic              demand_write_pop;
   logic              demand_write_pop_next;
   logic [287:0]      copy_write_data;
-  logic              copy_write_half;
+  logic [3:0]        copy_write_half;
   logic              copy_write_done;
   logic              tck_enable;
 
   // Write completions
+  logic       completion_offer;
   logic       completion_push;
   logic [7:0] completion_tag;
 
   // Host links
   hpp_host_if u_host_if (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .host_req_valid  (host_req_valid),
-    .host_req_ready  (host_req_ready),
-    .host_req_write  (host_req_write),
-    .host_req_addr   (host_req_addr),
-    .host_req_tag    (host_req_tag),
-    .host_req_wdata  (host_req_wdata),
-    .host_rsp_valid  (host_rsp_valid),
-    .host_rsp_write  (host_rsp_write),
-    .host_rsp_tag    (host_rsp_tag),
-    .host_rsp_rdata  (host_rsp_rdata),
-    .pipeline_room   (pipeline_room),
-    .accept          (accept),
-    .request_valid   (request_valid),
-    .request_write   (request_write),
-    .request_tag     (request_tag),
-    .request_addr    (request_addr),
-    .lower_index     (demand_lower_index),
-    .upper_index     (demand_upper_index),
-    .lower_beat      (demand_lower_beat),
-    .upper_beat      (demand_upper_beat),
-    .write_pop       (demand_write_pop),
-    .write_pop_next  (demand_write_pop_next),
-    .read_valid      (demand_return_valid),
-    .read_last       (read_beat_last),
-    .read_tag        (return_id),
-    .read_data       (read_beat_data),
-    .completion_push (completion_push),
-    .completion_tag  (completion_tag)
+    .clk                  (core_clk),
+    .rst_n                (unit_rst_n[RESET_HOST]),
+    .scan_en              (scan_en),
+    .host_req_valid       (host_req_valid),
+    .host_req_ready       (host_req_ready),
+    .host_req_write       (host_req_write),
+    .host_req_addr        (host_req_addr),
+    .host_req_tag         (host_req_tag),
+    .host_req_wdata       (host_req_wdata),
+    .host_rsp_valid       (host_rsp_valid),
+    .host_rsp_write       (host_rsp_write),
+    .host_rsp_tag         (host_rsp_tag),
+    .host_rsp_rdata       (host_rsp_rdata),
+    .pipeline_room_idle   (pipeline_room_idle),
+    .pipeline_room_accept (pipeline_room_accept),
+    .accept               (accept),
+    .request_valid        (request_valid),
+    .request_write        (request_write),
+    .request_tag          (request_tag),
+    .request_addr         (request_addr),
+    .lower_select         (demand_lower_select),
+    .upper_select         (demand_upper_select),
+    .lower_beat           (demand_lower_beat),
+    .upper_beat           (demand_upper_beat),
+    .write_pop            (demand_write_pop),
+    .write_pop_next       (demand_write_pop_next),
+    .read_valid_next      (demand_return_next),
+    .read_last_next       (return_last_next),
+    .read_tag             (return_id),
+    .read_data            (read_beat_data),
+    .completion_offer     (completion_offer),
+    .completion_push      (completion_push),
+    .completion_tag       (completion_tag)
   );
 
   // Lookup to sketch
@@ -188,6 +217,7 @@ module hpp #(
   logic        demand_write;
   logic        demand_pmem;
   logic [33:0] demand_addr;
+  logic        demand_sub;
   logic [7:0]  demand_tag;
   logic        demand_take;
 
@@ -202,6 +232,7 @@ module hpp #(
   logic [3:0]       route_slot;
   logic             route_hot;
   logic [5:0]       route_line;
+  logic [63:0]      route_line_select;
   logic             route_write;
   logic             route_hit;
   logic             route_persistent;
@@ -229,62 +260,65 @@ module hpp #(
 
   // Directory lookup
   hpp_lookup u_lookup (
-    .clk                 (core_clk),
-    .rst_n               (rst_n),
-    .pmem_region         (pmem_region),
-    .promo_base          (promo_base),
-    .sketch_clear_busy   (sketch_clear_busy),
-    .clear_busy          (directory_clear_busy),
-    .accept              (accept),
-    .request_valid       (request_valid),
-    .request_write       (request_write),
-    .request_tag         (request_tag),
-    .request_addr        (request_addr),
-    .pipeline_room       (pipeline_room),
-    .sketch_update_valid (sketch_update_valid),
-    .sketch_update_page  (sketch_update_page),
-    .demand_valid        (demand_valid),
-    .demand_write        (demand_write),
-    .demand_pmem         (demand_pmem),
-    .demand_addr         (demand_addr),
-    .demand_tag          (demand_tag),
-    .demand_take         (demand_take),
-    .slot_active         (slot_active),
-    .slot_set            (slot_set),
-    .slot_way            (slot_way),
-    .slot_hot_valid      (slot_hot_valid),
-    .slot_hot_tag        (slot_hot_tag),
-    .slot_victim_valid   (slot_victim_valid),
-    .slot_victim_tag     (slot_victim_tag),
-    .slot_release        (slot_release),
-    .route_slot          (route_slot),
-    .route_hot           (route_hot),
-    .route_line          (route_line),
-    .route_write         (route_write),
-    .route_hit           (route_hit),
-    .route_persistent    (route_persistent),
-    .inflight_next       (inflight_next),
-    .change_valid        (change_valid),
-    .change_kind         (change_kind),
-    .change_set          (change_set),
-    .change_way          (change_way),
-    .change_tag          (change_tag),
-    .change_dirty        (change_dirty),
-    .change_accept       (change_accept),
-    .mark_valid          (mark_valid),
-    .mark_set            (mark_set),
-    .mark_way            (mark_way),
-    .set_read_request    (set_read_request),
-    .set_read_set        (set_read_set),
-    .set_read_tag        (set_read_tag),
-    .set_read_done       (set_read_done),
-    .set_entry_valid     (set_entry_valid),
-    .set_entry_dirty     (set_entry_dirty),
-    .set_entry_tag       (set_entry_tag),
-    .set_entry_match     (set_entry_match),
-    .event_hit           (event_hit),
-    .event_promotion     (event_promotion),
-    .event_dir_write     (event_dir_write)
+    .clk                  (core_clk),
+    .rst_n                (unit_rst_n[RESET_LOOKUP]),
+    .pmem_region          (pmem_region),
+    .promo_base           (promo_base),
+    .sketch_clear_busy    (sketch_clear_busy),
+    .clear_busy           (directory_clear_busy),
+    .accept               (accept),
+    .request_valid        (request_valid),
+    .request_write        (request_write),
+    .request_tag          (request_tag),
+    .request_addr         (request_addr),
+    .pipeline_room_idle   (pipeline_room_idle),
+    .pipeline_room_accept (pipeline_room_accept),
+    .sketch_update_valid  (sketch_update_valid),
+    .sketch_update_page   (sketch_update_page),
+    .demand_valid         (demand_valid),
+    .demand_write         (demand_write),
+    .demand_pmem          (demand_pmem),
+    .demand_addr          (demand_addr),
+    .demand_sub           (demand_sub),
+    .demand_tag           (demand_tag),
+    .demand_take          (demand_take),
+    .slot_active          (slot_active),
+    .slot_set             (slot_set),
+    .slot_way             (slot_way),
+    .slot_hot_valid       (slot_hot_valid),
+    .slot_hot_tag         (slot_hot_tag),
+    .slot_victim_valid    (slot_victim_valid),
+    .slot_victim_tag      (slot_victim_tag),
+    .slot_release         (slot_release),
+    .route_slot           (route_slot),
+    .route_hot            (route_hot),
+    .route_line           (route_line),
+    .route_line_select    (route_line_select),
+    .route_write          (route_write),
+    .route_hit            (route_hit),
+    .route_persistent     (route_persistent),
+    .inflight_next        (inflight_next),
+    .change_valid         (change_valid),
+    .change_kind          (change_kind),
+    .change_set           (change_set),
+    .change_way           (change_way),
+    .change_tag           (change_tag),
+    .change_dirty         (change_dirty),
+    .change_accept        (change_accept),
+    .mark_valid           (mark_valid),
+    .mark_set             (mark_set),
+    .mark_way             (mark_way),
+    .set_read_request     (set_read_request),
+    .set_read_set         (set_read_set),
+    .set_read_tag         (set_read_tag),
+    .set_read_done        (set_read_done),
+    .set_entry_valid      (set_entry_valid),
+    .set_entry_dirty      (set_entry_dirty),
+    .set_entry_tag        (set_entry_tag),
+    .set_entry_match      (set_entry_match),
+    .event_hit            (event_hit),
+    .event_promotion      (event_promotion),
+    .event_dir_write      (event_dir_write)
   );
 
   // Access sketch
@@ -298,7 +332,7 @@ module hpp #(
 
   hpp_sketch u_sketch (
     .clk                 (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (unit_rst_n[RESET_SKETCH]),
     .sketch_enable       (sketch_enable),
     .update_valid        (sketch_update_valid),
     .update_page         (sketch_update_page),
@@ -334,7 +368,7 @@ module hpp #(
     .HOT_ENTRIES (HOT_ENTRIES)
   ) u_hotlist (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n[RESET_HOTLIST]),
     .estimate_valid    (estimate_valid),
     .estimate_page     (estimate_page),
     .estimate_count    (estimate_count),
@@ -359,13 +393,14 @@ module hpp #(
   logic        copy_write;
   logic        copy_pmem;
   logic [33:0] copy_addr;
+  logic        copy_sub;
   logic [7:0]  copy_id;
   logic        copy_take;
 
   // Migration engine
   hpp_migrate u_migrate (
     .clk               (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n[RESET_MIGRATE]),
     .scan_en           (scan_en),
     .promote_enable    (promote_enable),
     .flush_start       (flush_start),
@@ -392,6 +427,7 @@ module hpp #(
     .route_slot        (route_slot),
     .route_hot         (route_hot),
     .route_line        (route_line),
+    .route_line_select (route_line_select),
     .route_write       (route_write),
     .route_hit         (route_hit),
     .route_persistent  (route_persistent),
@@ -419,10 +455,11 @@ module hpp #(
     .copy_write        (copy_write),
     .copy_pmem         (copy_pmem),
     .copy_addr         (copy_addr),
+    .copy_sub          (copy_sub),
     .copy_id           (copy_id),
     .copy_take         (copy_take),
-    .return_valid      (copy_return_valid),
-    .return_last       (read_beat_last),
+    .return_valid_next (copy_return_next),
+    .return_last_next  (return_last_next),
     .return_id         (return_id),
     .return_data       (read_beat_data),
     .copy_beat_half    (copy_write_half),
@@ -435,17 +472,19 @@ module hpp #(
   // Commands and lane steering
   hpp_cmd u_cmd (
     .clk                   (core_clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (unit_rst_n[RESET_CMD]),
     .demand_valid          (demand_valid),
     .demand_write          (demand_write),
     .demand_pmem           (demand_pmem),
     .demand_addr           (demand_addr),
+    .demand_sub            (demand_sub),
     .demand_tag            (demand_tag),
     .demand_take           (demand_take),
     .copy_valid            (copy_valid),
     .copy_write            (copy_write),
     .copy_pmem             (copy_pmem),
     .copy_addr             (copy_addr),
+    .copy_sub              (copy_sub),
     .copy_id               (copy_id),
     .copy_take             (copy_take),
     .sched_cmd_valid       (sched_cmd_valid),
@@ -454,56 +493,58 @@ module hpp #(
     .sched_cmd_pmem        (sched_cmd_pmem),
     .sched_cmd_sub         (sched_cmd_sub),
     .sched_cmd_addr        (sched_cmd_addr),
-    .read_beat_valid       (read_beat_valid),
-    .read_beat_last        (read_beat_last),
-    .demand_return_valid   (demand_return_valid),
-    .copy_return_valid     (copy_return_valid),
+    .beat_pop              (read_beat_pop),
+    .beat_pop_last         (read_beat_pop_last),
+    .demand_return_next    (demand_return_next),
+    .copy_return_next      (copy_return_next),
+    .return_last_next      (return_last_next),
     .return_id             (return_id),
     .write_beat_valid      (write_beat_valid),
     .write_beat_data       (write_beat_data),
     .demand_lower_beat     (demand_lower_beat),
     .demand_upper_beat     (demand_upper_beat),
-    .demand_lower_index    (demand_lower_index),
-    .demand_upper_index    (demand_upper_index),
+    .demand_lower_select   (demand_lower_select),
+    .demand_upper_select   (demand_upper_select),
     .demand_write_pop      (demand_write_pop),
     .demand_write_pop_next (demand_write_pop_next),
     .copy_write_data       (copy_write_data),
     .copy_write_half       (copy_write_half),
     .copy_write_done       (copy_write_done),
     .tck_enable            (tck_enable),
+    .completion_offer      (completion_offer),
     .completion_push       (completion_push),
     .completion_tag        (completion_tag)
   );
 
   // Read lanes
   hpp_rd_lane u_rd_lane0 (
-    .rck        (rck0),
-    .phy_valid  (phy_rd0_valid),
-    .phy_data   (phy_rd0_data),
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .beat_valid (read_beat_valid[0]),
-    .beat_last  (read_beat_last[0]),
-    .beat_data  (read_beat_data[0])
+    .rck           (rck0),
+    .phy_valid     (phy_rd0_valid),
+    .phy_data      (phy_rd0_data),
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .beat_pop      (read_beat_pop[0]),
+    .beat_pop_last (read_beat_pop_last[0]),
+    .beat_data     (read_beat_data[0])
   );
 
   hpp_rd_lane u_rd_lane1 (
-    .rck        (rck1),
-    .phy_valid  (phy_rd1_valid),
-    .phy_data   (phy_rd1_data),
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .beat_valid (read_beat_valid[1]),
-    .beat_last  (read_beat_last[1]),
-    .beat_data  (read_beat_data[1])
+    .rck           (rck1),
+    .phy_valid     (phy_rd1_valid),
+    .phy_data      (phy_rd1_data),
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .beat_pop      (read_beat_pop[1]),
+    .beat_pop_last (read_beat_pop_last[1]),
+    .beat_data     (read_beat_data[1])
   );
 
   // Write lanes
   hpp_wr_lane u_wr_lane0 (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n[RESET_LANE0]),
     .scan_en    (scan_en),
     .beat_valid (write_beat_valid[0]),
     .beat_data  (write_beat_data[0]),
@@ -515,7 +556,7 @@ module hpp #(
 
   hpp_wr_lane u_wr_lane1 (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_rst_n[RESET_LANE1]),
     .scan_en    (scan_en),
     .beat_valid (write_beat_valid[1]),
     .beat_data  (write_beat_data[1]),
@@ -548,7 +589,7 @@ module hpp #(
     .ahb_hresp     (ahb_hresp),
     .core_rst_n    (core_rst_n),
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n[RESET_CONTROL]),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -561,7 +602,7 @@ module hpp #(
     .HOT_ENTRIES (HOT_ENTRIES)
   ) u_regs (
     .clk                 (core_clk),
-    .rst_n               (rst_n),
+    .rst_n               (unit_rst_n[RESET_CONTROL]),
     .reg_req             (reg_req),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),

@@ -23,28 +23,30 @@ module hpp_host_if (
   output logic [575:0]      host_rsp_rdata,
 
   // Request register
-  input  logic              pipeline_room,
+  input  logic              pipeline_room_idle,
+  input  logic              pipeline_room_accept,
   output logic              accept,
   output logic              request_valid,
   output logic              request_write,
   output logic [7:0]        request_tag,
   output logic [45:6]       request_addr,
 
-  // Write data, one port per half
-  input  logic [2:0]        lower_index,
-  input  logic [2:0]        upper_index,
+  // Write data, one port per half, with one-hot entry selects by slice
+  input  logic [3:0][7:0]   lower_select,
+  input  logic [3:0][7:0]   upper_select,
   output logic [287:0]      lower_beat,
   output logic [287:0]      upper_beat,
   input  logic              write_pop,
   input  logic              write_pop_next,
 
   // Read data, by subchannel
-  input  logic [1:0]        read_valid,
-  input  logic [1:0]        read_last,
+  input  logic [1:0]        read_valid_next,
+  input  logic [1:0]        read_last_next,
   input  logic [1:0][7:0]   read_tag,
   input  logic [1:0][287:0] read_data,
 
   // Write completions
+  input  logic              completion_offer,
   input  logic              completion_push,
   input  logic [7:0]        completion_tag
 );
@@ -72,29 +74,41 @@ module hpp_host_if (
     request_addr <= host_req_addr[45:6];
   end
 
-  // Keep write data in acceptance order until its second beat leaves
+  // Keep write data in acceptance order until its second beat leaves.
+  // Every count that a write changes is formed for both outcomes, and the
+  // request port selects last. The keep attributes stop synthesis from
+  // folding host_req_valid, which arrives late, back into the sums.
+  logic       write_push;
   logic [2:0] write_tail_q;
   logic [3:0] write_count_q;
-  logic [3:0] write_count_next;
-  logic       write_push;
-  logic       write_room;
+
+  (* keep *) logic [2:0] write_tail_pushed;
+  (* keep *) logic [3:0] write_count_held;
+  (* keep *) logic [3:0] write_count_pushed;
 
   assign write_push = accept & host_req_write;
-  assign write_count_next = write_count_q + 4'(write_push) - 4'(write_pop);
-
-  // A full buffer can still take a write at an edge that frees its head
-  assign write_room = (write_count_next < 4'(WRITE_DEPTH))
-                    | ((write_count_next == 4'(WRITE_DEPTH)) & write_pop_next);
+  assign write_tail_pushed = write_tail_q + 3'd1;
+  assign write_count_held = write_count_q - 4'(write_pop);
+  assign write_count_pushed = write_count_q - 4'(write_pop) + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_tail_q <= '0;
       write_count_q <= '0;
     end else begin
-      write_tail_q <= write_tail_q + 3'(write_push);
-      write_count_q <= write_count_next;
+      write_tail_q <= write_push ? write_tail_pushed : write_tail_q;
+      write_count_q <= write_push ? write_count_pushed : write_count_held;
     end
   end
+
+  // A full buffer can still take a write at an edge that frees its head
+  logic write_room_held;
+  logic write_room_pushed;
+
+  assign write_room_held = (write_count_held < 4'(WRITE_DEPTH))
+                         | ((write_count_held == 4'(WRITE_DEPTH)) & write_pop_next);
+  assign write_room_pushed = (write_count_pushed < 4'(WRITE_DEPTH))
+                           | ((write_count_pushed == 4'(WRITE_DEPTH)) & write_pop_next);
 
   // Entries are split by beat. Only one lane can be in beat 0 and one in
   // beat 1 in any cycle, so each half needs a single read port.
@@ -123,8 +137,19 @@ module hpp_host_if (
     assign upper_q[i] = entry_upper_q;
   end
 
-  assign lower_beat = lower_q[lower_index];
-  assign upper_beat = upper_q[upper_index];
+  // Read each half through one-hot selects
+  always_comb begin
+    lower_beat = '0;
+    upper_beat = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < WRITE_DEPTH; i++) begin
+        lower_beat[72 * slice +: 72] = lower_beat[72 * slice +: 72]
+                                     | ({72{lower_select[slice][i]}} & lower_q[i][72 * slice +: 72]);
+        upper_beat[72 * slice +: 72] = upper_beat[72 * slice +: 72]
+                                     | ({72{upper_select[slice][i]}} & upper_q[i][72 * slice +: 72]);
+      end
+    end
+  end
 
   // Reserve a completion entry for every write accepted
   logic [COMPLETION_DEPTH-1:0][7:0] completion_q;
@@ -132,39 +157,83 @@ module hpp_host_if (
   logic [3:0]                       completion_tail_q;
   logic [4:0]                       completion_count_q;
   logic [4:0]                       reserved_q;
-  logic [4:0]                       reserved_next;
   logic                             completion_sent;
-  logic                             completion_room;
 
-  assign reserved_next = reserved_q + 5'(write_push) - 5'(completion_sent);
-  assign completion_room = reserved_next < 5'(COMPLETION_DEPTH);
+  (* keep *) logic [4:0] reserved_held;
+  (* keep *) logic [4:0] reserved_pushed;
+
+  assign reserved_held = reserved_q - 5'(completion_sent);
+  assign reserved_pushed = reserved_q - 5'(completion_sent) + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= write_push ? reserved_pushed : reserved_held;
+    end
+  end
+
+  // Write the tag of a held demand write into the tail entry on every
+  // cycle, so that the scheduler's acceptance, which comes late, moves only
+  // the pointers. The entry is free, because the held write has reserved it.
+  (* keep *) logic [3:0] completion_tail_pushed;
+  (* keep *) logic [4:0] completion_count_held;
+  (* keep *) logic [4:0] completion_count_pushed;
+
+  assign completion_tail_pushed = completion_tail_q + 4'd1;
+  assign completion_count_held = completion_count_q - 5'(completion_sent);
+  assign completion_count_pushed = completion_count_q - 5'(completion_sent) + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_head_q <= '0;
       completion_tail_q <= '0;
       completion_count_q <= '0;
-      reserved_q <= '0;
     end else begin
-      completion_tail_q <= completion_tail_q + 4'(completion_push);
+      completion_tail_q <= completion_push ? completion_tail_pushed : completion_tail_q;
       completion_head_q <= completion_head_q + 4'(completion_sent);
-      completion_count_q <= completion_count_q + 5'(completion_push) - 5'(completion_sent);
-      reserved_q <= reserved_next;
+      completion_count_q <= completion_push ? completion_count_pushed : completion_count_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (completion_push) begin
+    if (completion_offer) begin
       completion_q[completion_tail_q] <= completion_tag;
     end
   end
 
-  // Decide ready for the next edge
+  // Decide ready for the next edge: with no request taken, a read taken or a
+  // write taken
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_read;
+  (* keep *) logic ready_write;
+
+  assign ready_idle = pipeline_room_idle & write_room_held & (reserved_held < 5'(COMPLETION_DEPTH));
+  assign ready_read = pipeline_room_accept & write_room_held & (reserved_held < 5'(COMPLETION_DEPTH));
+  assign ready_write = pipeline_room_accept & write_room_pushed & (reserved_pushed < 5'(COMPLETION_DEPTH));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+    end else if (accept) begin
+      ready_q <= host_req_write ? ready_write : ready_read;
     end else begin
-      ready_q <= pipeline_room & write_room & completion_room;
+      ready_q <= ready_idle;
+    end
+  end
+
+  // Register the steering of the read beats here, beside the response
+  // register that the beats select into
+  logic [1:0] read_valid;
+  logic [1:0] read_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      read_last <= '0;
+    end else begin
+      read_valid <= read_valid_next;
+      read_last <= read_last_next;
     end
   end
 

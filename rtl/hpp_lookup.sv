@@ -18,7 +18,8 @@ module hpp_lookup
   input  logic              request_write,
   input  logic [7:0]        request_tag,
   input  logic [45:6]       request_addr,
-  output logic              pipeline_room,
+  output logic              pipeline_room_idle,
+  output logic              pipeline_room_accept,
 
   // Sketch update
   output logic              sketch_update_valid,
@@ -29,6 +30,7 @@ module hpp_lookup
   output logic              demand_write,
   output logic              demand_pmem,
   output logic [33:0]       demand_addr,
+  output logic              demand_sub,
   output logic [7:0]        demand_tag,
   input  logic              demand_take,
 
@@ -44,6 +46,7 @@ module hpp_lookup
   output logic [3:0]        route_slot,
   output logic              route_hot,
   output logic [5:0]        route_line,
+  output logic [63:0]       route_line_select,
   output logic              route_write,
   output logic              route_hit,
   input  logic              route_persistent,
@@ -167,7 +170,6 @@ module hpp_lookup
   logic port_set_read_q;
   logic set_read_cycle_q;
   logic set_read_go;
-  logic set_read_bubble;
   logic [8:0]  set_read_set_q;
   logic [24:0] set_read_tag_q;
 
@@ -245,7 +247,6 @@ module hpp_lookup
   // Set reads take a free port cycle, or make one by dropping ready once
   assign set_read_go = set_read_request & !port_set_read_q & !set_read_cycle_q & !accept
                      & !rmw_gap_q & !port_rmw_read_q & !clear_active_q;
-  assign set_read_bubble = set_read_request & !port_set_read_q & !set_read_cycle_q & !set_read_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,11 +258,11 @@ module hpp_lookup
     end
   end
 
+  // The chooser holds set and tag while it waits, so they are taken on
+  // every cycle rather than on the go, which depends on the request port
   always_ff @(posedge clk) begin
-    if (set_read_go) begin
-      set_read_set_q <= set_read_set;
-      set_read_tag_q <= set_read_tag;
-    end
+    set_read_set_q <= set_read_set;
+    set_read_tag_q <= set_read_tag;
   end
 
   // Directory ways
@@ -282,6 +283,19 @@ module hpp_lookup
     );
   end
 
+  // Keep four copies of the row half for the merge, one for each 32 bits of
+  // the entry and of the row. The keep attribute holds them apart.
+  logic [3:0] rmw_half_q;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_rmw_half
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rmw_gap_q) begin
+        rmw_half_q[copy] <= rmw_take_op ? op_set_q[0] : mark_set_q[0][0];
+      end
+    end
+  end
+
   // Merge the change into the row read a cycle earlier
   logic [127:0] rmw_old_row;
   logic [63:0]  rmw_old_entry;
@@ -289,7 +303,8 @@ module hpp_lookup
   logic [127:0] rmw_row;
 
   assign rmw_old_row = ram_rdata[rmw_way_q];
-  assign rmw_old_entry = rmw_set_q[0] ? rmw_old_row[127:64] : rmw_old_row[63:0];
+  assign rmw_old_entry[31:0] = rmw_half_q[0] ? rmw_old_row[95:64] : rmw_old_row[31:0];
+  assign rmw_old_entry[63:32] = rmw_half_q[1] ? rmw_old_row[127:96] : rmw_old_row[63:32];
 
   always_comb begin
     rmw_new_entry = '0;
@@ -309,7 +324,8 @@ module hpp_lookup
     endcase
   end
 
-  assign rmw_row = rmw_set_q[0] ? {rmw_new_entry, rmw_old_row[63:0]} : {rmw_old_row[127:64], rmw_new_entry};
+  assign rmw_row[63:0] = rmw_half_q[2] ? rmw_old_row[63:0] : rmw_new_entry;
+  assign rmw_row[127:64] = rmw_half_q[3] ? rmw_new_entry : rmw_old_row[127:64];
 
   // Drive the port: clear, row write, row read, set read, then demand
   always_comb begin
@@ -338,13 +354,22 @@ module hpp_lookup
   end
 
   // Register the set and tag read at each port edge, so the compare starts
-  // from flops
+  // from flops. Each way has its own copy of the half select, placed by its
+  // SRAM, and the keep attribute holds the copies apart.
   logic [8:0]  compare_set;
   logic [24:0] compare_tag;
+  logic [3:0]  compare_half_q;
 
   always_ff @(posedge clk) begin
     compare_set <= port_set_read_q ? set_read_set_q : request_addr[20:12];
     compare_tag <= port_set_read_q ? set_read_tag_q : request_addr[45:21];
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_half
+    (* keep *)
+    always_ff @(posedge clk) begin
+      compare_half_q[w] <= port_set_read_q ? set_read_set_q[0] : request_addr[12];
+    end
   end
 
   // Match pending changes against the compared set
@@ -391,7 +416,7 @@ module hpp_lookup
       logic        rmw_dirty_mark;
 
       row = ram_rdata[w];
-      raw = compare_set[0] ? row[127:64] : row[63:0];
+      raw = compare_half_q[w] ? row[127:64] : row[63:0];
       op_over = op_match[w] & (op_kind_q != CHANGE_MARK);
       rmw_over = rmw_match[w] & (rmw_kind_q != CHANGE_MARK);
       op_dirty_mark = op_match[w] & (op_kind_q == CHANGE_MARK);
@@ -628,6 +653,35 @@ module hpp_lookup
     ring_q <= ring_next;
   end
 
+  // Hold the head's line one-hot and its subchannel in flops of their own.
+  // The line selects among the 256 superseded bits of the slots, and the
+  // subchannel steers the command arbiter. Both are formed for either
+  // outcome of the take, which arrives late from the arbiter and only
+  // selects. The keep attributes hold the alternatives and the subchannel
+  // flop apart from the head.
+  logic [5:0]  line_after_take;
+  logic [5:0]  line_after_hold;
+  logic [63:0] route_line_select_q;
+  logic        demand_sub_q;
+
+  (* keep *) logic [63:0] select_after_take;
+  (* keep *) logic [63:0] select_after_hold;
+
+  assign line_after_take = !ring_empty ? ring_q[ring_head_q].addr[5:0]
+                         : s2_valid_q ? route_push.addr[5:0] : head_q.addr[5:0];
+  assign line_after_hold = (s2_valid_q & ring_empty & !head_valid_q) ? route_push.addr[5:0] : head_q.addr[5:0];
+  assign select_after_take = 64'd1 << line_after_take;
+  assign select_after_hold = 64'd1 << line_after_hold;
+
+  always_ff @(posedge clk) begin
+    route_line_select_q <= demand_take ? select_after_take : select_after_hold;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    demand_sub_q <= demand_take ? line_after_take[0] : line_after_hold[0];
+  end
+
   // Form the demand command from the queue head
   route_t head;
   logic   persistent_route;
@@ -638,6 +692,7 @@ module hpp_lookup
   assign route_slot = head.slot;
   assign route_hot = head.hot;
   assign route_line = head.addr[5:0];
+  assign route_line_select = route_line_select_q;
   assign route_write = head.write;
   assign route_hit = head.hit;
 
@@ -648,32 +703,34 @@ module hpp_lookup
   assign demand_pmem = persistent_route;
   assign demand_tag = head.tag;
   assign demand_addr = use_frame ? {promo_base, head.addr[14:6], head.way, head.addr[5:0]} : head.addr;
+  assign demand_sub = demand_sub_q;
 
   // Count requests accepted and not yet offered. Accept and take arrive
   // late in the cycle, so the sum is formed without them and they select.
+  // The keep attributes stop synthesis from folding the accept, which comes
+  // from the request port, back into the sums.
   logic [3:0] inflight_base;
-  logic       room_base;
+
+  (* keep *) logic [3:0] inflight_idle;
+  (* keep *) logic [3:0] inflight_accept;
 
   assign inflight_base = 4'(request_valid) + 4'(s1_valid_q) + 4'(s2_valid_q) + 4'(route_count);
+  assign inflight_idle = demand_take ? inflight_base - 4'd1 : inflight_base;
+  assign inflight_accept = demand_take ? inflight_base : inflight_base + 4'd1;
+  assign inflight_next = accept ? inflight_accept : inflight_idle;
 
-  always_comb begin
-    case ({accept, demand_take})
-      2'b10: inflight_next = inflight_base + 4'd1;
-      2'b01: inflight_next = inflight_base - 4'd1;
-      default: inflight_next = inflight_base;
-    endcase
-  end
+  // Leave room for one more request behind everything in flight, for both
+  // outcomes of the request port. A set read waiting for its port cycle
+  // makes a bubble whenever a request is taken.
+  logic room_base;
+  logic set_read_waiting;
 
-  // Leave room for one more request behind everything in flight
-  assign room_base = !clear_active_q & !sketch_clear_busy & !rmw_start & !rmw_gap_q & !set_read_bubble;
-
-  always_comb begin
-    case ({accept, demand_take})
-      2'b10: pipeline_room = room_base & (inflight_base <= 4'(ROUTE_DEPTH - 2));
-      2'b01: pipeline_room = room_base & (inflight_base <= 4'(ROUTE_DEPTH));
-      default: pipeline_room = room_base & (inflight_base <= 4'(ROUTE_DEPTH - 1));
-    endcase
-  end
+  assign set_read_waiting = set_read_request & !port_set_read_q & !set_read_cycle_q;
+  assign room_base = !clear_active_q & !sketch_clear_busy & !rmw_start & !rmw_gap_q;
+  assign pipeline_room_idle = room_base & !(set_read_waiting & port_rmw_read_q)
+                            & (inflight_base <= (demand_take ? 4'(ROUTE_DEPTH) : 4'(ROUTE_DEPTH - 1)));
+  assign pipeline_room_accept = room_base & !set_read_waiting
+                              & (inflight_base <= (demand_take ? 4'(ROUTE_DEPTH - 1) : 4'(ROUTE_DEPTH - 2)));
 
   // Report events
   assign event_hit = demand_take & use_frame;

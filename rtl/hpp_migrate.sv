@@ -39,6 +39,7 @@ module hpp_migrate
   input  logic [3:0]        route_slot,
   input  logic              route_hot,
   input  logic [5:0]        route_line,
+  input  logic [63:0]       route_line_select,
   input  logic              route_write,
   input  logic              route_hit,
   output logic              route_persistent,
@@ -72,17 +73,18 @@ module hpp_migrate
   output logic              copy_write,
   output logic              copy_pmem,
   output logic [33:0]       copy_addr,
+  output logic              copy_sub,
   output logic [7:0]        copy_id,
   input  logic              copy_take,
 
   // Copy read returns, by subchannel
-  input  logic [1:0]        return_valid,
-  input  logic [1:0]        return_last,
+  input  logic [1:0]        return_valid_next,
+  input  logic [1:0]        return_last_next,
   input  logic [1:0][7:0]   return_id,
   input  logic [1:0][287:0] return_data,
 
   // Copy write beats
-  input  logic              copy_beat_half,
+  input  logic [3:0]        copy_beat_half,
   output logic [287:0]      copy_beat_data,
   input  logic              copy_write_done,
 
@@ -178,7 +180,7 @@ module hpp_migrate
     for (int k = 0; k < 4; k++) begin
       if (route_slot[k]) begin
         logic done;
-        done = ({1'b0, route_line} < write_line_q[k]) | superseded_q[k][route_line];
+        done = ({1'b0, route_line} < write_line_q[k]) | (|(superseded_q[k] & route_line_select));
         if (route_hot) begin
           case (phase_q[k])
             PHASE_PROMOTE: route_persistent = !(route_write | done);
@@ -230,6 +232,7 @@ module hpp_migrate
   logic [63:0]  stage_check_q;
   logic [1:0]   stage_turn_q;
   logic [1:0]   stage_pick;
+  logic         stage_open;
   logic         stage_start;
   logic         stage_drop;
   logic         stage_write;
@@ -251,9 +254,9 @@ module hpp_migrate
 
   // The next line may start while beat 0 of the previous one leaves. Its
   // bank reads follow a cycle later and land after beat 1 has left.
-  assign stage_start = ((stage_state_q == STAGE_IDLE)
-                        | ((stage_state_q == STAGE_SENT) & (copy_write_done | !copy_beat_half)))
-                     & stage_ready[stage_pick];
+  assign stage_open = (stage_state_q == STAGE_IDLE)
+                    | ((stage_state_q == STAGE_SENT) & (copy_write_done | !copy_beat_half[0]));
+  assign stage_start = stage_open & stage_ready[stage_pick];
   assign stage_drop = ((stage_state_q == STAGE_READ) | (stage_state_q == STAGE_FULL))
                     & write_skip[stage_slot_q];
   assign stage_write = (stage_state_q == STAGE_FULL) & !superseded_q[stage_slot_q][stage_line_q];
@@ -282,22 +285,58 @@ module hpp_migrate
                                    : {promo_base, set_q[stage_slot_q], way_q[stage_slot_q], stage_line_q};
 
   // Pick a slot to read from last cycle's ready slots, then check the
-  // pick against this cycle's
-  logic [3:0] read_ready_q;
+  // pick against this cycle's. The pick is held one-hot, and is formed for
+  // both outcomes of the read turn so that the copy take only selects.
   logic [1:0] read_turn_q;
+  logic [3:0] read_pick_q;
+  logic [3:0] read_pick_addr_q;
   logic [1:0] read_pick;
+  logic [1:0] pick_after_take;
+  logic [1:0] pick_after_hold;
   logic       pick_valid;
+
+  assign pick_after_take = rotate_pick(read_ready, offer_slot_q + 2'd1);
+  assign pick_after_hold = rotate_pick(read_ready, read_turn_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ready_q <= '0;
+      read_pick_q <= 4'b0001;
     end else begin
-      read_ready_q <= read_ready;
+      read_pick_q <= 4'b0001 << (take_read ? pick_after_take : pick_after_hold);
     end
   end
 
-  assign read_pick = rotate_pick(read_ready_q, read_turn_q);
-  assign pick_valid = stage_write | read_ready[read_pick];
+  // Keep a second copy of the pick for the address multiplexer, apart from
+  // the first by the keep attribute
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pick_addr_q <= 4'b0001;
+    end else begin
+      read_pick_addr_q <= 4'b0001 << (take_read ? pick_after_take : pick_after_hold);
+    end
+  end
+
+  assign read_pick = {read_pick_q[3] | read_pick_q[2], read_pick_q[3] | read_pick_q[1]};
+  assign pick_valid = stage_write | (|(read_ready & read_pick_q));
+
+  // Read the picked slot's line and addresses through the one-hot pick
+  logic [5:0]  picked_line;
+  logic        picked_pmem;
+  logic [33:0] picked_addr;
+  logic [3:0]  picked_line_equal;
+
+  always_comb begin
+    picked_line = '0;
+    picked_pmem = 1'b0;
+    picked_addr = '0;
+    for (int k = 0; k < 4; k++) begin
+      picked_line = picked_line | ({6{read_pick_q[k]}} & read_line_q[k][5:0]);
+      picked_pmem = picked_pmem | (read_pick_addr_q[k] & read_pmem[k]);
+      picked_addr = picked_addr | ({34{read_pick_addr_q[k]}} & read_addr[k]);
+      picked_line_equal[k] = (route_line == read_line_q[k][5:0]);
+    end
+  end
 
   // Register the offer, to keep the pick off the arbitration path. A taken
   // offer is not refreshed in the same edge, since the pick did not see it
@@ -318,9 +357,9 @@ module hpp_migrate
   logic        read_hit;
 
   assign pick_slot = stage_write ? stage_slot_q : read_pick;
-  assign pick_line = stage_write ? stage_line_q : read_line_q[read_pick][5:0];
+  assign pick_line = stage_write ? stage_line_q : picked_line;
   assign stage_hit = route_slot[stage_slot_q] & (route_line == stage_line_q);
-  assign read_hit = route_slot[read_pick] & (route_line == read_line_q[read_pick][5:0]);
+  assign read_hit = |(read_pick_q & route_slot & picked_line_equal);
   assign pick_superseded = demand_take & route_write & (stage_write ? stage_hit : read_hit);
 
   always_ff @(posedge clk) begin
@@ -335,8 +374,8 @@ module hpp_migrate
     offer_write_q <= stage_write;
     offer_slot_q <= pick_slot;
     offer_line_q <= pick_line;
-    offer_pmem_q <= stage_write ? write_demote : read_pmem[read_pick];
-    offer_addr_q <= stage_write ? write_addr : read_addr[read_pick];
+    offer_pmem_q <= stage_write ? write_demote : picked_pmem;
+    offer_addr_q <= stage_write ? write_addr : picked_addr;
   end
 
   assign copy_valid = offer_valid_q;
@@ -347,7 +386,32 @@ module hpp_migrate
   assign take_write = copy_take & offer_write_q;
   assign take_read = copy_take & !offer_write_q;
 
+  // Give the arbiter its own copy of the offer's subchannel. The keep
+  // attribute stops synthesis from merging it with the address.
+  logic offer_sub_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    offer_sub_q <= stage_write ? write_addr[0] : picked_addr[0];
+  end
+
+  assign copy_sub = offer_sub_q;
+
   assign event_copy_line = take_write;
+
+  // Register the steering of the read beats here, beside the copy buffer
+  logic [1:0] return_valid;
+  logic [1:0] return_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      return_last <= '0;
+    end else begin
+      return_valid <= return_valid_next;
+      return_last <= return_last_next;
+    end
+  end
 
   // Keep the check bits of beat 0, per lane
   logic [1:0][63:0] lane_check;
@@ -429,12 +493,11 @@ module hpp_migrate
   // A line is kept only while its copy still needs it. The row is marked
   // present a cycle after its check bits are written, to keep the id off
   // the superseded lookup.
-  logic       written_q;
-  logic [7:0] written_id_q;
-  logic       check_needed;
-  logic [1:0] check_slot;
-  logic [5:0] check_line;
-  logic [6:0] check_row;
+  logic        written_q;
+  logic [5:0]  written_line_q;
+  logic [3:0]  written_slot_select_q;
+  logic [63:0] written_line_select_q;
+  logic [3:0]  check_needed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -444,16 +507,21 @@ module hpp_migrate
     end
   end
 
+  // Hold the slot and line one-hot as well, because they select among the
+  // 256 superseded bits and the 128 presence bits
   always_ff @(posedge clk) begin
-    written_id_q <= check_id;
+    written_line_q <= check_id[5:0];
+    written_slot_select_q <= 4'b0001 << check_id[7:6];
+    written_line_select_q <= 64'd1 << check_id[5:0];
   end
 
-  assign check_slot = written_id_q[7:6];
-  assign check_line = written_id_q[5:0];
-  assign check_row = buffer_row(check_slot, check_line[4:0]);
-  assign check_needed = written_q & copying[check_slot]
-                      & ({1'b0, check_line} >= write_line_q[check_slot])
-                      & !superseded_q[check_slot][check_line];
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      check_needed[k] = written_q & written_slot_select_q[k] & copying[k]
+                      & ({1'b0, written_line_q} >= write_line_q[k])
+                      & !(|(superseded_q[k] & written_line_select_q));
+    end
+  end
 
   // Copy buffer banks, bank 2s+h holding half h of subchannel s
   logic [3:0]        bank_ce;
@@ -493,9 +561,11 @@ module hpp_migrate
 
   assign bank_read = stage_sub ? bank_read_request[3:2] : bank_read_request[1:0];
 
+  // Read the check bits whenever the stage is open, to keep the ready check
+  // off the read enable. Only the read of a started line is captured.
   hpp_sram_rf128x64 u_check_ram (
     .rclk  (clk),
-    .ren   (stage_start),
+    .ren   (stage_open),
     .raddr (buffer_row(stage_pick, write_line_q[stage_pick][4:0])),
     .rdata (check_rdata),
     .wclk  (clk),
@@ -582,8 +652,17 @@ module hpp_migrate
     stage_check_q <= check_rdata;
   end
 
-  assign copy_beat_data = copy_beat_half ? {stage_check_q[63:32], stage_data_q[1]}
-                                         : {stage_check_q[31:0], stage_data_q[0]};
+  // Each 72-bit slice has its own copy of the half select
+  logic [287:0] stage_upper;
+  logic [287:0] stage_lower;
+
+  assign stage_upper = {stage_check_q[63:32], stage_data_q[1]};
+  assign stage_lower = {stage_check_q[31:0], stage_data_q[0]};
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_beat_slice
+    assign copy_beat_data[72 * slice +: 72] = copy_beat_half[slice] ? stage_upper[72 * slice +: 72]
+                                                                    : stage_lower[72 * slice +: 72];
+  end
 
   // Track the presence of each buffer row. A row is cleared when the read
   // that reuses it is issued, which is before the writer can look at it,
@@ -595,8 +674,12 @@ module hpp_migrate
       if (take_read) begin
         present_q[buffer_row(offer_slot_q, offer_line_q[4:0])] <= 1'b0;
       end
-      if (check_needed) begin
-        present_q[check_row] <= 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        for (int line = 0; line < 32; line++) begin
+          if (check_needed[k] & (written_line_select_q[line] | written_line_select_q[line + 32])) begin
+            present_q[buffer_row(2'(k), 5'(line))] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -1074,7 +1157,7 @@ module hpp_migrate
           outstanding_q[k] <= remaining;
         end
         if (routed & rule_write) begin
-          superseded_q[k][route_line] <= 1'b1;
+          superseded_q[k] <= superseded_q[k] | route_line_select;
         end
         if (routed & route_write & route_hot & (phase_q[k] == PHASE_PROMOTE)) begin
           dest_written_q[k] <= 1'b1;

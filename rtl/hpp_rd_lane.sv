@@ -7,8 +7,8 @@ module hpp_rd_lane (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  output logic         beat_valid,
-  output logic         beat_last,
+  output logic         beat_pop,
+  output logic         beat_pop_last,
   output logic [287:0] beat_data
 );
 
@@ -95,24 +95,22 @@ module hpp_rd_lane (
   // phase, two synchronizer stages, and the pop. Its entry is written again at
   // W + 4, so four entries take a beat every cycle with a cycle to spare for a
   // late synchronizer. The PHY cannot be held, so there is no full check.
+  // The pop leaves the lane unregistered, so that each user keeps its own
+  // beat valid flop beside its logic rather than one flop in the lane band.
   logic [2:0] read_pointer;
   logic [2:0] read_gray;
   logic       pop;
 
   assign read_gray = read_pointer ^ (read_pointer >> 1);
   assign pop = write_gray_sync != read_gray;
+  assign beat_pop = pop;
+  assign beat_pop_last = read_pointer[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
-      beat_valid <= 1'b0;
-      beat_last <= 1'b0;
-    end else begin
-      beat_valid <= pop;
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
-        beat_last <= read_pointer[0];
-      end
+    end else if (pop) begin
+      read_pointer <= read_pointer + 3'd1;
     end
   end
 

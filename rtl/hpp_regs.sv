@@ -141,22 +141,88 @@ module hpp_regs #(
 
   // Event counters. A write clears its counter, and an event in the same
   // cycle is not counted.
-  logic [COUNTERS-1:0]       event_pulse;
-  logic [COUNTERS-1:0][31:0] counter;
+  // Register the events first, because several arrive late from the host
+  // port and the command arbiter. The write that clears a counter also drops
+  // the event registered in its own cycle, and a read adds the registered
+  // event, so every read returns the same value as an unregistered count.
+  logic [COUNTERS-1:0] event_pulse;
+  logic [COUNTERS-1:0] event_q;
+  logic [COUNTERS-1:0] clear;
+  logic [COUNTERS-1:0] clear_q;
 
   assign event_pulse = {event_copy_line, event_sketch_drop, event_dir_write, event_demotion,
                         event_promotion, event_hit, event_request};
 
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      clear[i] = write_strobe & (reg_addr == ADDR_COUNTER_FIRST + 10'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_q <= '0;
+      clear_q <= '0;
+    end else begin
+      event_q <= event_pulse;
+      clear_q <= clear;
+    end
+  end
+
+  // Split each counter into two 16-bit halves. The upper half takes the
+  // carry a cycle after the lower half wraps, and a read in between adds it.
+  // Both increments are formed from flops alone, and the registered event
+  // and carry only select, to keep the adders off the read path.
+  logic [COUNTERS-1:0][31:0] counter;
+
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        count;
+    logic        carry_now;
+    logic [15:0] low_q;
+    logic [15:0] low_next;
+    logic [15:0] high_q;
+    logic        low_full_q;
+    logic        carry_q;
+
+    (* keep *) logic [15:0] low_plus_one;
+    (* keep *) logic [15:0] high_plus_one;
+
+    assign count = event_q[i] & !clear_q[i];
+    assign low_plus_one = low_q + 16'd1;
+    assign high_plus_one = high_q + 16'd1;
+    assign low_next = count ? low_plus_one : low_q;
+    assign carry_now = carry_q | (count & low_full_q);
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        counter[i] <= '0;
-      end else if (write_strobe & (reg_addr == ADDR_COUNTER_FIRST + 10'(i))) begin
-        counter[i] <= '0;
-      end else if (event_pulse[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+      if (!rst_n | clear[i]) begin
+        low_q <= '0;
+        high_q <= '0;
+        low_full_q <= 1'b0;
+        carry_q <= 1'b0;
+      end else begin
+        low_q <= low_next;
+        if (carry_q) begin
+          high_q <= high_plus_one;
+        end
+        low_full_q <= (low_next == 16'hFFFF);
+        carry_q <= count & low_full_q;
       end
     end
+
+    assign counter[i] = {carry_now ? high_plus_one : high_q, low_next};
+  end
+
+  // Register the hot-list entry, to keep the hot list's own multiplexer off
+  // the read path. HOT_SELECT is written at least one transfer before it is
+  // read through.
+  logic        hot_valid_q;
+  logic [33:0] hot_page_q;
+  logic [15:0] hot_count_q;
+
+  always_ff @(posedge clk) begin
+    hot_valid_q <= hot_debug_valid;
+    hot_page_q <= hot_debug_page;
+    hot_count_q <= hot_debug_count;
   end
 
   // Read multiplexer
@@ -168,8 +234,8 @@ module hpp_regs #(
 
   assign hot_in_range = {1'b0, hot_select} < 6'(HOT_ENTRIES);
   assign status_value = {24'b0, slot_active, sweep_busy, flush_done_flag, flush_busy, clear_busy};
-  assign hot_page_value = hot_in_range ? hot_debug_page[31:0] : '0;
-  assign hot_state_value = hot_in_range ? {hot_debug_valid, 13'b0, hot_debug_page[33:32], hot_debug_count} : '0;
+  assign hot_page_value = hot_in_range ? hot_page_q[31:0] : '0;
+  assign hot_state_value = hot_in_range ? {hot_valid_q, 13'b0, hot_page_q[33:32], hot_count_q} : '0;
 
   always_comb begin
     read_value = '0;
@@ -187,10 +253,8 @@ module hpp_regs #(
       ADDR_HOT_PAGE: read_value = hot_page_value;
       ADDR_HOT_STATE: read_value = hot_state_value;
       default: begin
-        for (int i = 0; i < COUNTERS; i++) begin
-          if (reg_addr == ADDR_COUNTER_FIRST + 10'(i)) begin
-            read_value = counter[i];
-          end
+        if (reg_addr[9:3] == ADDR_COUNTER_FIRST[9:3] && reg_addr[2:0] != 3'd7) begin
+          read_value = counter[reg_addr[2:0]];
         end
       end
     endcase
