@@ -39,8 +39,18 @@ export FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 
+# Rebuild a stage when the content of an input changes, not its date
+STAMP_DIR := $(FLOW_BUILD)/stamps
+sums = $(patsubst $(FLOW_ROOT)/%,$(STAMP_DIR)/%.md5,$(1))
+
+$(STAMP_DIR)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $(FLOW_ROOT)/$* | cmp -s - $@ || md5sum $(FLOW_ROOT)/$* > $@
+
+FORCE:
+
 STAGE_SCRIPTS = $(FLOW_ROOT)/flow/scripts
-STAGE_COMMON = $(STAGE_SCRIPTS)/load.tcl $(SDC_FUNC)
+STAGE_COMMON = $(call sums,$(STAGE_SCRIPTS)/load.tcl $(SDC_FUNC))
 
 define run_stage
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -53,22 +63,22 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(FLOW_ROOT)/flow/config.mk $(SDC_FUNC) $(RTL_FILES)
+$(SYNTH_NETLIST): $(call sums,$(FLOW_ROOT)/flow/config.mk $(SDC_FUNC) $(RTL_FILES) $(FLOW_ROOT)/design.json)
 	mkdir -p $(FLOW_BUILD)/orfs
 	cd $(FLOW_BUILD) && $(ORFS_MAKE) synth
 
 floorplan: $(FLOW_BUILD)/2_4_pins.odb
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(STAGE_SCRIPTS)/floorplan.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(call sums,$(STAGE_SCRIPTS)/floorplan.tcl) $(STAGE_COMMON)
 	$(call run_stage,2_1_floorplan,floorplan.tcl)
 
-$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(STAGE_SCRIPTS)/scan_swap.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(call sums,$(STAGE_SCRIPTS)/scan_swap.tcl) $(STAGE_COMMON)
 	$(call run_stage,2_2_scan,scan_swap.tcl)
 
-$(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb $(STAGE_SCRIPTS)/pdn.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb $(call sums,$(STAGE_SCRIPTS)/pdn.tcl) $(STAGE_COMMON)
 	$(call run_stage,2_3_pdn,pdn.tcl)
 
-$(FLOW_BUILD)/2_4_pins.odb: $(FLOW_BUILD)/2_3_pdn.odb $(STAGE_SCRIPTS)/pins.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/2_4_pins.odb: $(FLOW_BUILD)/2_3_pdn.odb $(call sums,$(STAGE_SCRIPTS)/pins.tcl) $(STAGE_COMMON)
 	$(call run_stage,2_4_pins,pins.tcl)
 
 # Global placement with the chains stitched, as far as CI runs the flow
@@ -76,16 +86,16 @@ global_place: $(FLOW_BUILD)/3_2_stitch.odb
 
 place: $(FLOW_BUILD)/3_4_dplace.odb
 
-$(FLOW_BUILD)/3_1_gplace.odb: $(FLOW_BUILD)/2_4_pins.odb $(STAGE_SCRIPTS)/global_place.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/3_1_gplace.odb: $(FLOW_BUILD)/2_4_pins.odb $(call sums,$(STAGE_SCRIPTS)/global_place.tcl) $(STAGE_COMMON)
 	$(call run_stage,3_1_gplace,global_place.tcl)
 
-$(FLOW_BUILD)/3_2_stitch.odb: $(FLOW_BUILD)/3_1_gplace.odb $(STAGE_SCRIPTS)/scan_stitch.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/3_2_stitch.odb: $(FLOW_BUILD)/3_1_gplace.odb $(call sums,$(STAGE_SCRIPTS)/scan_stitch.tcl) $(STAGE_COMMON)
 	$(call run_stage,3_2_stitch,scan_stitch.tcl)
 
-$(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_stitch.odb $(STAGE_SCRIPTS)/repair.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_stitch.odb $(call sums,$(STAGE_SCRIPTS)/repair.tcl) $(STAGE_COMMON)
 	$(call run_stage,3_3_repair,repair.tcl)
 
-$(FLOW_BUILD)/3_4_dplace.odb: $(FLOW_BUILD)/3_3_repair.odb $(STAGE_SCRIPTS)/detail_place.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/3_4_dplace.odb: $(FLOW_BUILD)/3_3_repair.odb $(call sums,$(STAGE_SCRIPTS)/detail_place.tcl) $(STAGE_COMMON)
 	$(call run_stage,3_4_dplace,detail_place.tcl)
 
 # Floorplan and scan targets on the placed design

@@ -2,9 +2,9 @@ include = "signoff/hpp.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/hpp/synth.v"
-odb = "build/hpp/final.odb"
-gds = "build/hpp/final.gds"
+synth = "build/flow/orfs/results/asap7/hpp/base/1_2_yosys.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # modes
 [[mode]]
