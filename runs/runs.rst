@@ -69,6 +69,16 @@ global and detailed routing, which no run has reached yet.
      - —
      - 70,709, 11,840 um2 cells, 59.1%
 
-Run 5 is the milestone placement. Its floorplan and scan check passed
+   * - 6
+     - Retimed RTL of commit c9ae005, clean build (:doc:`07_committed_rtl`)
+     - 3_4 detailed placement
+     - -24.7
+     - -0.44
+     - —
+     - —
+     - —
+     - 71,262, 11,901 um2 cells, 59.1%
+
+Run 6 is the milestone placement. Its floorplan and scan check passed
 (:doc:`05_floorplan_check` shows the same check failing on a moved macro).
-The layout picture of run 5 is ``placement.png``.
+The layout picture of run 6 is ``placement.png``.
