@@ -169,8 +169,9 @@ The migration protocol was model-checked before its RTL was written (see
    below the write pointer or superseded, and to the source otherwise. While
    ``V`` is demoted, ``H`` is served from its persistent page. No demand
    request waits for a copy.
-5. The decisions of rule 4 are made against the slot as it stands when the
-   command is formed, and the command port keeps the order in which the
+5. The decisions of rule 4 are made against the slot table as the same cycle
+   leaves it, so a slot that starts or ends a copy in that cycle is seen in
+   its new state, and the command port keeps the order in which the
    arbiter offered commands, so a copy write and a demand write to one line
    never pass each other.
 6. The directory write that ends a copy (invalidate or fill) is made before
@@ -182,9 +183,21 @@ The migration protocol was model-checked before its RTL was written (see
 7. Flush stops new slots, waits until every slot has finished its copy,
    directory write and drain, then walks the directory. It demotes each dirty
    page through a slot and invalidates each clean one with the same drain.
-   ``FLUSH_DONE`` rises when the walk ends with no slot active. The walk takes
-   the lowest valid way of a set that no slot holds. Promoted dirty
+   ``FLUSH_DONE`` rises when the walk ends with no slot active. A victim
+   choice in progress counts as an active slot. The walk takes the lowest
+   valid way of a set that no slot holds. Promoted dirty
    data is volatile until demoted, so software flushes before a core reset.
+
+The pipeline model showed three faults in the first form of these rules,
+each now part of them (see `Protocol models <protocol_models.html>`_): a
+flush that started while a victim choice was deciding, a write routed against
+the slot table of the previous cycle, and an overflow of the pending-change
+queue. A request is therefore accepted only while the pending-change queue
+has room for one change from every request in flight, the new request and
+every slot. The page compare at a choice covers each active slot's hot page
+and its victim until the victim's demotion has drained. A write that a slot
+steers never marks the directory itself: the slot records it for the fill, or
+writes the dirty mark after the fill.
 
 The lowest free slot takes each choice. A slot records page, way and victim
 in the cycle after the decision, then waits until every request in flight has
