@@ -62,7 +62,7 @@
   "model": "tb/hpp_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hpp_func.sdc", "constraints/hpp_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hpp_func.sdc"]},
   "goal": {"figure": "bench_host_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
