@@ -113,7 +113,7 @@ set_output_delay -clock tck1 -min 45 [get_ports {phy_wr1_valid phy_wr1_data*}]
 set_output_delay -clock core_clk 0 [get_ports {tck0 tck1}]
 
 # Compare each write-lane bit with the tck edge that leaves with it, not with the next one. One core_clk edge launches
-# both, and the window is a bound on their offset at the pins; the PHY centres its own capture clock. The testbench
+# both, and the window is a bound on their offset at the pins; the PHY centers its own capture clock. The testbench
 # asserts the functional relation: a beat launched at edge t+2 holds until edge t+3, where the PHY model takes it.
 set_multicycle_path -setup 0 -from [get_clocks core_clk] -to [get_clocks {tck0 tck1}]
 set_multicycle_path -hold -1 -from [get_clocks core_clk] -to [get_clocks {tck0 tck1}]
