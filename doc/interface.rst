@@ -298,8 +298,9 @@ update is dropped and counted in ``SKETCH_DROPS`` when the queue holds two and
 none leaves in that cycle, so a sweep under a full update stream drops 126
 or 127 updates, depending on the queue's state when it starts. The hot list is not aged.
 
-Sweeps start exactly ``AGING_PERIOD`` cycles apart, or back to back when the
-period is under 1,024 cycles. Writing 0 stops new sweeps and lets a running
+Sweeps start exactly ``AGING_PERIOD`` cycles apart, but never less than
+1,025 cycles apart, so a shorter period runs them back to back with one idle
+cycle between. Writing 0 stops new sweeps and lets a running
 one finish. No sweep starts during the clear sweep after reset. Aging runs
 whether or not ``SKETCH_EN`` is set.
 

@@ -177,7 +177,7 @@ root of the checkout::
 steps as it goes, prints the first 30 failed checks on lines that contain
 ``MISMATCH``, and ends with ``BENCH PASS`` or with ``BENCH FAIL``, the number of
 failures and the first one. A watchdog ends a run that has not finished after
-200 us of simulated time. The twelve runs take about 10 s together on the RTL.
+300 us of simulated time. The twelve runs take about 8 s together on the RTL.
 
 The workload run prints ``FIGURE host_gbps`` followed by the host throughput:
 64 bytes times the requests accepted in a 4,096-cycle window, divided by the
@@ -207,16 +207,23 @@ Run               Drives and checks                                     Covers
                   with its page. Two flushes with promotion on, and
                   a final flush after which every page must be in
                   its persistent page.
-``copy_window``   Fills four sets with clean pages and dirties two of   R4, and reads of a hot page while
-                  them. In each of three rounds four pages of fresh     its clean victim is removed
-                  sets take every slot, a hot page of each full set
-                  is listed behind them, and the hot pages are read
-                  and written at half load while the slots take them.
-                  All four ``SLOT_ACTIVE`` bits must read 1 while
-                  the pages wait. Each cycle with ``host_req_ready``
-                  low must be explained by a directory row write, a
-                  slot's choice, a full completion queue or a full
-                  pipeline.
+``copy_window``   With the scheduler holding every read, so that no     R4, the lowest free slot
+                  copy can end, five pages are listed one after         (specification, section Migration),
+                  another. ``SLOT_ACTIVE`` (bit 3 first) must read      and reads of a hot page while its
+                  0001, 0011, 0111, 1111 and 1111, and all five pages   clean victim is removed
+                  must be promoted once the reads return. Three of
+                  them are then written and flushed, again with every
+                  read held, and ``SLOT_ACTIVE`` must read 0111 while
+                  the walk waits for their demotions. Then fills four
+                  sets with clean pages and dirties two of them. In
+                  each of three rounds four pages of fresh sets take
+                  every slot, a hot page of each full set is listed
+                  behind them, and the hot pages are read and written
+                  at half load while the slots take them. All four
+                  ``SLOT_ACTIVE`` bits must read 1 while the pages
+                  wait. Each cycle with ``host_req_ready`` low must be
+                  explained by a directory row write, a slot's choice,
+                  a full completion queue or a full pipeline.
 ``same_set``      Four hot pages of one set at once must take four      R1, and a late hot-list entry
                   ways. Two more must take the two clean ways, and
                   two more after that two different dirty ways, with
@@ -229,21 +236,27 @@ Run               Drives and checks                                     Covers
                   dirty promoted page of tag 0 is read and written
                   while the fourth slot fills an invalid way of its
                   set.
-``dir_row``       Back-to-back first writes to the pages of sets 2k     R2
-                  and 2k+1 that share a way, in both orders. First
-                  writes to the four pages of set 2k+1 at 0 to 10
-                  cycles after the last copy write of a fill of set
-                  2k. A flush and a read-back of every page follow.
-``victim_race``   Twelve sets hold three dirty pages and one clean      R3
-                  one. With three slots busy, the fourth slot takes a
+``dir_row``       Back-to-back first writes to the pages of sets 2k     R2, lookups of a row with a dirty
+                  and 2k+1 that share a way, in both orders, mixed      mark pending
+                  with further writes to the same pages right behind
+                  them. ``DIR_WRITES`` must rise by exactly one for
+                  each clean page written. First writes to the four
+                  pages of set 2k+1 at 0 to 10 cycles after the last
+                  copy write of a fill of set 2k. A flush and a
+                  read-back of every page follow.
+``victim_race``   Twelve sets hold three dirty pages and one clean      R3, a victim's dirty mark still
+                  one. With three slots busy, the fourth slot takes a   pending
                   hot page of the set while the clean page gets its
-                  first write 20 to 31 cycles after the hot access,
-                  on both sides of the choice. Writes to a page at 2
-                  to 9 cycles after its 63rd copy write, across the
-                  fill. The written pages are evicted by new
-                  promotions and by a flush and read back. Each step
-                  bounds ``DIR_WRITES`` by the fills, invalidates and
-                  marks that its writes can cause.
+                  first write 20 to 31 cycles after the hot access, on
+                  both sides of the choice. First writes to two clean
+                  pages of set 2k+1 come just ahead of it, one of them
+                  in the clean page's directory row, so that its dirty
+                  mark waits behind theirs. Writes to a page at 2 to 9
+                  cycles after its 63rd copy write, across the fill.
+                  The written pages are evicted by new promotions and
+                  by a flush and read back. Each step bounds
+                  ``DIR_WRITES`` by the fills, invalidates and marks
+                  that its writes can cause.
 ``lanes``         Ten batches of four promotions beside demand reads    R5, both lanes finishing a line in
                   while both ``rck`` drift. Every copied line,          one cycle
                   check bits included, is compared in the DRAM model
@@ -266,13 +279,17 @@ Run               Drives and checks                                     Covers
                   right data, and a written register left as the
                   response says.
 ``ahb_reset``     Register semantics: reset values, writable bits,      R8, specification, section Control
-                  read-only and unmapped offsets, counters cleared by   port
+                  read-only and unmapped offsets, counters cleared by   port, event counters
                   a write, ERROR for every other size and for
                   misaligned addresses, IDLE, BUSY and unselected
-                  transfers, ``FLUSH``. Then six AHB resets of four
-                  ``hclk`` cycles in mid-traffic, each followed by a
-                  transfer in the first cycle after release, with
-                  configuration and ``REQUESTS`` unchanged.
+                  transfers, ``FLUSH``. Then counts past 65,535. After
+                  65,520 reads at one a cycle to a promoted page,
+                  ``REQUESTS`` and ``HITS`` must read exactly 65,520,
+                  and after 48 more exactly 65,568. A write must clear
+                  both. Last, six AHB resets of four ``hclk`` cycles
+                  in mid-traffic, each followed by a transfer in the
+                  first cycle after release, with configuration and
+                  ``REQUESTS`` unchanged.
 ``resets``        An AHB reset at each cycle of a register write.       specification, section Resets
                   Core resets of 64 cycles from random start states
                   and at six phases against ``rck0``. Both resets
@@ -281,17 +298,19 @@ Run               Drives and checks                                     Covers
                   in its first cycle and by the first host request.
 ``sketch``        Exact counters and hot list against the model with    R11, R12, specification, section
                   aging stopped, one page updated 600 times in a row,   Counting, outstanding-read limit
-                  ``SKETCH_EN`` off, one page updated 65,600 times so
-                  that its counters saturate, one sweep with no
-                  updates, and a core reset. Then 32 halving sweeps
-                  in which each of 512 pages, which together reach
-                  every counter once, is updated once, so that every
-                  counter must stay at 1. An update every cycle
-                  through one sweep must raise ``SKETCH_DROPS`` by
-                  126 or 127. With the scheduler holding every read,
-                  the block must offer exactly 32 reads to each
-                  subchannel, and none past a subchannel at its
-                  limit. Reads at one a cycle, each with beat 1
+                  ``SKETCH_EN`` off, pairs of pages whose counters
+                  share a word (in lanes 2 and 0, for either layout of
+                  the word) updated in alternate cycles, one page
+                  updated 65,600 times so that its counters saturate,
+                  one sweep with no updates, and a core reset. Then 32
+                  halving sweeps in which each of 512 pages, which
+                  together reach every counter once, is updated once,
+                  so that every counter must stay at 1. An update
+                  every cycle through one sweep must raise
+                  ``SKETCH_DROPS`` by 126 or 127. With the scheduler
+                  holding every read, the block must offer exactly 32
+                  reads to each subchannel, and none past a subchannel
+                  at its limit. Reads at one a cycle, each with beat 1
                   taken within 62 cycles, must never see
                   ``host_req_ready`` low. Last, a burst of returned
                   reads while writes are accepted every cycle.
@@ -323,7 +342,11 @@ Not covered
 -----------
 
 * The 32-bit wrap of the event counters is not reached in runs of this
-  length.
+  length. Counts past 65,535 are checked only for ``REQUESTS`` and ``HITS``.
+  ``SKETCH_DROPS`` would need over 524,000 cycles of updates to get there, and
+  the other counters never get there in runs of this length.
+* Sweeps that start back to back, with ``AGING_PERIOD`` at 1,024 or less, are
+  not checked against a full update stream.
 * An update every cycle through a sweep may drop 126 or 127 updates, because
   the specification does not say whether an update waits a cycle in the
   two-entry queue. The bench accepts both.
@@ -332,7 +355,10 @@ Not covered
   of counting them, and ``host_req_ready`` during a flush walk is checked only
   on an empty directory.
 * Scan shift is not simulated here.
-* ``SLOT_ACTIVE`` is checked bit by bit only where all four slots are busy.
+* ``SLOT_ACTIVE`` is checked bit by bit only as the slots of an idle block
+  fill one after another, in one flush walk, and where all four slots are
+  busy. Which slot a page takes when a lower slot frees while a higher one is
+  busy is not seen.
 * The order of the two responses when both lanes finish a line in one cycle
   is free, so it is not checked, and neither is the alternation.
 * Outside quiet windows the bench does not tell copy commands from demand

@@ -155,7 +155,7 @@ module hpp_tb;
   int          rck_phase [2] = '{0, 0};
   int          hclk_phase    = 0;
   bit          options_done  = 1'b0;
-  realtime     watchdog_ns   = 200_000.0;
+  realtime     watchdog_ns   = 300_000.0;
   realtime     hclk_rise_time = 0;
 
   initial begin
@@ -821,6 +821,16 @@ module hpp_tb;
     idle_wait = 1'b0;
   endtask
 
+  // queue reads one a cycle, a batch at a time
+  task automatic stream_reads(logic [33:0] pages [$], int count);
+    for (int n = 0; n < count; n++) begin
+      push_read(page_line_addr(pages[n % pages.size()], (n / pages.size()) % 64));
+      if (host_queue.size() >= 512)
+        while (host_queue.size() > 128)
+          @(posedge core_clk);
+    end
+  endtask
+
   // read a whole page
   task automatic push_page_reads(logic [33:0] page);
     for (int line = 0; line < 64; line++)
@@ -1458,6 +1468,9 @@ module hpp_tb;
     int unsigned value;
     logic [31:0] status;
     logic [8:0]  sets [4];
+    logic [33:0] in_order [$];
+    logic [3:0]  slots_expected;
+    int          way;
 
     sched_ready_pct  = 100;
     read_latency_min = 10;
@@ -1470,8 +1483,69 @@ module hpp_tb;
     for (int k = 0; k < 4; k++)
       sets[k] = 9'(40 + 64 * k);
 
+    // With every read held no copy can end, so each listed page keeps its
+    // slot and the next page shows which slot is free.
+    note("copy_window: slots taken lowest first, with every read held");
+    hold_reads = 1'b1;
+    slots_expected = 4'd0;
+    for (int k = 0; k < 5; k++) begin
+      page = make_page(9'(450 + k), 19'(260 + k));
+      in_order.push_back(page);
+      for (int i = 0; i < 4; i++)
+        push_write(page_line_addr(page, 8 * i + k));
+      wait_host_idle();
+      if (k < 4)
+        slots_expected[k] = 1'b1;
+      status = '0;
+      for (int poll = 0; poll < 16 && status[7:4] != slots_expected; poll++)
+        reg_read(REG_STATUS, status);
+      wait_cycles(64);
+      reg_read(REG_STATUS, status);
+      if (status[7:4] != slots_expected)
+        fail($sformatf("SLOT_ACTIVE reads %b with %0d pages listed in turn, expected %b", status[7:4], k + 1,
+                       slots_expected));
+      else
+        note($sformatf("copy_window: SLOT_ACTIVE %b with %0d pages listed", status[7:4], k + 1));
+    end
+    read_counter(REG_PROMOTIONS, value);
+    if (value != 0)
+      fail($sformatf("PROMOTIONS reads %0d while every copy read is held", value));
+    hold_reads = 1'b0;
+    wait_counter(REG_PROMOTIONS, 5, "PROMOTIONS");
+    wait_slots_idle();
+    enter_quiet(1'b1);
+    foreach (in_order[i])
+      expect_promoted(in_order[i], way);
+    read_back(in_order);
+
+    // The flush walk gives each dirty page to the lowest free slot as well.
+    note("copy_window: a flush walk over three dirty pages and two clean ones, with every read held");
+    for (int k = 0; k < 3; k++)
+      push_write(page_line_addr(in_order[k], 40 + k));
+    wait_host_idle();
+    quiet = 1'b0;
+    demand_fifo.delete();
+    hold_reads = 1'b1;
+    reg_write(REG_CTRL, 32'h6);
+    status = '0;
+    for (int poll = 0; poll < 120 && status[7:4] != 4'b0111; poll++)
+      reg_read(REG_STATUS, status);
+    wait_cycles(64);
+    reg_read(REG_STATUS, status);
+    if (status[7:4] != 4'b0111 || !status[STATUS_FLUSH_BUSY] || status[STATUS_FLUSH_DONE])
+      fail($sformatf("STATUS %08h during a flush with three dirty pages held, expected SLOT_ACTIVE 0111 and FLUSH_BUSY",
+                     status));
+    else
+      note($sformatf("copy_window: SLOT_ACTIVE %b while the flush waits for three demotions", status[7:4]));
+    hold_reads = 1'b0;
+    wait_status(32'h4, 32'h4, "FLUSH_DONE");
+    check_persistent_dimm();
+    set_ctrl(1'b1, 1'b1);
+    foreach (in_order[i])
+      all.push_back(in_order[i]);
+
     note("copy_window: four full sets of clean pages");
-    promotions = 0;
+    promotions = 5;
     for (int w = 0; w < 4; w++) begin
       fill.delete();
       for (int k = 0; k < 4; k++)
@@ -1775,6 +1849,13 @@ module hpp_tb;
     int          way;
     int unsigned promotions;
     int          waited;
+    int unsigned dir_before;
+    int unsigned dir_after;
+    int unsigned marks;
+    int          side;
+    bit          marked [2][4];
+    int          burst_way  [5] = '{0, 0, 1, 2, 3};
+    string       burst_text [5] = '{"0000", "1111", "010101", "001101", "011001"};
 
     sched_ready_pct  = 100;
     read_latency_min = 8;
@@ -1809,17 +1890,30 @@ module hpp_tb;
         if (way >= 0)
           by_way[1][way] = high[w];
       end
-      for (int w = 0; w < 4; w++) begin
-        if (pair == 0) begin
-          push_write(page_line_addr(by_way[0][w], 2 * w));
-          push_write(page_line_addr(by_way[1][w], 2 * w + 1));
-        end else begin
-          push_write(page_line_addr(by_way[1][w], 2 * w));
-          push_write(page_line_addr(by_way[0][w], 2 * w + 1));
+
+      // Every clean page takes exactly one dirty mark, however closely its
+      // later writes follow the first.
+      marked = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+      foreach (burst_text[b]) begin
+        way = burst_way[b];
+        read_counter(REG_DIR_WRITES, dir_before);
+        marks = 0;
+        for (int i = 0; i < burst_text[b].len(); i++) begin
+          side = burst_text[b][i] == "0" ? pair : 1 - pair;
+          if (!marked[side][way])
+            marks++;
+          marked[side][way] = 1'b1;
+          push_write(page_line_addr(by_way[side][way], 8 * i + way));
         end
-        push_idle(8);
+        wait_host_idle();
+        read_counter(REG_DIR_WRITES, dir_after);
+        if (dir_after - dir_before != marks)
+          fail($sformatf("DIR_WRITES rose by %0d for back-to-back writes %0s to pages %h and %h of way %0d, expected %0d",
+                         dir_after - dir_before, burst_text[b], by_way[pair][way], by_way[1 - pair][way], way,
+                         marks));
+        else
+          note($sformatf("dir_row: writes %0s to way %0d made %0d directory writes", burst_text[b], way, marks));
       end
-      wait_host_idle();
       leave_quiet();
       foreach (low[i])
         all.push_back(low[i]);
@@ -1888,6 +1982,11 @@ module hpp_tb;
     int unsigned dir_after;
     int          waited;
     int          d;
+    logic [33:0] page;
+    logic [33:0] row_mate  [12];
+    logic [33:0] row_other [12];
+    int          way;
+    int          clean_way;
 
     sched_ready_pct  = 90;
     read_latency_min = 8;
@@ -1906,6 +2005,35 @@ module hpp_tb;
       promote_pages(victims, promotions);
       promotions += 4;
     end
+
+    // Fill set 2k+1 beside each of them, and find the page that shares the
+    // clean page's directory row and one that does not.
+    note("victim_race: the sets beside them, for marks ahead of the clean page's");
+    for (int b = 0; b < 12; b++) begin
+      others.delete();
+      for (int i = 0; i < 4; i++)
+        others.push_back(make_page(9'(101 + 8 * ((b + i) % 12)), 19'(1160 + 8 * ((b + i) % 12) + i)));
+      promote_pages(others, promotions);
+      promotions += 4;
+    end
+    enter_quiet();
+    for (int n = 0; n < 12; n++) begin
+      probe_way(make_page(9'(100 + 8 * n), 19'(1100 + 8 * n)), clean_way);
+      row_mate[n]  = make_page(9'(101 + 8 * n), 19'(1160 + 8 * n));
+      row_other[n] = make_page(9'(101 + 8 * n), 19'(1161 + 8 * n));
+      for (int i = 0; i < 4; i++) begin
+        page = make_page(9'(101 + 8 * n), 19'(1160 + 8 * n + i));
+        probe_way(page, way);
+        if (way < 0 || clean_way < 0)
+          fail($sformatf("page %h or the clean page of set %0d is not promoted", page, 100 + 8 * n));
+        else if (way == clean_way)
+          row_mate[n] = page;
+        else
+          row_other[n] = page;
+        all.push_back(page);
+      end
+    end
+    leave_quiet();
 
     // Dirty three pages of the set first, so that the slot must choose the
     // fourth, and keep three slots busy with pages of fresh sets, so that the
@@ -1931,6 +2059,8 @@ module hpp_tb;
       heat_together(blockers, 5);
       push_read(page_line_addr(hot, 3));
       push_idle(d);
+      push_write(page_line_addr(row_other[n], 20));
+      push_write(page_line_addr(row_mate[n], 20));
       push_write(page_line_addr(victims[0], 20));
       foreach (victims[i])
         push_read(page_line_addr(victims[i], 20 + i));
@@ -1941,8 +2071,8 @@ module hpp_tb;
       promotions += 4;
       wait_slots_idle();
       read_counter(REG_DIR_WRITES, dir_after);
-      if (dir_after - dir_before > 6)
-        fail($sformatf("%0d directory writes for one first write, one invalidate and four fills",
+      if (dir_after - dir_before > 8)
+        fail($sformatf("%0d directory writes for three first writes, one invalidate and four fills",
                        dir_after - dir_before));
       foreach (victims[i])
         all.push_back(victims[i]);
@@ -2417,6 +2547,62 @@ module hpp_tb;
     flush(1'b0, 1'b1);
   endtask
 
+  task automatic expect_count(logic [11:0] offset, longint unsigned expected, string name);
+    int unsigned value;
+    read_counter(offset, value);
+    if (value != 32'(expected))
+      fail($sformatf("%0s reads %0d, expected %0d", name, value, 32'(expected)));
+  endtask
+
+  // counts past 65,535
+  task automatic check_counter_carry();
+    logic [33:0] page;
+    int          way;
+
+    sched_ready_pct  = 100;
+    read_latency_min = 8;
+    read_latency_max = 12;
+
+    note("counters: promote one page for HITS");
+    reg_write(REG_HOT_THRESHOLD, 4);
+    set_ctrl(1'b1, 1'b1);
+    page = spread_page(30, 2100);
+    promote_pages('{page}, 0);
+    enter_quiet();
+    expect_promoted(page, way);
+
+    note("counters: REQUESTS and HITS across 65,536 at one read a cycle");
+    reg_write(REG_REQUESTS, 0);
+    reg_write(REG_HITS, 0);
+    requests_accepted = 0;
+    hits_seen         = 0;
+
+    // Stop just short of 65,536 and then cross it at one read a cycle, so that
+    // the carry out of the low 16 bits is taken under full load.
+    stream_reads('{page}, 65_520);
+    wait_host_idle();
+    expect_count(REG_REQUESTS, 65_520, "REQUESTS below the carry");
+    expect_count(REG_HITS, 65_520, "HITS below the carry");
+    stream_reads('{page}, 48);
+    wait_host_idle();
+    expect_count(REG_REQUESTS, requests_accepted, "REQUESTS after 65,568 requests");
+    expect_count(REG_HITS, hits_seen, "HITS after 65,568 frame reads");
+    expect_count(REG_HITS, 65_568, "HITS after 65,568 frame reads");
+
+    note("counters: a write clears both halves");
+    reg_write(REG_REQUESTS, 32'hFFFF_FFFF);
+    reg_write(REG_HITS, 32'h0001_0000);
+    expect_count(REG_REQUESTS, 0, "REQUESTS after it was written");
+    expect_count(REG_HITS, 0, "HITS after it was written");
+    requests_accepted = 0;
+    hits_seen         = 0;
+    stream_reads('{page}, 10);
+    wait_host_idle();
+    expect_count(REG_REQUESTS, 10, "REQUESTS after ten more");
+    expect_count(REG_HITS, 10, "HITS after ten more");
+    leave_quiet(1'b0, 1'b1);
+  endtask
+
   task automatic test_ahb_reset();
     logic [33:0] pages [$];
     logic [31:0] rdata;
@@ -2425,6 +2611,7 @@ module hpp_tb;
     int unsigned value;
 
     check_registers();
+    check_counter_carry();
 
     note("ahb_reset: AHB reset alone in mid-traffic");
     sched_ready_pct  = 85;
@@ -2670,6 +2857,12 @@ module hpp_tb;
     longint unsigned requests_before;
     logic [33:0]     saturated;
     int unsigned     drops_after;
+    logic [33:0]     owner [4][512];
+    logic [33:0]     used  [$];
+    logic [33:0]     mates [$];
+    logic [33:0]     first;
+    logic [33:0]     second;
+    logic [8:0]      counter;
 
     sched_ready_pct  = 100;
     read_latency_min = 8;
@@ -2702,6 +2895,38 @@ module hpp_tb;
     check_sketch_page(hammer);
     check_sketch_page(idle_page);
     check_hot_list();
+
+    // Pair a counter in lane 2 of its word with one in lane 0, for a word of
+    // four consecutive counters and for one of four counters 128 apart. Each
+    // page stays below the threshold, so the hot list is left alone.
+    note("sketch: two counters of one word updated in alternate cycles");
+    set_ctrl(1'b0, 1'b1);
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 512; c++)
+        owner[r][sketch_index(r, perfect_page[c])] = perfect_page[c];
+    used = pages;
+    used.push_back(hammer);
+    used.push_back(idle_page);
+    used.push_back(perfect_page[302]);
+    for (int r = 0; r < 4; r++)
+      for (int layout = 0; layout < 2; layout++) begin
+        do begin
+          counter = layout == 0 ? {7'($urandom_range(127)), 2'd2} : {2'd2, 7'($urandom_range(127))};
+          first   = owner[r][counter];
+          second  = owner[r][layout == 0 ? counter ^ 9'd2 : counter ^ 9'd256];
+        end while (first inside {used} || second inside {used});
+        used.push_back(first);
+        used.push_back(second);
+        mates.push_back(first);
+        mates.push_back(second);
+        for (int i = 0; i < 12; i++) begin
+          push_read(page_line_addr(first, i));
+          push_read(page_line_addr(second, i));
+        end
+      end
+    wait_host_idle();
+    foreach (mates[i])
+      check_sketch_page(mates[i]);
 
     note("sketch: one page updated past saturation");
     set_ctrl(1'b0, 1'b1);
