@@ -369,3 +369,32 @@ Not covered
 * The R11 sweeps reach the halving of a word at each offset only if the
   words are visited in index order at eight-cycle steps. Any other order
   still gets checked, but less closely.
+* The pipeline model's cases PM1 to PM3 (a flush requested during a victim
+  choice, a write to a hot page in the cycles around its promotion's start,
+  and a write around its copy's end followed by eviction) have no directed
+  run yet. The random, copy_window and victim_race runs reach such cycles
+  only by chance.
+
+Mutants
+-------
+
+Sign-off's mutant check catches 24 of 30 mutants over all modules, under the
+bar of 26, and 16 of 20 in control logic. The surviving mutants over all
+modules were each run against the checks of the specified behaviour that they
+touch, and none of those checks failed:
+
+==========  ===============================================  ==========================================
+Survivor    Change                                           Checks tried
+==========  ===============================================  ==========================================
+2           carry of an event counter's low half lost        ``REQUESTS``, ``HITS`` and ``SKETCH_DROPS``
+                                                             past 65,536
+5           hot-list held marks on a wrong page bit          same_set, sketch
+17          one extra bit enabled in a sketch write mask     counters of one word updated in turn
+21          pending dirty mark not forwarded to a lookup     exact ``DIR_WRITES`` for write bursts
+24          slot 3 taken as open                             ``SLOT_ACTIVE`` order as slots fill
+25          a read pointer bit stuck in the page-end test    copy_window, lanes
+==========  ===============================================  ==========================================
+
+Each of these may change only what no port shows (the word written back
+already carries every counter, and the counter values read over AHB stay
+right), but none has been proved so. They stay listed among the open items.
