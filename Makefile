@@ -6,7 +6,7 @@ CONFIG := signoff/hpp.toml
 SIGNOFF_CORES ?= 8
 GPLACE_ODB := $(FLOW_BUILD)/3_2_stitch.odb
 
-.PHONY: all test ci function xprop gplace-check early model clean
+.PHONY: all test ci function xprop gplace-check early signoff model clean
 
 all: place
 
@@ -31,6 +31,10 @@ gplace-check: $(GPLACE_ODB)
 # Constraints and taps on the globally placed database
 early: $(GPLACE_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(GPLACE_ODB) --out build/signoff/early
+
+# Whole sign-off run and the project's own checks, outside CI
+signoff: place check xprop
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
 # Protocol models, outside CI
 model:
