@@ -76,8 +76,12 @@ have one port, so a read beat from a lane (which cannot wait) always wins the
 bank, and the write side reads a line into a staging register in free cycles
 before it offers the write command.
 
-``HOT_ENTRIES`` sets the hot-list size between 8 and 32 (default 16). It is
-the only parameter, and is chosen from the placed cell count.
+``HOT_ENTRIES`` sets the hot-list size between 8 and 32. It is the only
+parameter, and is set to bring the placed cell count nearest the planned
+50,000. The first synthesis at 16 entries placed about 71,000 cells, because
+the write buffer, the read-lane FIFOs and the copy engine hold about 16,400
+flops against the planned 11,000. Each entry costs about 75 flops and 480
+cells, so the smallest list, 8 entries, is the default.
 
 Directory
 ---------

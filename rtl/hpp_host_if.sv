@@ -137,16 +137,22 @@ module hpp_host_if (
     assign upper_q[i] = entry_upper_q;
   end
 
-  // Read each half through one-hot selects
-  always_comb begin
-    lower_beat = '0;
-    upper_beat = '0;
-    for (int slice = 0; slice < 4; slice++) begin
+  // Read each half through one-hot selects, one copy for each 72-bit slice
+  for (genvar slice = 0; slice < 4; slice++) begin : g_read_slice
+    logic [WRITE_DEPTH-1:0][71:0] lower_term;
+    logic [WRITE_DEPTH-1:0][71:0] upper_term;
+
+    for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_term
+      assign lower_term[i] = lower_select[slice][i] ? lower_q[i][72 * slice +: 72] : '0;
+      assign upper_term[i] = upper_select[slice][i] ? upper_q[i][72 * slice +: 72] : '0;
+    end
+
+    always_comb begin
+      lower_beat[72 * slice +: 72] = '0;
+      upper_beat[72 * slice +: 72] = '0;
       for (int i = 0; i < WRITE_DEPTH; i++) begin
-        lower_beat[72 * slice +: 72] = lower_beat[72 * slice +: 72]
-                                     | ({72{lower_select[slice][i]}} & lower_q[i][72 * slice +: 72]);
-        upper_beat[72 * slice +: 72] = upper_beat[72 * slice +: 72]
-                                     | ({72{upper_select[slice][i]}} & upper_q[i][72 * slice +: 72]);
+        lower_beat[72 * slice +: 72] = lower_beat[72 * slice +: 72] | lower_term[i];
+        upper_beat[72 * slice +: 72] = upper_beat[72 * slice +: 72] | upper_term[i];
       end
     end
   end

@@ -283,15 +283,18 @@ module hpp_lookup
     );
   end
 
-  // Keep four copies of the row half for the merge, one for each 32 bits of
-  // the entry and of the row. The keep attribute holds them apart.
-  logic [3:0] rmw_half_q;
+  // Keep four copies of the row half and of the one-hot way for the merge,
+  // one for each 32 bits of the entry and of the row. The keep attribute
+  // holds them apart.
+  logic [3:0]      rmw_half_q;
+  logic [3:0][3:0] rmw_way_select_q;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_rmw_half
+  for (genvar copy = 0; copy < 4; copy++) begin : g_rmw_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (rmw_gap_q) begin
         rmw_half_q[copy] <= rmw_take_op ? op_set_q[0] : mark_set_q[0][0];
+        rmw_way_select_q[copy] <= 4'b0001 << (rmw_take_op ? op_way_q : mark_way_q[0]);
       end
     end
   end
@@ -302,7 +305,12 @@ module hpp_lookup
   logic [63:0]  rmw_new_entry;
   logic [127:0] rmw_row;
 
-  assign rmw_old_row = ram_rdata[rmw_way_q];
+  for (genvar slice = 0; slice < 4; slice++) begin : g_rmw_slice
+    assign rmw_old_row[32 * slice +: 32] = ({32{rmw_way_select_q[slice][0]}} & ram_rdata[0][32 * slice +: 32])
+                                         | ({32{rmw_way_select_q[slice][1]}} & ram_rdata[1][32 * slice +: 32])
+                                         | ({32{rmw_way_select_q[slice][2]}} & ram_rdata[2][32 * slice +: 32])
+                                         | ({32{rmw_way_select_q[slice][3]}} & ram_rdata[3][32 * slice +: 32]);
+  end
   assign rmw_old_entry[31:0] = rmw_half_q[0] ? rmw_old_row[95:64] : rmw_old_row[31:0];
   assign rmw_old_entry[63:32] = rmw_half_q[1] ? rmw_old_row[127:96] : rmw_old_row[63:32];
 
@@ -400,6 +408,21 @@ module hpp_lookup
   assign rmw_tag_equal = (rmw_tag_q == compare_tag);
   assign op_tag_equal = (op_tag_q == compare_tag);
 
+  // Select each way's entry and compare its tag in five groups of five
+  // bits. The keep attribute holds the groups apart, so that synthesis builds
+  // a tree behind the SRAM rather than a chain.
+  logic [3:0][63:0] raw_entry;
+
+  (* keep *) logic [3:0][4:0] tag_group_equal;
+
+  for (genvar w = 0; w < 4; w++) begin : g_compare
+    assign raw_entry[w] = compare_half_q[w] ? ram_rdata[w][127:64] : ram_rdata[w][63:0];
+
+    for (genvar group = 0; group < 5; group++) begin : g_group
+      assign tag_group_equal[w][group] = (raw_entry[w][ENTRY_TAG_LOW + 5 * group +: 5] == compare_tag[5 * group +: 5]);
+    end
+  end
+
   // Forward pending changes over the entries read
   logic [3:0]       entry_valid;
   logic [3:0]       entry_dirty;
@@ -408,15 +431,13 @@ module hpp_lookup
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      logic [127:0] row;
-      logic [63:0]  raw;
+      logic [63:0] raw;
       logic        op_over;
       logic        rmw_over;
       logic        op_dirty_mark;
       logic        rmw_dirty_mark;
 
-      row = ram_rdata[w];
-      raw = compare_half_q[w] ? row[127:64] : row[63:0];
+      raw = raw_entry[w];
       op_over = op_match[w] & (op_kind_q != CHANGE_MARK);
       rmw_over = rmw_match[w] & (rmw_kind_q != CHANGE_MARK);
       op_dirty_mark = op_match[w] & (op_kind_q == CHANGE_MARK);
@@ -436,7 +457,7 @@ module hpp_lookup
         entry_valid[w] = raw[ENTRY_VALID];
         entry_dirty[w] = raw[ENTRY_DIRTY] | rmw_dirty_mark | op_dirty_mark | mark_any[w];
         entry_tag[w] = raw[ENTRY_TAG_HIGH:ENTRY_TAG_LOW];
-        entry_match[w] = raw[ENTRY_VALID] & (raw[ENTRY_TAG_HIGH:ENTRY_TAG_LOW] == compare_tag);
+        entry_match[w] = raw[ENTRY_VALID] & (&tag_group_equal[w]);
       end
     end
   end

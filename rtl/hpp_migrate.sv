@@ -284,6 +284,16 @@ module hpp_migrate
   assign write_addr = write_demote ? {victim_tag_q[stage_slot_q][18:0], set_q[stage_slot_q], stage_line_q}
                                    : {promo_base, set_q[stage_slot_q], way_q[stage_slot_q], stage_line_q};
 
+  // Copy command offer
+  logic        offer_valid_q;
+  logic        offer_write_q;
+  logic [1:0]  offer_slot_q;
+  logic [5:0]  offer_line_q;
+  logic        offer_pmem_q;
+  logic [33:0] offer_addr_q;
+  logic        take_write;
+  logic        take_read;
+
   // Pick a slot to read from last cycle's ready slots, then check the
   // pick against this cycle's. The pick is held one-hot, and is formed for
   // both outcomes of the read turn so that the copy take only selects.
@@ -342,14 +352,6 @@ module hpp_migrate
   // offer is not refreshed in the same edge, since the pick did not see it
   // leave, and neither is one whose line a demand write supersedes in that
   // edge.
-  logic        offer_valid_q;
-  logic        offer_write_q;
-  logic [1:0]  offer_slot_q;
-  logic [5:0]  offer_line_q;
-  logic        offer_pmem_q;
-  logic [33:0] offer_addr_q;
-  logic        take_write;
-  logic        take_read;
   logic [1:0]  pick_slot;
   logic [5:0]  pick_line;
   logic        pick_superseded;

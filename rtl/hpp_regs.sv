@@ -184,12 +184,32 @@ module hpp_regs #(
     logic        low_full_q;
     logic        carry_q;
 
+    // Form the increments from four-bit groups, so that synthesis builds
+    // them with lookahead rather than as a ripple chain
+    (* keep *) logic [3:0]  low_group_full;
+    (* keep *) logic [3:0]  high_group_full;
     (* keep *) logic [15:0] low_plus_one;
     (* keep *) logic [15:0] high_plus_one;
 
+    for (genvar group = 0; group < 4; group++) begin : g_group
+      assign low_group_full[group] = &low_q[4 * group +: 4];
+      assign high_group_full[group] = &high_q[4 * group +: 4];
+    end
+
+    for (genvar position = 0; position < 16; position++) begin : g_bit
+      localparam logic [3:0] GROUPS_BELOW = 4'((1 << (position / 4)) - 1);
+      localparam logic [3:0] BITS_BELOW = 4'((1 << (position % 4)) - 1);
+
+      logic low_carry;
+      logic high_carry;
+
+      assign low_carry = (&(low_group_full | ~GROUPS_BELOW)) & (&(low_q[4 * (position / 4) +: 4] | ~BITS_BELOW));
+      assign high_carry = (&(high_group_full | ~GROUPS_BELOW)) & (&(high_q[4 * (position / 4) +: 4] | ~BITS_BELOW));
+      assign low_plus_one[position] = low_q[position] ^ low_carry;
+      assign high_plus_one[position] = high_q[position] ^ high_carry;
+    end
+
     assign count = event_q[i] & !clear_q[i];
-    assign low_plus_one = low_q + 16'd1;
-    assign high_plus_one = high_q + 16'd1;
     assign low_next = count ? low_plus_one : low_q;
     assign carry_now = carry_q | (count & low_full_q);
 
