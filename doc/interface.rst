@@ -258,7 +258,8 @@ has ended (see `Flush`_). A write of ``FLUSH`` in the cycle that the flush ends
 wins, so ``FLUSH_DONE`` stays low. ``SLOT_ACTIVE`` bit ``k`` is high while copy slot
 ``k`` holds a page. A read of ``SKETCH_VALUE`` returns the counter's value at
 some cycle during the read's wait states, once every update accepted before
-the read has been applied. ``HOT_SELECT`` values at or above ``HOT_ENTRIES``
+the read has been applied. ``HOT_PAGE`` and ``HOT_STATE`` show the hot list as it stood at most one
+cycle before the read is sampled. ``HOT_SELECT`` values at or above ``HOT_ENTRIES``
 read as 0 in ``HOT_PAGE`` and ``HOT_STATE``.
 
 Promotion

@@ -55,8 +55,8 @@ each.
        steering
      - Flops
    * - ``hpp_rd_lane`` (x2)
-     - Capture register on ``rck<s>``, 4-deep asynchronous FIFO, beat output
-       on ``core_clk``
+     - Capture register on ``rck<s>``, 4-deep asynchronous FIFO, popped beat
+       on ``core_clk`` (its users register it beside their own logic)
      - Flops
    * - ``hpp_wr_lane`` (x2)
      - Launch register on ``core_clk``, ``tck<s>`` clock gate
