@@ -24,7 +24,7 @@ Run the flow from the project's root. Every output goes to ``build/flow``.
    make -f flow/flow.mk image        # build/flow/reports/3_4_dplace.png
 
 ``NUM_CORES`` (default 8) sets the thread count of every OpenROAD session, so
-runs repeat. ``HOT_ENTRIES`` (default 8) sets the top parameter of the same
+runs repeat. ``HOT_ENTRIES`` (default 16) sets the top parameter of the same
 name. The sources come from ``design.json`` and the constraints from
 ``constraints/hpp_func.sdc``.
 

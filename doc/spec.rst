@@ -81,7 +81,9 @@ parameter, and is set to bring the placed cell count nearest the planned
 50,000. The first synthesis at 16 entries placed about 71,000 cells, because
 the write buffer, the read-lane FIFOs and the copy engine hold about 16,400
 flops against the planned 11,000. Each entry costs about 75 flops and 480
-cells, so the smallest list, 8 entries, is the default.
+cells, so the smallest list, 8 entries, comes nearest. At 8 entries,
+however, global placement did not converge in its 5,000 iterations and repair
+then failed (run 7), so the default stays at 16 until that is mended.
 
 Directory
 ---------

@@ -10,7 +10,7 @@ export PLATFORM = asap7
 export VERILOG_FILES ?= $(addprefix $(HPP_ROOT)/,$(shell jq -r '.files[]' $(HPP_ROOT)/design.json))
 export SDC_FILE ?= $(HPP_ROOT)/constraints/hpp_func.sdc
 export SYNTH_HDL_FRONTEND = slang
-export HOT_ENTRIES ?= 8
+export HOT_ENTRIES ?= 16
 export VERILOG_TOP_PARAMS = HOT_ENTRIES $(HOT_ENTRIES)
 
 # Give the mapper the core clock period, since the SDC holds several clocks

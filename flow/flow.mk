@@ -3,7 +3,7 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 NUM_CORES ?= 8
-HOT_ENTRIES ?= 8
+HOT_ENTRIES ?= 16
 FLOW_HOME ?= /opt/orfs/flow
 
 export FLOW_ROOT FLOW_BUILD NUM_CORES

@@ -1,7 +1,7 @@
 // Hot-page promoter, one channel
 
 module hpp #(
-  parameter int HOT_ENTRIES = 8
+  parameter int HOT_ENTRIES = 16
 ) (
   // core clock, reset and scan
   input  logic          core_clk,

@@ -79,6 +79,18 @@ global and detailed routing, which no run has reached yet.
      - —
      - 71,262, 11,901 um2 cells, 59.1%
 
+   * - 7
+     - ``HOT_ENTRIES`` = 8 on the final RTL (:doc:`09_eight_entries`)
+     - 3_3 repair, stopped
+     - -4,357
+     - -11,295
+     - —
+     - —
+     - —
+     - global placement did not converge
+
 Run 6 is the milestone placement. Its floorplan and scan check passed
 (:doc:`05_floorplan_check` shows the same check failing on a moved macro).
 The layout picture of run 6 is ``placement.png``.
+
+:doc:`08_first_signoff` records the first whole sign-off run, on run 6.

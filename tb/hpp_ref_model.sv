@@ -4,7 +4,7 @@ package hpp_ref_model;
 
   import hpp_tb_pkg::*;
 
-  localparam int HOT_ENTRIES = 8;
+  localparam int HOT_ENTRIES = 16;
 
   // configuration as last written
   logic [31:0] cfg_ctrl;
