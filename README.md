@@ -37,7 +37,10 @@ and the items still open are listed in `signoff/pending`.
 | Sign-off | SIGNOFF PASS | not run as a whole | |
 
 Figures that involve the SRAMs rest on their typical-only timing views and
-are estimates.
+are estimates. The placed count is well over the planned 50,000 because the
+write buffer, read-lane FIFOs and copy engine hold about 16,400 flops against
+the planned 11,000. The hot list (``HOT_ENTRIES`` = 16) could shrink to 8, but
+placement did not converge at that size (run 7).
 
 ## Using the repository
 
@@ -45,7 +48,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs sign-off's lock, design, bench and mutant checks on the RTL, a
+It runs sign-off's lock, design, bench and mutant checks on the RTL (the
+mutant check is open: 24 of 30 caught, bar 26), a
 four-state reset simulation in Icarus, the flow through global placement and
 scan stitch, a check of the placed design against the floorplan and scan
 targets, and sign-off's early check of the constraints on that database.
@@ -57,6 +61,7 @@ Other targets:
 | `make check` | floorplan and scan targets on the detailed placement |
 | `make image` | the layout picture |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
+| `make signoff` | the placed flow, its checks and a whole sign-off run (ends OPEN) |
 | `make xprop` | the four-state reset simulation |
 
 The repository needs these tools, installed on the machine: the `signoff`
