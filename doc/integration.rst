@@ -26,8 +26,8 @@ reached yet (see the README's status).
 Placement
 ---------
 
-The outline is fixed at RTL freeze from 56% utilization at about 1.6:1. At the
-last placed run the core is 260.604 x 163.620 um with a 1.08 um margin to the
+The outline is fixed at RTL freeze from 56% utilization at about 1.6:1. At run 8
+the core is 261.684 x 163.620 um with a 1.08 um margin to the
 die edge. The host links face north, where the fabric router abuts, the
 scheduler and the control port face west, clock, reset and scan face east, and
 the four PHY lanes face south in the PHY's bit order (see the physical design

@@ -98,7 +98,7 @@ is at (1.08, 1.08) in the die.
    :header-rows: 1
    :widths: 50 50
 
-   * - Synthesis of the current RTL
+   * - Synthesis for run 5
      - Value
    * - Cells, flops
      - 64,690, 16,421
@@ -155,7 +155,7 @@ snapped to the M4 pitch (0.048 um) in y, so the macro pins sit on M4 tracks.
    * - Instance
      - Orient
      - Rule (lower-left)
-     - Current RTL (x0, y0 to x1, y1)
+     - Run 5 (x0, y0 to x1, y1)
    * - ``u_lookup.g_way[w]``, w = 0 to 3
      - ``MY``
      - x = 14 + 23.22 w, flush north

@@ -89,8 +89,18 @@ global and detailed routing, which no run has reached yet.
      - —
      - global placement did not converge
 
-Run 6 is the milestone placement. Its floorplan and scan check passed
+   * - 8
+     - Final retiming, 16 entries (:doc:`10_final_rtl`)
+     - 3_4 detailed placement
+     - -47.2
+     - -1.12
+     - —
+     - —
+     - —
+     - 70,281, 11,801 um2 cells, 59.0%
+
+Run 8 is the placement of the RTL as it stands. Its floorplan and scan check passed
 (:doc:`05_floorplan_check` shows the same check failing on a moved macro).
-The layout picture of run 6 is ``placement.png``.
+The layout picture of run 8 is ``placement.png``.
 
 :doc:`08_first_signoff` records the first whole sign-off run, on run 6.

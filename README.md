@@ -11,7 +11,7 @@ source-synchronous lanes and write data leaves on two forwarded-clock lanes.
 
 ![Placed layout](runs/placement.png)
 
-The picture is the placed design of run 6 (see `runs/runs.rst`).
+The picture is the placed design of run 8 (see `runs/runs.rst`).
 
 **Status: not signed off.** The design is placed with its clocks still
 ideal. The clock trees, routing and the full sign-off run have not been done,
@@ -23,16 +23,16 @@ and the items still open are listed in `signoff/pending`.
 |---|---|---|---|
 | Host throughput | at least 68 GB/s | 68.30 GB/s | bench run `test=workload` |
 | Demand request to command port | at most 5 cycles | 5 cycles, checked on every quiet request | bench |
-| Setup at SS, 937 ps, 5% OCV | slack at least 0 | core_clk -24.7 ps, rck0, rck1, hclk met, ideal clocks | run 6, placement (estimate: typical-only SRAM views) |
+| Setup at SS, 937 ps, 5% OCV | slack at least 0 | core_clk -47.2 ps (all in the sketch loop), rck0, rck1, hclk met, ideal clocks | run 8, placement (estimate: typical-only SRAM views) |
 | Hold at SS and FF | slack at least 0 | not measured (no clock tree) | |
 | core_clk skew, insertion | 80 ps, 350 ps | not built | |
 | rck skew, insertion | 60 ps, 250 ps | not built | |
-| Read lanes | 240 ps window at the pin | met with ideal rck | run 6 |
+| Read lanes | 240 ps window at the pin | met with ideal rck | run 8 |
 | Write lanes | 45 ps window at the pin | not built (ideal tck) | |
-| Outline | about 1.6:1 from 56% | 260.604 x 163.620 um core, 1.59, 56.0% | run 6, floorplan |
-| Placed cells | about 50,000 (estimate) | 71,262 | run 6 |
-| SLVT share | at most 25% of cells | 1.1% | run 6 |
-| Layers | M1 to M7 | grid on M1 to M7, not routed | run 6 |
+| Outline | about 1.6:1 from 56% | 261.684 x 163.620 um core, 1.60, 56.0% | run 8, floorplan |
+| Placed cells | about 50,000 (estimate) | 70,281 | run 8 |
+| SLVT share | at most 25% of cells | 0.7% | run 8 |
+| Layers | M1 to M7 | grid on M1 to M7, not routed | run 8 |
 | Static IR drop | at most 3% per rail | not run | |
 | Sign-off | SIGNOFF PASS | not run as a whole | |
 
