@@ -59,7 +59,7 @@ define run_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global_place place check image clean-place clean-floorplan
+.PHONY: synth floorplan global_place place cts lane_report check image clean-place clean-floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -98,6 +98,25 @@ $(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_stitch.odb $(call sums,$(STAGE_S
 $(FLOW_BUILD)/3_4_dplace.odb: $(FLOW_BUILD)/3_3_repair.odb $(call sums,$(STAGE_SCRIPTS)/detail_place.tcl) $(STAGE_COMMON)
 	$(call run_stage,3_4_dplace,detail_place.tcl)
 
+# Clock trees and their repair
+cts: $(FLOW_BUILD)/4_2_cts_repair.odb
+
+$(FLOW_BUILD)/4_1_cts.odb: export CTS_STEP = tree
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_dplace.odb $(call sums,$(STAGE_SCRIPTS)/cts.tcl $(STAGE_SCRIPTS)/lane_clocks.tcl) $(STAGE_COMMON)
+	$(call run_stage,4_1_cts,cts.tcl)
+
+$(FLOW_BUILD)/4_2_cts_repair.odb: export CTS_STEP = repair
+$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call sums,$(STAGE_SCRIPTS)/cts.tcl) $(STAGE_COMMON)
+	$(call run_stage,4_2_cts_repair,cts.tcl)
+
+# Per-lane report, one corner a session
+lane_report: $(FLOW_BUILD)/reports/lane_SS.txt $(FLOW_BUILD)/reports/lane_FF.txt
+
+$(FLOW_BUILD)/reports/lane_%.txt: $(FLOW_BUILD)/4_2_cts_repair.odb $(call sums,$(FLOW_ROOT)/scripts/lane_report.tcl) $(STAGE_COMMON)
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	cd $(FLOW_BUILD) && LANE_DB=$< LANE_CORNER=$* LANE_REPORT=$@ openroad -exit -no_splash \
+		-threads $(NUM_CORES) -log logs/lane_$*.log $(FLOW_ROOT)/scripts/lane_report.tcl
+
 # Floorplan and scan targets on the placed design
 check: $(FLOW_BUILD)/3_4_dplace.odb
 	cd $(FLOW_BUILD) && CHECK_ODB=$(FLOW_BUILD)/3_4_dplace.odb openroad -exit -no_splash \
@@ -109,7 +128,7 @@ image: $(FLOW_BUILD)/3_4_dplace.odb
 		-log logs/image.log $(STAGE_SCRIPTS)/image.tcl
 
 clean-place:
-	rm -f $(FLOW_BUILD)/3_*.odb
+	rm -f $(FLOW_BUILD)/3_*.odb $(FLOW_BUILD)/4_*.odb
 
 clean-floorplan: clean-place
 	rm -f $(FLOW_BUILD)/2_*.odb

@@ -1,0 +1,398 @@
+Clocking
+========
+
+The block has four clock trees and two forwarded clocks. ``core_clk`` enters
+on the east edge and clocks the core, the 18 SRAM clock pins and the write
+lanes. ``rck0`` and ``rck1`` enter at the middle of their subchannel on the
+south edge and clock their read lane's capture register and FIFO. ``hclk``
+enters on the west edge and clocks the AHB side of the control port. ``tck0``
+and ``tck1`` leave on the south edge from a clock gate in each write lane.
+
+The trees are built by ``flow/scripts/cts.tcl``, which sources
+``flow/scripts/lane_clocks.tcl`` for the write lanes. You run the stage in two
+steps, each in a session of its own:
+
+.. code-block:: text
+
+   make -f flow/flow.mk cts          # 4_1_cts.odb, then 4_2_cts_repair.odb
+   make -f flow/flow.mk lane_report  # reports/lane_SS.txt and reports/lane_FF.txt
+
+``CTS_STEP=tree`` reads ``3_4_dplace.odb`` at SS and writes ``4_1_cts.odb``.
+``CTS_STEP=repair`` reads ``4_1_cts.odb`` with SS and FF loaded, reads the
+constraints again with ``::clock_tree_built`` set, repairs setup and hold and
+writes ``4_2_cts_repair.odb``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Sinks
+     - Target
+   * - ``core_clk``
+     - About 13,500 register clock pins and 18 SRAM clock pins
+     - Skew at most 80 ps, insertion at most 350 ps at SS
+   * - ``rck<s>``
+     - 1,448 registers, of which 289 capture flops
+     - Skew at most 60 ps over the capture flops, insertion at most 250 ps
+       from the pin, aim 150 to 200 ps
+   * - ``tck<s>``
+     - 289 write-lane bits
+     - Every bit changes within 45 ps of ``tck`` at the pins, at SS and FF
+   * - ``hclk``
+     - 82 registers
+     - Insertion within the 350 ps that the reset bound of the constraints
+       section assumes
+
+Insertion and skew are measured from the clock pin to every register clock pin,
+midway between the early and the late arrival, as sign-off measures latency.
+The figures in this section are placement estimates, with clock wires on M5
+(19 ohm/um), and will move after routing and extraction.
+
+Tree structure
+--------------
+
+Every tree is built of ``BUFx12_ASAP7_75t_SL`` by the script, not by
+``clock_tree_synthesis``. The flow's tree builder reached 386 ps of mean
+insertion and 96 ps of skew on ``core_clk``, because it buffers every binary
+level of its H-tree and then adds balancing buffers ahead of the register tree
+to match the gated branches. The script builds each tree in four steps:
+
+#. Every clock gate gets a tree of its own below its ``GCLK`` pin, with a head
+   buffer next to the gate, so that the gate drives a single short load.
+#. The ungated registers are halved along the wider side until each region
+   holds at most 800 registers, and each region gets its own tree.
+#. A tree is built bottom up. Leaves hold at most 24 sinks within 20 um, and
+   each higher level groups at most 6 buffers, each buffer at the centre of
+   its group's box. Buffers that would land on a macro move to its edge.
+#. A root buffer is placed at the clock pin. Each region, gate and lane root
+   is fed from it through a chain of buffers along the straight line to it.
+   The chain length is chosen so that the group's registers meet one common
+   arrival, then corrected by whole stages (about 30 ps) and finally by moving
+   the chain's first input to the root or feed net whose arrival removes the
+   rest. Gates at one place whose trees differ by less than 15 ps share a
+   chain.
+
+After balancing, each leaf whose registers sit more than 20 ps from the mean
+may move its input to a nearby net of its own tree (never across a clock gate)
+whose arrival suits it. Each SRAM then gets a buffer of its own next to its
+clock pins, and that buffer's input is hung on the register-tree net whose
+arrival brings the SRAM to the register mean, corrected twice with the measured
+error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Clock
+     - Regions
+     - Gates
+     - Buffers
+     - Notes
+   * - ``core_clk``
+     - 8
+     - 16
+     - About 1,140
+     - About 815 leaves, 85 feed stages, 13 SRAM buffers
+   * - ``rck<s>``
+     - 1
+     - 4
+     - 109, 110
+     - The capture register is one region, the FIFO entries are gated
+   * - ``hclk``
+     - 1
+     - 0
+     - 10
+     - Four feed stages cross the die to the AHB registers
+
+The SRAM clock pins are taken off the net before any tree is built and hung on
+the register tree afterwards. Each pin carries 25 fF, as much as 50 flops, and
+would slow the leaf it fell in.
+
+Write lanes
+-----------
+
+Each lane's 289 launch flops (``u_wr_lane<s>.phy_data[*]`` and
+``u_wr_lane<s>.phy_valid`` in the netlist) and its ``tck`` gate hang on one
+lane root at mid-lane, next to the ``tck`` pin. The lane root is fed from the
+``core_clk`` root like a gate. The script finds every bit by tracing each
+``phy_wr<s>`` port back through its output buffer and inverter to the flop, and
+stops if the structure differs.
+
+Below the lane root both branches have the same form:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Step
+     - Data bit
+     - ``tck``
+   * - Leaf
+     - ``BUFx16f`` leaf, 30 to 44 flops
+     - ``BUFx16f`` leaf nearest the pin
+   * - Delay
+     -
+     - Two ``BUFx4`` stages
+   * - Launch
+     - ``SDFHx4`` clock to ``QN``, ``INVx4``
+     - ``ICGx2`` clock to ``GCLK``
+   * - Output
+     - ``BUFx6f`` at the pin
+     - ``BUFx6f`` at the pin
+
+Every cell of both branches is SLVT. Each bit's output buffer, inverter, flop
+and hold multiplexer are stacked over its pin, so every bit sees the same
+short wires. The scan input that each launch flop's ``QN`` drives is moved
+behind a ``BUFx2`` of its own, because the chain was stitched before the flops
+moved and its long wires would load ``QN`` unevenly. The output buffers,
+inverters, the gate and their nets are marked do-not-touch, so that repair
+leaves the balance alone.
+
+A single leaf net for all 290 sinks does not work at this size. With all
+290 sinks on one ``BUFx24`` at mid-lane, the estimate reads 357 ps of slew and
+90 ps of skew across the 130 um lane. The lane root therefore drives eight
+leaves. The outer leaves take fewer flops (the weight of leaf ``k`` falls as
+``1 / (1 + 0.6 d)``, with ``d`` its distance from the middle in half-lanes) to
+make up for the longer root wire, which brings the launch skew from 9.5 to
+6.7 ps at SS. The cost is that each leaf buffer is outside the common path.
+
+The flop and its inverter take about 50 ps more than the gate at SS, so the
+gate is clocked through two ``BUFx4`` stages. Their size sets the offset and
+was chosen from runs at SS and FF.
+
+Write-lane window
+~~~~~~~~~~~~~~~~~
+
+With ``D`` and ``T`` the parts of the data and ``tck`` paths below the lane
+root, the 5% derate adds ``0.05 (D + T)`` to each side of the check, so the
+offset ``o`` (data minus ``tck`` at the pins) must satisfy:
+
+.. code-block:: text
+
+   setup:  o <= 45 - 28 - 0.05 (D + T)
+   hold:   o >= -45 + 8 + 0.05 (D + T)
+
+At SS, ``D`` is about 130 ps and ``T`` about 115 ps, so the window is about
+-25 to +5 ps. The offsets are aimed at its middle, -10 ps.
+
+Read lanes
+~~~~~~~~~~
+
+The read window of the constraints section gives ``d - L < 190`` ps for setup
+and ``L - d < 220`` ps for hold, with ``L`` the ``rck`` insertion at the
+capture flops and ``d`` the data delay from the pin. The capture flops sit at
+148 to 157 ps from the pin at SS, at the low end of the 150 to 200 ps aim. The FIFO
+entries are gated and arrive up to 20 ps later.
+
+Repair
+------
+
+The repair step reads SS and FF, because hold at FF is not visible at SS. With
+two corners loaded, ``tck`` takes its latency from both, and its hold reads
+140 ps short where one corner alone shows none, so the ``phy_wr`` ports are
+left out of the repair. Setup is repaired with SLVT, hold without it and with a
+margin of 5 ps, then setup again after the hold buffers are legalized.
+
+At FF about 4,900 scan inputs miss hold, most of them by less than 20 ps, so
+hold repair adds several thousand ``BUFx2`` (see the measured figures).
+
+Measured figures
+----------------
+
+The figures below come from ``scripts/lane_report.tcl`` on
+``4_2_cts_repair.odb``, one corner to a session, with placement estimates of
+the parasitics. They were taken on the current ``3_4_dplace.odb``. An earlier
+placement of the same RTL gave the same write-lane figures and is shown in the
+timing table. The repair does not move the trees, so ``4_1_cts.odb`` gives the
+same clock figures. All figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Clock
+     - SS min
+     - SS max
+     - SS skew
+     - FF min
+     - FF max
+     - FF skew
+     - Target
+   * - ``core_clk``
+     - 254.9
+     - 324.0
+     - 69.1
+     - 165.8
+     - 217.8
+     - 52.0
+     - 350, 80
+   * - ``rck0``
+     - 147.7
+     - 167.0
+     - 19.3
+     - 94.8
+     - 105.7
+     - 10.9
+     - 250
+   * - ``rck1``
+     - 149.6
+     - 175.0
+     - 25.4
+     - 95.4
+     - 111.5
+     - 16.1
+     - 250
+   * - ``hclk``
+     - 218.1
+     - 219.3
+     - 1.2
+     - 147.4
+     - 149.1
+     - 1.7
+     - 350
+
+``core_clk`` includes the SRAM clock pins. The ``rck`` rows cover the FIFO
+entries too, and the read-lane table gives the capture flops alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 13 13 13 13 13 13
+
+   * - Read lane
+     - Corner
+     - Setup slack
+     - Hold slack
+     - Skew
+     - Insertion min
+     - Insertion max
+     - Capture flops
+   * - ``rd0``
+     - SS
+     - 208.0
+     - 100.9
+     - 7.1
+     - 147.7
+     - 154.8
+     - 289
+   * - ``rd1``
+     - SS
+     - 225.3
+     - 92.8
+     - 7.2
+     - 149.6
+     - 156.7
+     - 289
+   * - ``rd0``
+     - FF
+     - 216.4
+     - 140.2
+     - 5.6
+     - 94.8
+     - 100.5
+     - 289
+   * - ``rd1``
+     - FF
+     - 227.1
+     - 135.9
+     - 6.7
+     - 95.4
+     - 102.2
+     - 289
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 13 13 13 13 13 13
+
+   * - Write lane
+     - Corner
+     - Setup slack
+     - Hold slack
+     - Offset min
+     - Offset max
+     - Launch skew
+     - Bits
+   * - ``wr0``
+     - SS
+     - 1.9
+     - 6.1
+     - -12.4
+     - -4.4
+     - 6.7
+     - 289
+   * - ``wr1``
+     - SS
+     - 2.0
+     - 5.6
+     - -12.9
+     - -4.5
+     - 6.6
+     - 289
+   * - ``wr0``
+     - FF
+     - 6.9
+     - 14.2
+     - -11.7
+     - -1.9
+     - 8.5
+     - 289
+   * - ``wr1``
+     - FF
+     - 7.0
+     - 13.7
+     - -12.3
+     - -2.0
+     - 8.4
+     - 289
+
+The worst slack over all path groups in the functional mode (``scan_en`` held
+at 0 by the constraints) after repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Placement
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - Current
+     - -13.0
+     - 5.6
+     - 6.9
+     - -3.1
+   * - Earlier
+     - -1.0
+     - 5.6
+     - 6.9
+     - 4.3
+
+Before repair the repair step reads -137.7 ps of setup and -30.8 ps of hold on
+the current placement, worst of both corners with the write lanes left out.
+After it, the SS setup miss is in the sketch's write-data register
+(``u_sketch.write_data_q``) and the FF hold miss at one write-data pin of a
+sketch register file. The FF setup and SS hold figures are the write lanes'.
+Hold repair added 9,042 buffers on the current placement, which takes the cell
+count from 72,278 to 81,430.
+
+The write-lane margins at SS are under 2 ps on the setup side and will move
+with routing, so you should run the lane report again on the routed database
+with its SPEF (``LANE_SPEF``). The report's worst bit is the one farthest from
+the -10 ps aim. It exits with status 1 when a lane misses its window or an
+``rck`` figure misses its limit, and it does so on ``3_4_dplace.odb``, where no
+tree exists yet.
+
+Not yet checked
+---------------
+
+* Clock-pin slew against sign-off's 60 ps at typical. The largest clock-pin
+  slew at SS is 48 ps on ``core_clk``, but no typical-corner figure is taken.
+* The remaining SS setup miss and FF hold miss after repair, given above.
+* Routed and extracted figures. Every number above rests on placement
+  estimates and on SRAM models that have a typical view only.
+* The shift mode. The repair step times the scan paths with ``scan_en`` left
+  free, but the shift-mode constraints were not read here.

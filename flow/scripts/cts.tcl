@@ -1,0 +1,680 @@
+# Clock tree synthesis and repair
+
+# Repair step (CTS_STEP=repair)
+# It runs in a session of its own, because it loads SS and FF where the tree step loads SS only.
+if {$::env(CTS_STEP) eq "repair"} {
+
+  # Read both corners
+  define_corners slow fast
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  set flow_build $::env(FLOW_BUILD)
+  puts "load: 4_1_cts.odb"
+  read_db $flow_build/4_1_cts.odb
+
+  # Read the constraints with the tree built
+  # The port budgets then count from the register nearest the mean arrival. As in the other
+  # stages, scan_en is left free with the shift budget.
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+  set_max_delay 7000 -from [get_ports scan_en]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+  # Leave the write lanes out of the repair
+  # With two corners loaded, tck takes latency from both corners and its hold reads 140 ps short,
+  # which one corner alone does not show. The lanes are balanced by hand, one corner at a time.
+  set write_ports [get_ports {phy_wr0_* phy_wr1_*}]
+  set_false_path -to $write_ports
+  estimate_parasitics -placement
+  puts "repair: before"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # Repair setup with SLVT
+  repair_timing -setup -setup_margin 0 -max_utilization 80 -skip_last_gasp
+
+  # Repair hold at both corners without SLVT
+  # At FF about 4,900 scan inputs miss hold, most by less than 20 ps, so the repair adds
+  # several thousand buffers.
+  set_dont_use *_ASAP7_75t_SL
+  repair_timing -hold -hold_margin 5 -max_utilization 80
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+  # Legalize, then recover the setup that the hold buffers and their legalization took
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -max_utilization 80 -skip_last_gasp
+  detailed_placement
+  check_placement -verbose
+
+  # Report repaired timing, worst of both corners, with the write lanes still left out
+  estimate_parasitics -placement
+  set timing $flow_build/reports/4_2_timing.txt
+  file mkdir [file dirname $timing]
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1 > $timing
+  report_tns -digits 1 >> $timing
+  report_worst_slack -min -digits 1 >> $timing
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+  puts "save: 4_2_cts_repair.odb"
+  write_db $flow_build/4_2_cts_repair.odb
+  exit
+}
+
+# Tree step (CTS_STEP=tree)
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+load_stage 3_4_dplace.odb
+read_constraints
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Estimate clock wires on M5
+# The platform takes 51 ohm/um for clock wires, where M5 has 19, and would overstate insertion.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+# Tree settings
+# The tree builder of the flow reached 386 ps of mean insertion and 96 ps of skew here, through
+# binary levels and balancing buffers, so the trees are built by this script. Every tree cell is
+# BUFx12 in SLVT.
+set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set leaf_limit 24
+set leaf_span [expr {20 * $dbu}]
+set fanout 6
+set region_limit 800
+set trunk_step [expr {90 * $dbu}]
+set stage_delay 30.0
+set tree_cells {}
+
+# Keep tree cells out of the macros
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  }
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc box_center {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# Halve a point set along its wider side until each part is small enough
+proc split_points {points limit span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= $limit && max($dx, $dy) <= $span)} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_points [lrange $sorted $half end] $limit $span]]
+}
+
+proc clear_point {x y} {
+  set x [expr {int($x)}]
+  set y [expr {int($y)}]
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+      set moves [lsort -integer -index 2 [lmap move $moves {list {*}$move [expr {abs([lindex $move 0]) + abs([lindex $move 1])}]}]]
+      set x [expr {$x + [lindex $moves 0 0]}]
+      set y [expr {$y + [lindex $moves 0 1]}]
+    }
+  }
+  set x [expr {max([$::core xMin], min([$::core xMax] - 2 * $::dbu, $x))}]
+  set y [expr {max([$::core yMin], min([$::core yMax] - $::dbu, $y))}]
+  return [list $x $y]
+}
+
+proc add_buffer {name x y {master ""}} {
+  if {$master eq ""} {
+    set master $::tree_buffer
+  }
+  lassign [clear_point $x $y] x y
+  set inst [odb::dbInst_create $::block $master $name]
+  dict set ::tree_cells $name 1
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc move_pins {points net} {
+  foreach point $points {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Put a buffer on each group of points and return the buffer inputs as new points
+proc buffer_groups {prefix points limit span} {
+  set inputs {}
+  set index 0
+  foreach group [split_points $points $limit $span] {
+    set inst [add_buffer ${prefix}_$index {*}[box_center $group]]
+    move_pins $group [[$inst findITerm Y] getNet]
+    lappend inputs [list {*}[pin_point [$inst findITerm A]] [$inst findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
+# Build leaves and levels until at most top_limit inputs are left
+proc build_levels {prefix points top_limit} {
+  set current [buffer_groups ${prefix}_leaf $points $::leaf_limit $::leaf_span]
+  set level 1
+  while {[llength $current] > $top_limit} {
+    incr level
+    set current [buffer_groups ${prefix}_l$level $current $::fanout 1000000000]
+  }
+  return $current
+}
+
+proc input_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend points [list {*}[pin_point $iterm] $iterm]
+    }
+  }
+  return $points
+}
+
+# Build one clock: a tree under every gate and every register region, each with its top left open
+proc build_clock {name net} {
+  set registers {}
+  set entries {}
+  set index 0
+  foreach point [input_points $net] {
+    set inst [[lindex $point 2] getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $point
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set top [build_levels ${name}_g$index [input_points $gated] $::fanout]
+    set head [add_buffer ${name}_g${index}_head {*}[pin_point [$inst findITerm GCLK]]]
+    move_pins $top [[$head findITerm Y] getNet]
+    [$head findITerm A] connect $gated
+    [lindex $point 2] disconnect
+    lappend entries [lindex $point 2]
+    incr index
+  }
+  set gates $index
+  set regions [split_points $registers $::region_limit 1000000000]
+  set index 0
+  foreach region $regions {
+    lappend entries [lindex [build_levels ${name}_r$index $region 1] 0 2]
+    incr index
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set root [add_buffer ${name}_root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  [$root findITerm A] connect $net
+  puts "cts: $name, [llength $registers] registers in [llength $regions] regions, $gates gates"
+  return $entries
+}
+
+# Arrival midway between early and late, as sign-off measures latency
+proc mid_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [mid_arrival $iterm]}]
+  }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return [$iterm isClocked]
+  }
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] \
+    && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+
+# Register clock pins reached through tree cells and gates
+proc registers_below {iterm} {
+  set found {}
+  set frontier [list $iterm]
+  while {[llength $frontier]} {
+    set next {}
+    foreach pin $frontier {
+      set inst [$pin getInst]
+      if {[dict exists $::tree_cells [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+              lappend next $load
+            }
+          }
+        }
+      } elseif {[is_register_clock $pin]} {
+        lappend found $pin
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Cells at and below a pin
+proc cells_below {iterm} {
+  set found {}
+  set frontier [list $iterm]
+  while {[llength $frontier]} {
+    set next {}
+    foreach pin $frontier {
+      set inst [$pin getInst]
+      if {[dict exists $found [$inst getName]]} continue
+      dict set found [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {[$load getIoType] eq "INPUT"} {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# Drive a group of pins through a chain of stages from a source net
+proc feed_group {name group stages source} {
+  set pins [lmap point $group {lindex $point 2}]
+  set net [[lindex $pins 0] getNet]
+
+  # Remove the old chain
+  # Other groups may hang on its nets, so their inputs move one stage up rather than lose the clock.
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match "${name}_feed_*" [$inst getName]]} break
+    set upstream [[$inst findITerm A] getNet]
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [lsearch $pins $iterm] < 0} {
+        lappend others $iterm
+      }
+      $iterm disconnect
+    }
+    dict unset ::tree_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach iterm $others {
+      $iterm connect $upstream
+    }
+    set net $upstream
+  }
+  foreach pin $pins {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+  }
+  lassign [pin_point [$source getFirstOutput]] source_x source_y
+  lassign [box_center $group] group_x group_y
+  set loads $pins
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set inst [add_buffer ${name}_feed_[incr ::feed_index] [expr {$source_x + ($group_x - $source_x) * $stage / ($stages + 1)}] \
+      [expr {$source_y + ($group_y - $source_y) * $stage / ($stages + 1)}]]
+    foreach load $loads {
+      $load connect [[$inst findITerm Y] getNet]
+    }
+    set loads [list [$inst findITerm A]]
+  }
+  foreach load $loads {
+    $load connect $source
+  }
+  return [lindex $loads 0]
+}
+
+# Feed every region, gate and lane root from the root so that all of them meet one arrival
+# Groups share a place and a downstream latency within 15 ps. Whole stages set the coarse arrival,
+# and the chain's first input then moves to the tree net whose arrival removes what is left.
+proc balance_clock {name entries} {
+  set root [[[$::block findInst ${name}_root] findITerm Y] getNet]
+  foreach entry $entries {
+    $entry connect $root
+  }
+  estimate_parasitics -placement
+  set root_arrival [mid_arrival [$root getFirstOutput]]
+  set points {}
+  foreach entry $entries {
+    set downstream [expr {[mean_arrival [registers_below $entry]] - [mid_arrival $entry]}]
+    lappend points [list {*}[pin_point $entry] $entry $downstream]
+  }
+  set groups {}
+  foreach place [split_points $points 8 [expr {30 * $::dbu}]] {
+    set place [lsort -real -index 3 $place]
+    set group [list [lindex $place 0]]
+    foreach point [lrange $place 1 end] {
+      if {[lindex $point 3] - [lindex $group 0 3] > 15} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $point
+    }
+    lappend groups $group
+  }
+  lassign [pin_point [$root getFirstOutput]] root_x root_y
+  set target 0.0
+  set plan {}
+  foreach group $groups {
+    lassign [box_center $group] x y
+    set least [expr {max(1, int(ceil((abs($x - $root_x) + abs($y - $root_y)) / double($::trunk_step))))}]
+    set downstream [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 3}]] / [llength $group]}]
+    set target [expr {max($target, $root_arrival + $least * $::stage_delay + $downstream)}]
+    lappend plan [list $group $least $downstream]
+  }
+  set starts {}
+  foreach item $plan {
+    lassign $item group least downstream
+    set stages [expr {max($least, int(round(($target - $root_arrival - $downstream) / $::stage_delay)))}]
+    dict set starts $group [list $stages [feed_group $name $group $stages $root]]
+  }
+
+  # Correct by whole stages, then move each chain's first input
+  for {set pass 0} {$pass < 6} {incr pass} {
+    estimate_parasitics -placement
+    set means {}
+    foreach group $groups {
+      dict set means $group [mean_arrival [concat {*}[lmap point $group {registers_below [lindex $point 2]}]]]
+    }
+    set all [concat {*}[lmap point $points {registers_below [lindex $point 2]}]]
+    set goal [mean_arrival $all]
+    set candidates {}
+    foreach inst [$::block getInsts] {
+      if {[regexp "^${name}_(root|feed_\\d+)$" [$inst getName]]} {
+        set output [$inst findITerm Y]
+        lappend candidates [list $output [mid_arrival $output] {*}[pin_point $output]]
+      }
+    }
+    set moved 0
+    foreach group $groups {
+      lassign [dict get $starts $group] stages start
+      set error [expr {[dict get $means $group] - $goal}]
+      if {abs($error) <= 6} continue
+      set step [expr {int(round($error / $::stage_delay))}]
+      if {$step != 0 && $stages - $step >= 1} {
+        set stages [expr {$stages - $step}]
+        dict set starts $group [list $stages [feed_group $name $group $stages $root]]
+        incr moved
+        continue
+      }
+      set below [cells_below $start]
+      set want [expr {[mid_arrival $start] - $error}]
+      lassign [pin_point $start] x y
+      set best {}
+      foreach candidate $candidates {
+        lassign $candidate output arrival cx cy
+        if {[dict exists $below [[$output getInst] getName]]} continue
+        set length [expr {(abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
+        set stub [expr {19.3 * $length * (0.172 * $length / 2 + 1.2) * 1e-3}]
+        set cost [expr {abs($arrival + $stub - $want) + 0.05 * $length}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $output]
+        }
+      }
+      if {$best eq "" || [[lindex $best 1] getNet] eq [$start getNet]} continue
+      $start disconnect
+      $start connect [[lindex $best 1] getNet]
+      incr moved
+    }
+    if {!$moved} break
+  }
+  puts [format "cts: %s, %d fed groups after %d passes, mean %.1f ps" $name [llength $groups] $pass $goal]
+}
+
+# Move the inputs of early or late leaves to nearby tree nets whose arrival suits them
+# A leaf only moves within its own gate's tree, or among the ungated nets.
+proc trim_leaves {name tolerance} {
+  estimate_parasitics -placement
+  set leaves {}
+  set all {}
+  foreach inst [$::block getInsts] {
+    if {![regexp "^${name}_(\[gr\])(\\d+)_leaf_\\d+$" [$inst getName]]} continue
+    set below [registers_below [$inst findITerm A]]
+    lappend leaves [list $inst [mean_arrival $below]]
+    lappend all {*}$below
+  }
+  set target [mean_arrival $all]
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set iname [$inst getName]
+    if {![dict exists $::tree_cells $iname]} continue
+    if {[regexp "^${name}_(g\\d+)_" $iname -> domain]} {
+    } elseif {[regexp "^${name}_(r\\d+_|root|feed_)" $iname]} {
+      set domain free
+    } else {
+      continue
+    }
+    set output [$inst findITerm Y]
+    lappend candidates [list $output [mid_arrival $output] {*}[pin_point $output] $domain]
+  }
+  # A leaf that moved takes no loads, and one that took a load stays, so no loop can form.
+  set fixed {}
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf inst mean
+    set error [expr {$mean - $target}]
+    if {abs($error) <= $tolerance || [dict exists $fixed [$inst getName]]} continue
+    regexp "^${name}_(\[gr\]\\d+)_" [$inst getName] -> domain
+    if {[string match r* $domain]} {
+      set domain free
+    }
+    set input [$inst findITerm A]
+    set want [expr {[mid_arrival $input] - $error}]
+    lassign [pin_point $input] x y
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate output arrival cx cy owner_domain
+      set owner [[$output getInst] getName]
+      if {$owner_domain ne $domain || $owner eq [$inst getName] || [dict exists $fixed moved,$owner]} continue
+      set length [expr {(abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
+      if {$length > 40} continue
+      set stub [expr {19.3 * $length * (0.172 * $length / 2 + 1.2) * 1e-3}]
+      set cost [expr {abs($arrival + $stub - $want)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $output]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] >= abs($error) - 5} continue
+    set output [lindex $best 1]
+    $input disconnect
+    $input connect [$output getNet]
+    dict set fixed [[$output getInst] getName] 1
+    dict set fixed moved,[$inst getName] 1
+    incr moved
+  }
+  puts [format "cts: %s, %d of %d leaves moved toward %.1f ps" $name $moved [llength $leaves] $target]
+}
+
+# Take the SRAM clock pins off the net
+# Each pin carries 25 fF, as much as 50 flops, so it gets a buffer of its own on the register tree
+# once the tree is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      $iterm disconnect
+      dict lappend sram_pins $inst $iterm
+    }
+  }
+}
+puts "cts: [llength [concat {*}[dict values $sram_pins]]] SRAM clock pins on [dict size $sram_pins] macros"
+
+# Build the write-lane trees
+source $::env(FLOW_ROOT)/flow/scripts/lane_clocks.tcl
+
+# Build the trees
+set feed_index 0
+set entries {}
+foreach clock {core_clk rck0 rck1 hclk} {
+  dict set entries $clock [build_clock $clock [$block findNet $clock]]
+}
+dict lappend entries core_clk {*}$lane_roots
+set_propagated_clock [all_clocks]
+
+# Balance each clock
+foreach clock {core_clk rck0 rck1 hclk} {
+  balance_clock $clock [dict get $entries $clock]
+}
+
+# Trim leaves twice
+foreach clock {core_clk rck0 rck1} {
+  trim_leaves $clock 20
+  trim_leaves $clock 20
+}
+
+# Hang each SRAM on the register tree through a buffer of its own
+# Each buffer input goes to the register-tree net whose arrival brings the SRAM to the mean of the
+# registers, first with an estimate of the buffer's delay and then twice with the measured error.
+set heads {}
+set index 0
+dict for {inst pins} $sram_pins {
+  set head [add_buffer core_clk_sram_$index {*}[box_center [lmap pin $pins {list {*}[pin_point $pin] $pin}]]]
+  foreach pin $pins {
+    $pin connect [[$head findITerm Y] getNet]
+  }
+  lappend heads [$head findITerm A]
+  incr index
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set registers {}
+  foreach entry [dict get $entries core_clk] {
+    foreach pin [registers_below $entry] {
+      if {![[[$pin getInst] getMaster] isBlock]} {
+        lappend registers $pin
+      }
+    }
+  }
+  set goal [mean_arrival $registers]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^core_clk_r\d+_(l\d+|leaf)_\d+$} [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    lappend candidates [list $output [mid_arrival $output] {*}[pin_point $output]]
+  }
+  set errors {}
+  foreach head $heads {
+    set pins [dict get $sram_pins [lindex [dict keys $sram_pins] [lsearch $heads $head]]]
+    if {$pass == 0} {
+      set want [expr {$goal - 25}]
+    } else {
+      set error [expr {[mean_arrival $pins] - $goal}]
+      lappend errors [format %.1f $error]
+      if {abs($error) <= 8} continue
+      set want [expr {[mid_arrival $head] - $error}]
+      $head disconnect
+    }
+    lassign [pin_point $head] x y
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate output arrival cx cy
+      set length [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+      set stub [expr {19.3 * $length * (0.172 * $length / 2 + 1.2) * 1e-3}]
+      set cost [expr {abs($arrival + $stub - $want) + 0.1 * $length}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $output]
+      }
+    }
+    $head connect [[lindex $best 1] getNet]
+  }
+  if {$pass > 0} {
+    puts "cts: SRAM clock errors [join $errors {, }] ps"
+  }
+}
+
+# Legalize the tree and lane cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report insertion and skew at SS
+# Arrivals are midway between early and late and count from the clock pin.
+set reports $flow_build/reports
+file mkdir $reports
+set lines {}
+lappend lines [format "%-10s %7s %9s %9s %9s %9s" clock sinks "min ps" "max ps" "mean ps" "skew ps"]
+foreach clock {core_clk rck0 rck1 hclk} {
+  set origin [expr {([get_property [sta::find_pin $clock] arrival_max_rise] + [get_property [sta::find_pin $clock] arrival_min_rise]) / 2}]
+  set cells [get_cells [all_registers -edge_triggered -clock $clock] -filter "ref_name !~ ICG*"]
+  set arrivals {}
+  foreach pin [get_pins -of_objects $cells -filter "is_register_clock == 1"] {
+    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2 - $origin}]
+  }
+  if {$clock eq "core_clk"} {
+    foreach pin [concat {*}[dict values $sram_pins]] {
+      lappend arrivals [expr {[mid_arrival $pin] - $origin}]
+    }
+  }
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  lappend lines [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f" $clock [llength $arrivals] $first $last \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {$last - $first}]]
+}
+set tree_count 0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+  if {[dict exists $tree_cells [$inst getName]]} {
+    incr tree_count
+  }
+}
+lappend lines [format "%d tree cells, %d cells, SLVT %.1f percent" $tree_count $cells [expr {100.0 * $slvt / $cells}]]
+puts "cts: clocks at SS\n[join $lines \n]"
+set file [open $reports/4_1_clocks.txt w]
+puts $file [join $lines \n]
+close $file
+if {$slvt > 0.25 * $cells} {
+  error "cts: SLVT cells exceed a quarter of the cells"
+}
+
+save_stage 4_1_cts.odb

@@ -1,0 +1,163 @@
+# Write-lane clock trees
+
+# Each lane's launch flops and tck gate sit on one lane root at mid-lane. A single leaf net of 290 sinks
+# over the 130 um lane reads 357 ps of slew and 90 ps of skew with the M5 estimate, so the root drives
+# eight leaf buffers instead, and the derate then covers the leaf buffer on both branches.
+set lane_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+set lane_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
+set lane_output [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set lane_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set lane_root [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set lane_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set lane_leaves 8
+set lane_taper 0.6
+
+# The flop and the inverter after its QN take about 50 ps more than the gate at SS, so the gate
+# is clocked through two small buffers. Their size sets the offset, and was chosen at SS and FF.
+set tck_delay [list [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]]
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set lane_y [$core yMin]
+set lane_roots {}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x) - [[$inst getMaster] getWidth] / 2}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc driver_cell {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "lane clocks: [$net getName] has no driver"
+  }
+  return [$driver getInst]
+}
+
+for {set lane 0} {$lane < 2} {incr lane} {
+
+  # Trace each port back through its output buffer and inverter to the launch flop
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^phy_wr${lane}_(data|valid)" [$bterm getName]]} continue
+    set output [driver_cell [$bterm getNet]]
+    set inverter [driver_cell [[$output findITerm A] getNet]]
+    set flop [driver_cell [[$inverter findITerm A] getNet]]
+    set feedback [driver_cell [[$flop findITerm D] getNet]]
+    if {![[$flop getMaster] isSequential] || ![string match INV* [[$inverter getMaster] getName]]} {
+      error "lane clocks: [$bterm getName] is not driven by flop, inverter and buffer"
+    }
+    set box [$bterm getBBox]
+    lappend bits [list [expr {([$box xMin] + [$box xMax]) / 2}] $flop $inverter $output $feedback]
+  }
+  if {[llength $bits] != 289} {
+    error "lane clocks: write lane $lane has [llength $bits] bits, not 289"
+  }
+  set gate [$block findInst "u_wr_lane${lane}.u_tck_gate.u_cell"]
+  set tck [$block findBTerm tck$lane]
+  set tck_output [driver_cell [$tck getNet]]
+  if {$gate eq "NULL" || [[[$tck_output findITerm A] getNet] getFirstOutput] ne [$gate findITerm GCLK]} {
+    error "lane clocks: tck$lane is not driven by the lane gate through one buffer"
+  }
+  puts "lane clocks: write lane $lane, [llength $bits] bits"
+
+  # Stack each bit at its pin
+  # The flop, its inverter, its output buffer and the hold multiplexer before the flop go in a
+  # column over the pin, so that every bit sees the same short wires.
+  set scan_index 0
+  foreach bit $bits {
+    lassign $bit x flop inverter output feedback
+    $flop swapMaster $lane_flop
+    $inverter swapMaster $lane_inverter
+    $output swapMaster $lane_output
+    place_at $output $x $lane_y
+    place_at $inverter $x [expr {$lane_y + $row_height}]
+    place_at $flop $x [expr {$lane_y + 2 * $row_height}]
+    place_at $feedback $x [expr {$lane_y + 3 * $row_height}]
+
+    # Drive the scan input of the next flop through its own buffer
+    # The chain was stitched before the flops moved to their pins, and its wires would load QN unevenly.
+    set qn [[$flop findITerm QN] getNet]
+    set scan_pins [lmap iterm [$qn getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+    if {[llength $scan_pins]} {
+      set name wr_lane${lane}_scan_$scan_index
+      set buffer [odb::dbInst_create $block $scan_buffer $name]
+      set net [odb::dbNet_create $block $name]
+      foreach iterm $scan_pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $qn
+      place_at $buffer $x [expr {$lane_y + 3 * $row_height}]
+      incr scan_index
+    }
+  }
+
+  # Put the gate and its output buffer at the tck pin
+  set box [$tck getBBox]
+  set tck_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  $gate swapMaster $lane_gate
+  $tck_output swapMaster $lane_output
+  place_at $tck_output $tck_x $lane_y
+  place_at $gate $tck_x [expr {$lane_y + 2 * $row_height}]
+
+  # Build the lane root and its leaves
+  # Outer leaves take fewer flops to make up for the longer root wire.
+  set root [add_buffer wr_lane${lane}_root $tck_x [expr {$lane_y + 6 * $row_height}] $lane_root]
+  set sinks [lmap bit [lsort -integer -index 0 $bits] {
+    list [lindex $bit 0] [expr {$lane_y + 2 * $row_height}] [[lindex $bit 1] findITerm CLK]
+  }]
+  set middle [expr {($lane_leaves - 1) / 2.0}]
+  set weights {}
+  for {set leaf 0} {$leaf < $lane_leaves} {incr leaf} {
+    lappend weights [expr {1.0 / (1.0 + $lane_taper * abs($leaf - $middle) / $middle)}]
+  }
+  set total [tcl::mathop::+ {*}$weights]
+  set bounds {0}
+  set sum 0.0
+  foreach weight $weights {
+    set sum [expr {$sum + $weight}]
+    lappend bounds [expr {int(round($sum / $total * [llength $sinks]))}]
+  }
+  set nearest {}
+  for {set leaf 0} {$leaf < $lane_leaves} {incr leaf} {
+    set group [lrange $sinks [lindex $bounds $leaf] [expr {[lindex $bounds [expr {$leaf + 1}]] - 1}]]
+    lassign [box_center $group] leaf_x
+    set buffer [add_buffer wr_lane${lane}_leaf_$leaf $leaf_x [expr {$lane_y + 4 * $row_height}] $lane_leaf]
+    move_pins $group [[$buffer findITerm Y] getNet]
+    [$buffer findITerm A] connect [[$root findITerm Y] getNet]
+    if {$nearest eq "" || abs($leaf_x - $tck_x) < [lindex $nearest 0]} {
+      set nearest [list [expr {abs($leaf_x - $tck_x)}] $buffer]
+    }
+  }
+
+  # Clock the gate from the middle leaf through the tck delay
+  set feed [[[lindex $nearest 1] findITerm Y] getNet]
+  set stage 0
+  foreach master $tck_delay {
+    set buffer [add_buffer wr_lane${lane}_tck_delay_$stage $tck_x [expr {$lane_y + (3 + $stage) * $row_height}] $master]
+    [$buffer findITerm A] connect $feed
+    set feed [[$buffer findITerm Y] getNet]
+    incr stage
+  }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $feed
+
+  # Keep repair off the output stages, which are balanced against tck
+  # The flops stay free, because their scan and hold-multiplexer nets belong to other paths.
+  foreach bit $bits {
+    lassign $bit x flop inverter output
+    [[$flop findITerm QN] getNet] setDoNotTouch 1
+    [[$inverter findITerm Y] getNet] setDoNotTouch 1
+    [[$output findITerm Y] getNet] setDoNotTouch 1
+    $inverter setDoNotTouch 1
+    $output setDoNotTouch 1
+  }
+  [[$gate findITerm GCLK] getNet] setDoNotTouch 1
+  [[$tck_output findITerm Y] getNet] setDoNotTouch 1
+  $gate setDoNotTouch 1
+  $tck_output setDoNotTouch 1
+  lappend lane_roots [$root findITerm A]
+}
