@@ -5,15 +5,37 @@ load_stage 5_3_fill.odb
 read_tree_constraints
 
 # Connect the supplies of every cell that the later stages added
-# The rules live in the session, not in the database, so they are given again here. Without them the port buffers
-# added at global placement kept no supply (run 16).
+# global_connect passes over dont_touch cells, so the write lanes' output buffers kept no supply in run 16. Their
+# flag is lifted for the connection and set again.
+set block [ord::get_db_block]
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
+# Check every supply pin
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "final: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      incr loose
+    }
+  }
+}
+if {$loose > 0} {
+  error "final: $loose supply pins are not connected"
+}
+puts "final: every supply pin is connected, [llength $held] dont_touch cells among them"
 
 # Rename nets that share an instance's name
 # The tree step names each buffer's output net after the buffer, which a Verilog netlist cannot hold.
-set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
