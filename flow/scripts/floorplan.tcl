@@ -110,9 +110,9 @@ for {set way 0} {$way < 4} {incr way} {
 }
 set directory_east [expr {$strip_width + 4 * ($dir_width + $channel)}]
 
-# Put copy pair 0 back to back near the middle, pair 1 flush east with a pin channel
+# Put copy pair 0 back to back flush with the west strip, pair 1 flush east with a pin channel
 set pair_gap 8.0
-set pair0_x [expr {$core_width / 2.0 - 43.0}]
+set pair0_x $strip_width
 set pair1_x [expr {$core_width - 2 * $copy_width - $pair_gap}]
 set copy_places [list \
   [list $pair0_x R0] \
@@ -125,10 +125,9 @@ for {set bank 0} {$bank < 4} {incr bank} {
   put_macro $inst $x $lane_top $orient
 }
 
-# Centre the check-bit file between the pairs
-set gap_west [expr {$pair0_x + 2 * $copy_width}]
+# Put the check-bit file above the copy buffer, west of pair 1
 set inst [find_macro fakeregfile_128x64 {u_migrate\..*u_check_ram}]
-put_macro $inst [expr {($gap_west + $pair1_x - $file_width) / 2.0}] $lane_top R0
+put_macro $inst [expr {$pair1_x - $file_width - $channel}] [expr {$copy_top + $channel}] R0
 
 # Put the sketch rows above the copy buffer, east of the directory
 set sketch_y [expr {($copy_top + $host_bottom - $file_height) / 2.0}]

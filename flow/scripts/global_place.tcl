@@ -7,29 +7,7 @@ set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Hold each subchannel's lane registers in its half of the lane band
-# The read window leaves about 190 ps from pin to capture flop. Only the registers keep
-# their unit's name after flat synthesis, so only they join the groups.
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set half [expr {[$core dx] / 2}]
-set band_top [expr {[$core yMin] + int(20.0 * $dbu)}]
-for {set sub 0} {$sub < 2} {incr sub} {
-  set region [odb::dbRegion_create $block lane$sub]
-  $region setRegionType INCLUSIVE
-  set west [expr {[$core xMin] + $sub * $half}]
-  odb::dbBox_create $region $west [$core yMin] [expr {$west + $half}] $band_top
-  set group [odb::dbGroup_create $region lane$sub]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_(rd|wr)_lane$sub\\." [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "place: $members cells in lane band $sub"
-}
 
 # Rebuild the buffering from placement
 remove_buffers
@@ -54,14 +32,29 @@ foreach net $narrow {
 unset_dont_use *_ASAP7_75t_SL
 set_flow_dont_use
 
-# Place for timing and routability
-global_placement -timing_driven -routability_driven -density 0.60 -skip_io
+# Stack the write-lane bits at their pins and hold them there while placing
+# Left free, the launch flops of run 16 gathered at one end of each half, the write data and the copy staging
+# followed them, and the tree stage then moved the flops to their pins, up to 130 um away.
+source $::env(FLOW_ROOT)/flow/scripts/lane_columns.tcl
+set lane_cells {}
+for {set lane 0} {$lane < 2} {incr lane} {
+  set bits [lane_bits $lane]
+  stack_lane_bits $bits $lane
+  foreach bit $bits {
+    lappend lane_cells {*}[lrange $bit 1 end]
+  }
+}
+foreach inst $lane_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "place: [llength $lane_cells] write-lane cells stacked at their pins"
 
-# Drop the lane regions once the lanes are placed
-# The detailed placer keeps every other cell out of a region, and port and repair
-# buffers belong to no group, so the regions would stop legalization.
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+# Place for timing and routability
+# No region holds the read lanes' registers in the lane band. With two such regions, placement in run 16 diverged
+# and fell back to a snapshot at 23% overflow, which detailed placement then had to spread.
+global_placement -timing_driven -routability_driven -density 0.60 -skip_io
+foreach inst $lane_cells {
+  $inst setPlacementStatus PLACED
 }
 
 save_stage 3_1_gplace.odb

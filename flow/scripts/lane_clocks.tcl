@@ -3,8 +3,6 @@
 # Each lane's launch flops and tck gate sit on one lane root at mid-lane. A single leaf net of 290 sinks
 # over the 130 um lane reads 357 ps of slew and 90 ps of skew with the M5 estimate, so the root drives
 # eight leaf buffers instead, and the derate then covers the leaf buffer on both branches.
-set lane_flop [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
-set lane_inverter [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
 set lane_output [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set lane_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set lane_root [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
@@ -21,38 +19,11 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set lane_y [$core yMin]
 set lane_roots {}
 
-proc place_at {inst x y} {
-  $inst setLocation [expr {int($x) - [[$inst getMaster] getWidth] / 2}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-}
-
-proc driver_cell {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "lane clocks: [$net getName] has no driver"
-  }
-  return [$driver getInst]
-}
+source $::env(FLOW_ROOT)/flow/scripts/lane_columns.tcl
 
 for {set lane 0} {$lane < 2} {incr lane} {
 
-  # Trace each port back through its output buffer and inverter to the launch flop
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp "^phy_wr${lane}_(data|valid)" [$bterm getName]]} continue
-    set output [driver_cell [$bterm getNet]]
-    set inverter [driver_cell [[$output findITerm A] getNet]]
-    set flop [driver_cell [[$inverter findITerm A] getNet]]
-    set feedback [driver_cell [[$flop findITerm D] getNet]]
-    if {![[$flop getMaster] isSequential] || ![string match INV* [[$inverter getMaster] getName]]} {
-      error "lane clocks: [$bterm getName] is not driven by flop, inverter and buffer"
-    }
-    set box [$bterm getBBox]
-    lappend bits [list [expr {([$box xMin] + [$box xMax]) / 2}] $flop $inverter $output $feedback]
-  }
-  if {[llength $bits] != 289} {
-    error "lane clocks: write lane $lane has [llength $bits] bits, not 289"
-  }
+  set bits [lane_bits $lane]
   set gate [$block findInst "u_wr_lane${lane}.u_tck_gate.u_cell"]
   set tck [$block findBTerm tck$lane]
   set tck_output [driver_cell [$tck getNet]]
@@ -62,21 +33,13 @@ for {set lane 0} {$lane < 2} {incr lane} {
   puts "lane clocks: write lane $lane, [llength $bits] bits"
 
   # Stack each bit at its pin
-  # The flop, its inverter, its output buffer and the hold multiplexer before the flop go in a
-  # column over the pin, so that every bit sees the same short wires.
+  stack_lane_bits $bits $lane
+
+  # Drive the scan input of the next flop through its own buffer
+  # The chain was stitched before the flops moved to their pins, and its wires would load QN unevenly.
   set scan_index 0
   foreach bit $bits {
-    lassign $bit x flop inverter output feedback
-    $flop swapMaster $lane_flop
-    $inverter swapMaster $lane_inverter
-    $output swapMaster $lane_output
-    place_at $output $x $lane_y
-    place_at $inverter $x [expr {$lane_y + $row_height}]
-    place_at $flop $x [expr {$lane_y + 2 * $row_height}]
-    place_at $feedback $x [expr {$lane_y + 3 * $row_height}]
-
-    # Drive the scan input of the next flop through its own buffer
-    # The chain was stitched before the flops moved to their pins, and its wires would load QN unevenly.
+    lassign $bit x flop
     set qn [[$flop findITerm QN] getNet]
     set scan_pins [lmap iterm [$qn getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
     if {[llength $scan_pins]} {
