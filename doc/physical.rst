@@ -186,43 +186,50 @@ snapped to the M4 pitch (0.048 um) in y, so the macro pins sit on M4 tracks.
    * - Instance
      - Orient
      - Rule (lower-left)
-     - Run 5 (x0, y0 to x1, y1)
+     - Run 17 (x0, y0 to x1, y1)
    * - ``u_lookup.g_way[w]``, w = 0 to 3
      - ``MY``
      - x = 14 + 23.22 w, flush north
-     - way 0: 14.000, 79.608 to 30.720, 163.608
+     - way 0: 14.000, 80.136 to 30.720, 164.136
    * - ``u_migrate.g_bank[0]``
      - ``R0``
-     - x = W/2 - 43, y = 20
-     - 87.302, 19.992 to 120.552, 66.792
+     - x = 14, y = 20
+     - 14.000, 19.992 to 47.250, 66.792
    * - ``u_migrate.g_bank[1]``
      - ``MY``
      - against bank 0
-     - 120.552, 19.992 to 153.802, 66.792
+     - 47.250, 19.992 to 80.500, 66.792
    * - ``u_migrate.g_bank[2]``
      - ``R0``
      - x = W - 74.5, y = 20
-     - 186.104, 19.992 to 219.354, 66.792
+     - 187.940, 19.992 to 221.190, 66.792
    * - ``u_migrate.g_bank[3]``
      - ``R0``
      - flush east, y = 20
-     - 227.354, 19.992 to 260.604, 66.792
+     - 229.190, 19.992 to 262.440, 66.792
    * - ``u_migrate.u_check_ram``
      - ``R0``
-     - centred between the pairs, y = 20
-     - 165.773, 19.992 to 174.133, 53.592
+     - 6.5 um west of bank 2, 6.5 um above the copy buffer
+     - 173.080, 73.320 to 181.440, 106.920
    * - ``u_sketch.g_row[r]``, r = 0 to 3
      - ``R0``
      - x = 113.38 + 14.86 r, centred between the copy buffer and the host band
-     - row 0: 113.380, 91.416 to 121.740, 125.016
+     - row 0: 113.380, 91.704 to 121.740, 125.304
 
 The directory ways step by 23.22 um, so each way leaves a 6.5 um channel east
 of its pins for its part of the tag compare and the SRAM input buffers. The
-four ways end at x = 100.4, and their channels at 106.9. Copy bank 0 and 1 stand
-back to back with their pins outward. Bank 3 is flush with the east edge, so
-both banks of pair 1 face west, with an 8 um channel between them. The
-check-bit file stands in the gap between the pairs, which it shares with the
-pins of banks 1 and 2.
+four ways end at x = 100.4, and their channels at 106.9. Copy banks 0 and 1
+stand back to back under the directory, flush with the west strip, with their
+pins outward. Bank 3 is flush with the east edge, so both banks of pair 1 face
+west, with an 8 um channel between them. The check-bit file stands above the
+copy buffer, west of pair 1.
+
+Pair 0 was first placed near the middle (runs 5 to 16), where bank 0 and the
+east end of the directory shared the column from x = 88 to 100 um. That column
+was closed on M2 and M4 from the copy buffer's foot to the top edge, apart from
+a 13 um gap, and held nearly all of the global-route overflow of run 16. With
+pair 0 under the directory, the open middle of the die holds the write and copy
+staging, and the same route of the placed design gives one overflowed edge.
 
 The remaining area holds the logic:
 
@@ -246,12 +253,13 @@ The remaining area holds the logic:
      - between the macro groups
      - Lookup, command, migration control, hot list, response merge
 
-The lane band is the only placement region. During global placement each read
-lane (``u_rd_lane<s>``) and write lane (``u_wr_lane<s>``) is held in the half
-of the band of its subchannel, because the read window leaves about 190 ps from
-pin to capture flop. The region is removed before legalization, since the
-detailed placer would keep the port and repair buffers out of it. The other
-regions are where the placer puts the logic when left to the pins and macros.
+The write lanes' bits are packed into legal rows over their pins before
+global placement and held there while it runs: the output buffers nearest the
+edge, then the inverters, the launch flops and the hold multiplexers, each kind
+in as many rows as keep its cells in pin order. The rest of the logic is then
+placed against the flops' final places. No other placement region is used. With
+the read and write lanes held in their halves of the band by regions (up to run
+16), global placement diverged and fell back to a snapshot at 23% overflow.
 
 Pins
 ----
