@@ -60,7 +60,7 @@ define run_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global_place place cts grt route eco final gds views lane_report lane_final check image clean-place clean-floorplan
+.PHONY: synth floorplan global_place place cts grt route final gds views lane_report lane_final check image clean-place clean-floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -127,14 +127,8 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call sums,$(STAGE_SCRIP
 $(FLOW_BUILD)/5_3_fill.odb: $(FLOW_BUILD)/5_2_route.odb $(call sums,$(STAGE_SCRIPTS)/fill.tcl) $(ROUTE_COMMON)
 	$(call run_stage,5_3_fill,fill.tcl)
 
-# Repair on the extracted layout, route again and fill
-eco: $(FLOW_BUILD)/5_4_eco.odb
-
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_fill.odb $(call sums,$(STAGE_SCRIPTS)/eco.tcl) $(ROUTE_COMMON)
-	$(call run_stage,5_4_eco,eco.tcl)
-
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef &: \
-		$(FLOW_BUILD)/5_4_eco.odb $(call sums,$(STAGE_SCRIPTS)/final.tcl) $(ROUTE_COMMON)
+		$(FLOW_BUILD)/5_3_fill.odb $(call sums,$(STAGE_SCRIPTS)/final.tcl) $(ROUTE_COMMON)
 	$(call run_stage,6_final,final.tcl)
 
 # Stream out with KLayout
