@@ -452,14 +452,20 @@ so the horizontal layers fill first in the columns where macros stand in line
 
 The global-route stage loads SS and FF and repairs slew, capacitance, setup
 and hold on the routed parasitics, with the write lanes left out as in the tree
-repair. The repair is left out when more than 10,000 edges overflow, because the
-detoured routes then misstate the parasitics. The stage reports timing and the
-overflow in ``reports/5_1_grt_timing.txt`` and the congested edges in
+repair. The repair is left out when any edge overflows, because the detoured
+routes then misstate the parasitics. The stage reports timing and the overflow
+in ``reports/5_1_grt_timing.txt`` and the congested edges in
 ``reports/5_1_congestion.rpt``. Antennas are repaired with diodes where the
 check finds any, first on the global routes and then in up to three rounds
 after detailed routing, each followed by another detailed route. Detailed
-routing runs at most 30 iterations and writes its violations to
-``reports/5_2_route_drc.rpt``.
+routing runs at most 64 iterations, or only its first when global routing left
+overflow, and writes its violations to ``reports/5_2_route_drc.rpt``.
+
+Run 17 routed without overflow (34% of the derated resources used) and
+detailed routing ended with no violation after 10 iterations, 40 minutes at 8
+threads. The extracted slews are higher than the global-route estimate (490
+pins over the limit at SS in sign-off, against 21), which is why the routed
+layout still misses on slew and setup.
 
 Fill puts decap cells into the rows first and plain filler after them, of each threshold flavour, since a gap takes the implant of its neighbours. The
 final stage connects the supplies of every added cell, writes the DEF and the
