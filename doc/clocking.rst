@@ -391,23 +391,54 @@ tree exists yet.
 On the routed layout
 --------------------
 
-Run 16 gives the first figures from extraction (``6_final.spef``), with one
-corner loaded at a time. The read lanes meet their window with at least
-191.7 ps of setup and 80.5 ps of hold, and ``rck`` skew over the capture flops
-is at most 20.8 ps with at most 177.8 ps of insertion. The routed layout still
-holds 5,535 global-route overflows, and the ``core_clk`` nets that cross the
-congested column detoured, so ``core_clk`` skew is 369.3 ps at SS and its
-insertion reaches 629.3 ps. The write lanes miss their window by up to 25.7 ps
-(lane 0 setup at SS). These figures follow the congestion, so they are
-judged again once routing is clean.
+Run 16 gave the first figures from extraction, on a layout whose clock nets
+detoured around 5,535 global-route overflows (``core_clk`` skew 369.3 ps,
+insertion up to 629.3 ps). Run 17 routes without overflow. With one corner
+loaded at a time and ``6_final.spef``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock, corner
+     - Skew (ps)
+     - Insertion (ps)
+     - Limit skew
+     - Limit insertion
+   * - ``core_clk``, SS
+     - 76.8
+     - 303.2 to 380.0
+     - 80
+     - 350
+   * - ``core_clk``, FF
+     - 71.0
+     - 197.1 to 268.0
+     - 80
+     - —
+   * - ``rck0``, SS
+     - 15.5
+     - 200.3 to 215.8
+     - 60
+     - 250
+   * - ``rck1``, SS
+     - 11.9
+     - 183.5 to 195.4
+     - 60
+     - 250
+
+The ``rck`` figures are over the capture flops. ``core_clk`` meets its skew
+but its latest registers are 30 ps past the insertion limit at SS. Sign-off
+reads a port-register skew of 38.7 ps against 46.85 ps and a clock-pin slew of
+44.9 ps at TT against 60 ps, both met. The read lanes meet their window with at
+least 195.0 ps of setup and 51.5 ps of hold. The write lanes miss by up to
+18.1 ps (lane 0 setup at SS), and lane 1 misses hold at SS by 5.0 ps.
 
 Not yet checked
 ---------------
 
-* Clock-pin slew against sign-off's 60 ps at typical. The largest clock-pin
-  slew at SS is 48 ps on ``core_clk``, but no typical-corner figure is taken.
 * The remaining SS setup miss and FF hold miss after repair, given above.
-* Routed and extracted figures. Every number above rests on placement
-  estimates and on SRAM models that have a typical view only.
+* Figures without SRAM estimates. The numbers ahead of the routed-layout
+  section rest on placement estimates, and every number rests on SRAM models
+  that have a typical view only.
 * The shift mode. The repair step times the scan paths with ``scan_en`` left
   free, but the shift-mode constraints were not read here.

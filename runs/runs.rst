@@ -166,6 +166,52 @@ global and detailed routing. Figures before extraction are estimates.
      - 5,535
      - 53,970
      - 3,005 shorts
+   * - 17
+     - Copy pair 0 under the directory, write-lane bits fixed over their
+       pins before placement, no lane regions (:doc:`17_macro_lanes`)
+     - 3_4 placement
+     - 0.0
+     - 0.0
+     - —
+     - 1 (test route)
+     - —
+     - 70,972, 58.8%
+   * - 17
+     - Same run, tree and global routing with repair on routed parasitics
+     - 5_1 global route
+     - -20.9
+     - -0.2
+     - +1.3
+     - 0
+     - —
+     - 
+   * - 17
+     - Same run, detailed routing, 10 iterations
+     - 5_2 route
+     - —
+     - —
+     - —
+     - 0
+     - 0
+     - 
+   * - 17
+     - Repair stage on the extracted layout, block routed again (taken out)
+     - 5_4, final report
+     - -649.7
+     - —
+     - —
+     - 0
+     - 0
+     - 2,436 cells added
+   * - 17
+     - Without that stage: fill, extraction, GDS, views, sign-off
+     - 6_final, sign-off
+     - -139.4
+     - -4.5
+     - -23.5
+     - 0
+     - 0
+     - 89,389, 62.0%
 
 Run 8 is the placement of the RTL as it stood before the freeze. Its floorplan and scan check passed
 (:doc:`05_floorplan_check` shows the same check failing on a moved macro).
