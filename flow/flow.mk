@@ -168,14 +168,15 @@ $(FLOW_BUILD)/reports/lane_%.txt: $(FLOW_BUILD)/4_2_cts_repair.odb $(call sums,$
 	cd $(FLOW_BUILD) && LANE_DB=$< LANE_CORNER=$* LANE_REPORT=$@ openroad -exit -no_splash \
 		-threads $(NUM_CORES) -log logs/lane_$*.log $(FLOW_ROOT)/scripts/lane_report.tcl
 
-# Per-lane report on the final layout with its parasitics
-lane_final: $(FLOW_BUILD)/reports/lane_final_SS.txt $(FLOW_BUILD)/reports/lane_final_FF.txt
-
-$(FLOW_BUILD)/reports/lane_final_%.txt: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(call sums,$(FLOW_ROOT)/scripts/lane_report.tcl) $(STAGE_COMMON)
+# Per-lane report on the final layout with its parasitics, one corner a session
+# Both reports are written and kept when a lane misses its window, and the target then fails.
+lane_final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	cd $(FLOW_BUILD) && LANE_DB=$(FLOW_BUILD)/6_final.odb LANE_SPEF=$(FLOW_BUILD)/6_final.spef LANE_CORNER=$* \
-		LANE_REPORT=$@.new openroad -exit -no_splash -threads $(NUM_CORES) -log logs/lane_final_$*.log \
-		$(FLOW_ROOT)/scripts/lane_report.tcl; status=$$?; mv $@.new $@; exit $$status
+	cd $(FLOW_BUILD) || exit 1; status=0; \
+	$(foreach corner,SS FF,LANE_DB=$(FLOW_BUILD)/6_final.odb LANE_SPEF=$(FLOW_BUILD)/6_final.spef LANE_CORNER=$(corner) \
+		LANE_REPORT=$(FLOW_BUILD)/reports/lane_final_$(corner).txt openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/lane_final_$(corner).log $(FLOW_ROOT)/scripts/lane_report.tcl || status=1;) \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check: $(FLOW_BUILD)/3_4_dplace.odb
