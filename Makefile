@@ -6,7 +6,7 @@ CONFIG := signoff/hpp.toml
 SIGNOFF_CORES ?= 8
 GPLACE_ODB := $(FLOW_BUILD)/3_2_stitch.odb
 
-.PHONY: all test ci function xprop gplace-check early signoff own-checks final-check scan-shift clock-check slvt-check utilization-check model clean
+.PHONY: all test ci function xprop gplace-check early signoff own-checks final-check scan-shift clock-check slvt-check utilization-check wire-rc model clean
 
 all: views
 
@@ -79,6 +79,12 @@ utilization-check: $(CHECK_DB)
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	cd $(FLOW_BUILD) && CHECK_ODB=$(CHECK_DB) OUTLINE_CORE="$(OUTLINE_CORE)" CHECK_REPORT=$(FLOW_BUILD)/reports/utilization.txt \
 		openroad -exit -no_splash -threads $(NUM_CORES) -log logs/utilization.log $(FLOW_ROOT)/scripts/utilization.tcl
+
+# Fit the wire parasitics of the flow's estimates to the extracted final layout
+# The result is committed, so a new layout changes the estimates only when this is run (make wire-rc RUN="run 18").
+wire-rc: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/rc/fit_wire_rc.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef "$(RUN)" > flow/scripts/wire_rc.tcl.new && \
+		mv flow/scripts/wire_rc.tcl.new flow/scripts/wire_rc.tcl
 
 # Protocol models, outside CI
 model:

@@ -51,7 +51,7 @@ $(STAMP_DIR)/%.md5: FORCE
 FORCE:
 
 STAGE_SCRIPTS = $(FLOW_ROOT)/flow/scripts
-STAGE_COMMON = $(call sums,$(STAGE_SCRIPTS)/load.tcl $(SDC_FUNC))
+STAGE_COMMON = $(call sums,$(STAGE_SCRIPTS)/load.tcl $(STAGE_SCRIPTS)/wire_rc.tcl $(SDC_FUNC))
 
 define run_stage
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -112,7 +112,7 @@ $(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call sums,$(STAGE_
 
 # Routing, fill and the final database
 # These stages load both corners, so they share corners.tcl in place of load.tcl.
-ROUTE_COMMON = $(call sums,$(STAGE_SCRIPTS)/corners.tcl $(SDC_FUNC))
+ROUTE_COMMON = $(call sums,$(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/wire_rc.tcl $(SDC_FUNC))
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb

@@ -33,8 +33,7 @@ proc read_tree_constraints {} {
   }
   unset_case_analysis [get_ports scan_en]
   set_max_delay 7000 -from [get_ports scan_en]
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  source $::env(FLOW_ROOT)/flow/scripts/wire_rc.tcl
   set_propagated_clock [all_clocks]
 }
 

@@ -34,7 +34,7 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_max_delay 7000 -from [get_ports scan_en]
 
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_ROOT)/flow/scripts/wire_rc.tcl
 }
 
 # Bar cells that the platform and the scan plan exclude from repair
