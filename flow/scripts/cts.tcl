@@ -24,8 +24,7 @@ if {$::env(CTS_STEP) eq "repair"} {
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
   set_max_delay 7000 -from [get_ports scan_en]
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
+  source $::env(FLOW_ROOT)/flow/scripts/wire_rc.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
   # Leave the write lanes out of the repair
@@ -80,10 +79,6 @@ read_constraints
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Estimate clock wires on M5
-# The platform takes 51 ohm/um for clock wires, where M5 has 19, and would overstate insertion.
-set_wire_rc -clock -layer M5
-
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -93,9 +88,9 @@ set core [$block getCoreArea]
 # binary levels and balancing buffers, so the trees are built by this script. Every tree cell is
 # BUFx12 in SLVT.
 set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set leaf_limit 24
+set leaf_limit 28
 set leaf_span [expr {20 * $dbu}]
-set fanout 6
+set fanout 8
 set region_limit 800
 set trunk_step [expr {90 * $dbu}]
 set stage_delay 30.0
@@ -109,6 +104,11 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
       [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
   }
+}
+
+# Delay in ps of a clock wire of a length in um into one input, with the clock wire estimate
+proc stub_delay {length} {
+  return [expr {19.8 * $length * (0.215 * $length / 2 + 1.2) * 1e-3}]
 }
 
 proc pin_point {iterm} {
@@ -448,7 +448,7 @@ proc balance_clock {name entries} {
         lassign $candidate output arrival cx cy
         if {[dict exists $below [[$output getInst] getName]]} continue
         set length [expr {(abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
-        set stub [expr {19.3 * $length * (0.172 * $length / 2 + 1.2) * 1e-3}]
+        set stub [stub_delay $length]
         set cost [expr {abs($arrival + $stub - $want) + 0.05 * $length}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $output]
@@ -511,7 +511,7 @@ proc trim_leaves {name tolerance} {
       if {$owner_domain ne $domain || $owner eq [$inst getName] || [dict exists $fixed moved,$owner]} continue
       set length [expr {(abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
       if {$length > 40} continue
-      set stub [expr {19.3 * $length * (0.172 * $length / 2 + 1.2) * 1e-3}]
+      set stub [stub_delay $length]
       set cost [expr {abs($arrival + $stub - $want)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $output]
@@ -652,7 +652,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach candidate $candidates {
       lassign $candidate output arrival cx cy
       set length [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-      set stub [expr {19.3 * $length * (0.172 * $length / 2 + 1.2) * 1e-3}]
+      set stub [stub_delay $length]
       set cost [expr {abs($arrival + $stub - $want) + 0.1 * $length}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $output]
@@ -664,6 +664,27 @@ for {set pass 0} {$pass < 3} {incr pass} {
     puts "cts: SRAM clock errors [join $errors {, }] ps"
   }
 }
+
+# Remove tree buffers left without a load
+# Trimming and the SRAM heads can take the last load off a feed chain. Run 17 kept two such buffers, whose
+# open nets have no parasitics.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach name [dict keys $tree_cells] {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {[llength $loads] || [llength [$net getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict unset tree_cells $name
+    incr removed
+    set found 1
+  }
+}
+puts "cts: $removed tree buffers without a load removed"
 
 # Legalize the tree and lane cells
 detailed_placement

@@ -8,6 +8,7 @@ set lane_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set lane_root [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set lane_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set lane_leaves 8
 set lane_taper 0.6
 
@@ -64,6 +65,22 @@ for {set lane 0} {$lane < 2} {incr lane} {
   $tck_output swapMaster $lane_output
   place_at $tck_output $tck_x $lane_y
   place_at $gate $tck_x [expr {$lane_y + 2 * $row_height}]
+
+  # Drive the gate's enable and scan enable through buffers beside it
+  # The gate is kept from repair, and so would the nets into it be. Run 17 read 828 ps of slew at the
+  # enable, whose net crossed the lane from its register. Behind a buffer the long net can be repaired.
+  foreach pin {ENA SE} {
+    set iterm [$gate findITerm $pin]
+    set source [$iterm getNet]
+    set name wr_lane${lane}_tck_[string tolower $pin]
+    set buffer [odb::dbInst_create $block $enable_buffer $name]
+    set net [odb::dbNet_create $block $name]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $source
+    place_at $buffer $tck_x [expr {$lane_y + 5 * $row_height}]
+  }
 
   # Build the lane root and its leaves
   # Outer leaves take fewer flops to make up for the longer root wire.
