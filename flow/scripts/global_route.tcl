@@ -49,14 +49,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the copy staging clock detoured through the congested column and read 213 ps, and repair would have answered with
 # hold buffers on 256 paths.
 if {$overflow == 0} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 
+  # Time the rerouted nets before repairing timing
+  # Without this the buffers of the slew repair kept placement estimates, and run 17's slack moved by 5 ps.
+  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -max_utilization 85 -skip_last_gasp
   set_dont_use *_ASAP7_75t_SL
-  repair_timing -hold -hold_margin 8 -max_utilization 85
+  repair_timing -hold -hold_margin 15 -max_utilization 85
   unset_dont_use *_ASAP7_75t_SL
   set_flow_dont_use
   global_route -start_incremental
