@@ -51,8 +51,10 @@ Targets
 
 Insertion and skew are measured from the clock pin to every register clock pin,
 midway between the early and the late arrival, as sign-off measures latency.
-The figures in this section are placement estimates, with clock wires on M5
-(19 ohm/um), and will move after routing and extraction.
+The figures in this section are placement estimates, with the clock wire
+values fitted to the extracted layout (0.215 fF/um and 19.8 ohm/um, M4 to M7
+weighted by use, see the physical design guide), and will move after routing
+and extraction.
 
 Tree structure
 --------------
@@ -67,8 +69,8 @@ to match the gated branches. The script builds each tree in four steps:
    buffer next to the gate, so that the gate drives a single short load.
 #. The ungated registers are halved along the wider side until each region
    holds at most 800 registers, and each region gets its own tree.
-#. A tree is built bottom up. Leaves hold at most 24 sinks within 20 um, and
-   each higher level groups at most 6 buffers, each buffer at the centre of
+#. A tree is built bottom up. Leaves hold at most 28 sinks within 20 um, and
+   each higher level groups at most 8 buffers, each buffer at the centre of
    its group's box. Buffers that would land on a macro move to its edge.
 #. A root buffer is placed at the clock pin. Each region, gate and lane root
    is fed from it through a chain of buffers along the straight line to it.
@@ -83,7 +85,8 @@ may move its input to a nearby net of its own tree (never across a clock gate)
 whose arrival suits it. Each SRAM then gets a buffer of its own next to its
 clock pins, and that buffer's input is hung on the register-tree net whose
 arrival brings the SRAM to the register mean, corrected twice with the measured
-error.
+error. Trimming and the SRAM buffers can leave a feed chain without a load, and
+such buffers are removed before legalization.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +155,9 @@ short wires. The scan input that each launch flop's ``QN`` drives is moved
 behind a ``BUFx2`` of its own, because the chain was stitched before the flops
 moved and its long wires would load ``QN`` unevenly. The output buffers,
 inverters, the gate and their nets are marked do-not-touch, so that repair
-leaves the balance alone.
+leaves the balance alone. Repair cannot then buffer the nets into the gate, so
+its ``ENA`` and ``SE`` are driven by a ``BUFx4`` beside it, whose input net
+repair can mend (run 17 read 828 ps of slew at the enable without it).
 
 A single leaf net for all 290 sinks does not work at this size. With all
 290 sinks on one ``BUFx24`` at mid-lane, the estimate reads 357 ps of slew and

@@ -416,6 +416,59 @@ changes this share-out, both SDC files must change with it.
 ``build/flow/reports/scan_chains.txt`` lists every chain in shift order, for
 the shift simulation.
 
+Wire parasitics
+---------------
+
+Every stage estimates wires with the values in ``flow/scripts/wire_rc.tcl``,
+which are fitted to an extracted final layout rather than taken from the
+platform. ``flow/rc/fit_wire_rc.py`` reads each routed net's wire length on M2
+to M7 from the final DEF and its total capacitance and resistance from the
+final SPEF, and fits a capacitance and a resistance per micron of each layer
+by least squares. Via resistance is folded into the layers, because global
+routes do not show the vias that detailed routing adds. Estimates before
+routing use the totals over the routed length, and clock wires use M4 to M7
+weighted by their use. The file holds the fit to run 17 (42,168 nets of more
+than 2 um, 1.3 fF rms residual):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - Layer
+     - fF/um
+     - ohm/um
+   * - M2
+     - 0.190
+     - 62.3
+   * - M3
+     - 0.161
+     - 51.4
+   * - M4
+     - 0.233
+     - 27.8
+   * - M5
+     - 0.172
+     - 17.4
+   * - M6
+     - 0.235
+     - 14.2
+   * - M7
+     - 0.176
+     - 12.0
+   * - Signal, before routing
+     - 0.203
+     - 34.6
+   * - Clock
+     - 0.215
+     - 19.8
+
+With the platform's values, run 17's global-route estimate read -21.0 ps of
+setup where sign-off read -139.4 ps on the same path, because the long
+horizontal wires on M4 and M6 carry more capacitance and resistance than the
+platform assumes. With the fit, the same layout estimates -95.6 ps there.
+Refit after the layout changes much, with ``make wire-rc RUN="run N"`` on a
+finished build, and commit the result. The values only change when you do.
+
 Placement
 ---------
 
