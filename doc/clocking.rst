@@ -51,10 +51,14 @@ Targets
 
 Insertion and skew are measured from the clock pin to every register clock pin,
 midway between the early and the late arrival, as sign-off measures latency.
-The figures in this section are placement estimates, with the clock wire
-values fitted to the extracted layout (0.215 fF/um and 19.8 ohm/um, M4 to M7
-weighted by use, see the physical design guide), and will move after routing
-and extraction.
+The figures in this section are placement estimates, with clock wires at
+0.215 fF/um and 30 ohm/um, and will move after routing and extraction. Leaf
+nets route on M2 and M3 and the trunks on M4, so no single layer serves. Of
+19.8, 30, 40, 50 and 63 ohm/um, 30 brought the placement estimate of run 18's
+tree nearest its global-route estimate at every ``core_clk`` sink (8.1 ps rms
+against 11.8 ps at 19.8). With 19.8 the tree was balanced on delays that the
+routed clock does not have, and global routing read 84 ps of skew and 48 ps
+of hold misses behind the write-buffer gates.
 
 Tree structure
 --------------

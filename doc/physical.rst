@@ -426,8 +426,9 @@ to M7 from the final DEF and its total capacitance and resistance from the
 final SPEF, and fits a capacitance and a resistance per micron of each layer
 by least squares. Via resistance is folded into the layers, because global
 routes do not show the vias that detailed routing adds. Estimates before
-routing use the totals over the routed length, and clock wires use M4 to M7
-weighted by their use. The file holds the fit to run 17 (42,168 nets of more
+routing use the totals over the routed length. The clock value is chosen
+against the global-route estimate of the tree instead (see the clocking guide).
+The file holds the fit to run 17 (42,168 nets of more
 than 2 um, 1.3 fF rms residual):
 
 .. list-table::
@@ -460,7 +461,7 @@ than 2 um, 1.3 fF rms residual):
      - 34.6
    * - Clock
      - 0.215
-     - 19.8
+     - 30.0
 
 With the platform's values, run 17's global-route estimate read -21.0 ps of
 setup where sign-off read -139.4 ps on the same path, because the long

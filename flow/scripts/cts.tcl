@@ -42,9 +42,10 @@ if {$::env(CTS_STEP) eq "repair"} {
 
   # Repair hold at both corners without SLVT
   # At FF about 4,900 scan inputs miss hold, most by less than 20 ps, so the repair adds
-  # several thousand buffers.
+  # several thousand buffers. The margin matches the global-route stage's, so that little is left
+  # there: that repair is far slower, and run 18 was stopped after 55 minutes of it on 8,154 endpoints.
   set_dont_use *_ASAP7_75t_SL
-  repair_timing -hold -hold_margin 5 -max_utilization 80
+  repair_timing -hold -hold_margin 15 -max_utilization 80
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -108,7 +109,7 @@ foreach inst [$block getInsts] {
 
 # Delay in ps of a clock wire of a length in um into one input, with the clock wire estimate
 proc stub_delay {length} {
-  return [expr {19.8 * $length * (0.215 * $length / 2 + 1.2) * 1e-3}]
+  return [expr {30.0 * $length * (0.215 * $length / 2 + 1.2) * 1e-3}]
 }
 
 proc pin_point {iterm} {

@@ -10,4 +10,9 @@ set_layer_rc -layer M5 -resistance 1.73573e-02 -capacitance 1.72309e-01
 set_layer_rc -layer M6 -resistance 1.42078e-02 -capacitance 2.34784e-01
 set_layer_rc -layer M7 -resistance 1.20496e-02 -capacitance 1.75677e-01
 set_wire_rc -signal -resistance 3.46006e-02 -capacitance 2.02884e-01
-set_wire_rc -clock -resistance 1.98005e-02 -capacitance 2.14966e-01
+
+# Clock wires
+# Leaf nets route on M2 and M3 and trunks on M4, so no single layer fits. Of 19.8, 30, 40, 50 and 63 ohm/um,
+# 30 ohm/um brought the placement estimate nearest the global-route estimate at the 13,493 core_clk sinks of
+# run 18's tree (8.1 ps rms, against 11.8 ps at 19.8 and 13.9 ps at 40).
+set_wire_rc -clock -resistance 3.00000e-02 -capacitance 2.15000e-01
