@@ -212,6 +212,17 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 0
      - 89,389, 62.0%
+   * - 18
+     - Wire parasitics fitted to run 17's extraction, tck gate enable
+       buffers, global-route repair on fresh estimates
+       (:doc:`18_wire_parasitics`)
+     - 5_1 global route, stopped in hold repair
+     - -17.7
+     - -6.3
+     - -48.1
+     - 0
+     - —
+     - 
 
 Run 8 is the placement of the RTL as it stood before the freeze. Its floorplan and scan check passed
 (:doc:`05_floorplan_check` shows the same check failing on a moved macro).
