@@ -46,6 +46,17 @@ if {$::env(CTS_STEP) eq "repair"} {
   # there: that repair is far slower, and run 18 was stopped after 55 minutes of it on 8,154 endpoints.
   set_dont_use *_ASAP7_75t_SL
   repair_timing -hold -hold_margin 15 -max_utilization 80
+
+  # Repair hold again, bounded
+  # The first round of run 19 ended after 5,501 buffers with 6,708 endpoints still short, to -36.1 ps. A second
+  # round met them all with 11,140 more, but spends thousands of iterations on its last few endpoints, so it is
+  # bounded by buffer count. Stopping at the bound (RSZ-0060) is reported, not an error.
+  if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 80 -max_buffer_percent 15} error]} {
+    if {![string match *RSZ-0060* $error]} {
+      error $error
+    }
+    puts "repair: hold repair stopped at its buffer bound"
+  }
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 

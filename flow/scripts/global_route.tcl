@@ -58,8 +58,18 @@ if {$overflow == 0} {
   # Without this the buffers of the slew repair kept placement estimates, and run 17's slack moved by 5 ps.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -max_utilization 85 -skip_last_gasp
+
+  # Repair hold on placement estimates
+  # On global-route parasitics run 18's hold repair was stopped after 55 minutes on 8,154 endpoints. The clock
+  # wire estimate comes within 8 ps rms of the routed clock, and hold paths are short, so placement estimates serve.
+  estimate_parasitics -placement
   set_dont_use *_ASAP7_75t_SL
-  repair_timing -hold -hold_margin 15 -max_utilization 85
+  if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 5} error]} {
+    if {![string match *RSZ-0060* $error]} {
+      error $error
+    }
+    puts "grt: hold repair stopped at its buffer bound"
+  }
   unset_dont_use *_ASAP7_75t_SL
   set_flow_dont_use
   global_route -start_incremental
