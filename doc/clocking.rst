@@ -206,10 +206,15 @@ The repair step reads SS and FF, because hold at FF is not visible at SS. With
 two corners loaded, ``tck`` takes its latency from both, and its hold reads
 140 ps short where one corner alone shows none, so the ``phy_wr`` ports are
 left out of the repair. Setup is repaired with SLVT, hold without it and with a
-margin of 5 ps, then setup again after the hold buffers are legalized.
+margin of 15 ps, then setup again after the hold buffers are legalized. The
+margin is that of the global-route stage, because routed clocks arrive up to
+tens of picoseconds away from the estimate, and hold repair is much faster here
+than on global-route parasitics. Hold repair runs twice: the first round of run
+19 stopped after 5,501 buffers with 6,708 endpoints still short, and a second
+round, bounded at 15% of the instances, met them with 11,140 more.
 
-At FF about 4,900 scan inputs miss hold, most of them by less than 20 ps, so
-hold repair adds several thousand ``BUFx2`` (see the measured figures).
+At FF most misses are scan inputs, most of them by less than 20 ps, so hold
+repair adds thousands of ``BUFx2`` (see the measured figures).
 
 Measured figures
 ----------------
