@@ -59,16 +59,19 @@ if {$overflow == 0} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 5 -max_utilization 85 -skip_last_gasp
 
-  # Repair hold on placement estimates
-  # On global-route parasitics run 18's hold repair was stopped after 55 minutes on 8,154 endpoints. The clock
-  # wire estimate comes within 8 ps rms of the routed clock, and hold paths are short, so placement estimates serve.
-  estimate_parasitics -placement
+  # Repair hold on the routed parasitics, in rounds of bounded size
+  # The tree stage meets hold on placement estimates, but run 19's global routes still read 54 ps of hold misses.
+  # Run 18's repair here, with thousands more misses, was stopped after 55 minutes, so each round stops at 1% of the
+  # instances in buffers (RSZ-0060), and at most four rounds run.
   set_dont_use *_ASAP7_75t_SL
-  if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 85 -max_buffer_percent 5} error]} {
+  for {set round 1} {$round <= 4} {incr round} {
+    if {![catch {repair_timing -hold -hold_margin 10 -max_utilization 85 -max_buffer_percent 1} error]} {
+      break
+    }
     if {![string match *RSZ-0060* $error]} {
       error $error
     }
-    puts "grt: hold repair stopped at its buffer bound"
+    puts "grt: hold round $round stopped at its buffer bound"
   }
   unset_dont_use *_ASAP7_75t_SL
   set_flow_dont_use
