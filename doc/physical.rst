@@ -506,9 +506,10 @@ so the horizontal layers fill first in the columns where macros stand in line
 
 The global-route stage loads SS and FF and repairs slew, capacitance and setup
 on the routed parasitics, with the write lanes left out as in the tree repair.
-Hold is repaired on placement estimates, whose clock comes within 8 ps rms of
-the routed one, because hold repair on routed parasitics ran for 55 minutes in
-run 18 without finishing. The repair is left out when any edge overflows, because the detoured
+Hold is repaired there in at most four rounds, each bounded at 1% of the
+instances in buffers, because hold repair on routed parasitics ran for 55
+minutes in run 18 without finishing. The tree stage has by then met hold with
+15 ps to spare on placement estimates. The repair is left out when any edge overflows, because the detoured
 routes then misstate the parasitics. The stage reports timing and the overflow
 in ``reports/5_1_grt_timing.txt`` and the congested edges in
 ``reports/5_1_congestion.rpt``. Antennas are repaired with diodes where the
