@@ -89,6 +89,7 @@ Other targets:
 | `make clock-check` | core_clk and rck skew and insertion on the final layout, SS and FF |
 | `make slvt-check`, `make utilization-check` | SLVT share, outline and utilization of the final layout |
 | `make lane_final` | per-lane report on the final layout at SS and FF |
+| `make wire-rc RUN="run N"` | refits the flow's wire parasitics to the extracted final layout (`flow/scripts/wire_rc.tcl`) |
 
 The own checks stand in for targets that the sign-off command does not
 measure. None of them repeats a check that the command makes.
@@ -96,7 +97,8 @@ measure. None of them repeats a check that the command makes.
 The repository needs these tools, installed on the machine: the `signoff`
 command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (in
 `$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator,
-Icarus Verilog, rumur (for `make model`) and jq.
+Icarus Verilog, rumur (for `make model`), jq, and Python 3 with NumPy (for
+`make wire-rc`).
 
 ## Layout of the repository
 
