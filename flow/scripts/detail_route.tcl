@@ -8,6 +8,15 @@ if {![grt::have_routes]} {
   error "route: 5_1_grt.odb holds no global routes"
 }
 
+# Mend the slews that hold repair left on the global routes
+# Run 19's hold rounds put buffers ahead of wide fanout trees, whose inputs then read up to 738 ps of slew and setup
+# -127.2 ps. On the same global routes this repair took setup to -75.3 ps and left no slew miss.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 # Bound the router while global routing leaves overflow
 # The guides then cross full edges and the violations do not converge. Run 16 gave 94,104 and 55,214 violations in
 # the first two iterations, 11 and 12 minutes each, and the third ran past 15 minutes, so such a pass keeps the
