@@ -80,7 +80,8 @@ name. The sources come from ``design.json`` and the constraints from
        antenna repair
    * - ``5_2_route.odb``
      - ``detail_route.tcl``
-     - Detailed routing, up to three rounds of antenna repair
+     - Slew repair on the global routes, detailed routing, up to three rounds
+       of antenna repair
    * - ``5_3_fill.odb``
      - ``fill.tcl``
      - Decap and filler cells
@@ -509,7 +510,9 @@ on the routed parasitics, with the write lanes left out as in the tree repair.
 Hold is repaired there in at most four rounds, each bounded at 1% of the
 instances in buffers, because hold repair on routed parasitics ran for 55
 minutes in run 18 without finishing. The tree stage has by then met hold with
-15 ps to spare on placement estimates. The repair is left out when any edge overflows, because the detoured
+15 ps to spare on placement estimates. The hold buffers can land ahead of wide
+fanout trees, so the routing stage first repairs slew on the global routes and
+routes the changed nets again before detailed routing. The repair is left out when any edge overflows, because the detoured
 routes then misstate the parasitics. The stage reports timing and the overflow
 in ``reports/5_1_grt_timing.txt`` and the congested edges in
 ``reports/5_1_congestion.rpt``. Antennas are repaired with diodes where the
