@@ -95,3 +95,39 @@ Results
    * - Setup after repair at global route
      - -20.9 ps
      - -64.0 ps (17 endpoints, sketch counter path)
+   * - After hold repair and the slew repair ahead of routing
+     - setup -20.9 ps, hold +1.3 ps
+     - setup -75.3 ps, hold -21.3 ps
+   * - Global-route overflow, usage
+     - 0, 34.0%
+     - 0, 34.7%
+   * - Cells before detailed routing
+     - 89,389 routed
+     - 100,575
+   * - Detailed-routing violations by iteration
+     - 41,113, 9,498, 8,374, 722, ... 0 after 10
+     - 66,799, 26,906, 24,683, 9,338, 7,486, 6,455, 5,945, 5,784
+
+Detailed routing
+----------------
+
+The block has 11,200 more cells than run 17, almost all of them hold buffers
+(11,393 in the tree stage and 1,187 at global route, on top of the first
+round's 5,501), and detailed routing converged far more slowly. After eight
+iterations (about 60 minutes at 12 threads) 5,784 violations were left,
+falling by about 3% an iteration. The run was stopped there for lack of time,
+so run 19 has no final database, extraction, sign-off run or own-check results.
+The layout that was last signed off is still run 17's, and its figures stand
+in ``signoff/pending``.
+
+Next
+----
+
+- Build the register regions so that none wraps round a macro, which is where
+  most of the 89.9 ps of skew sits, then balance the tree again at 30 ohm/um.
+  Less skew means fewer hold buffers, and so fewer cells to route.
+- Read the detailed-routing violations by type and place before changing the
+  pin-access reserve on M2 and M3.
+- The worst setup paths are the sketch counter loop (-64.0 ps at global route)
+  and the write-data select into the write-lane launch flops (-127.2 ps before
+  the slew repair).

@@ -223,6 +223,25 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - —
      - 
+   * - 19
+     - Clock wires at 30 ohm/um, hold in bounded rounds, slew repair ahead
+       of routing (:doc:`19_clock_estimate`)
+     - 5_1 global route
+     - -75.3
+     - —
+     - -21.3
+     - 0
+     - —
+     - 100,575 cells
+   * - 19
+     - Same run, detailed routing stopped after 8 iterations for time
+     - 5_2 route, stopped
+     - —
+     - —
+     - —
+     - 0
+     - 5,784
+     - 
 
 Run 8 is the placement of the RTL as it stood before the freeze. Its floorplan and scan check passed
 (:doc:`05_floorplan_check` shows the same check failing on a moved macro).
