@@ -13,13 +13,17 @@ source-synchronous lanes and write data leaves on two forwarded-clock lanes.
 
 The picture is the routed layout of run 17 (see `runs/runs.rst`).
 
-**Status: not signed off.** The RTL is frozen (see below). Run 17 routes
-without global-route overflow or detailed-routing violations, and its layout
-passes the sign-off command's grid, IR drop, routing, DRC, LVS and clock
-checks. Setup (-139.4 ps at SS), hold (-23.5 ps at FF) and slew (490 pins at
-SS) are still open, as are the write lanes' windows and the `core_clk`
-insertion (380.0 ps against 350 ps). Every open item is listed in
-`signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen (see below). Run 17 is the last
+layout that went through sign-off: it routes without global-route overflow or
+detailed-routing violations and passes the sign-off command's grid, IR drop,
+routing, DRC, LVS and clock checks, but setup (-139.4 ps at SS), hold (-23.5 ps
+at FF) and slew (490 pins at SS) are open, as are the write lanes' windows and
+the `core_clk` insertion (380.0 ps against 350 ps). The flow has changed since
+(runs 18 and 19): its wire parasitics are now fitted to run 17's extraction,
+the `tck` gates' enables are buffered, and hold is repaired in bounded rounds.
+Run 19 reached detailed routing but was stopped with 5,784 violations after
+eight iterations, so the table below still gives run 17's figures. Every open
+item is listed in `signoff/pending` with its figure.
 
 ## RTL freeze
 
