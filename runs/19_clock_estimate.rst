@@ -24,10 +24,33 @@ passes, and the tree came out with more skew and insertion than run 18's:
 Most of the skew sits inside one register region. Region 0 wraps round copy
 banks 0 and 1 (x 3 to 112 um, y 14 to 74 um), and its leaves arrive from 296.5
 ps (above the banks) to 386.4 ps (east of bank 1). Two trials of the tree step
-alone, with ten balancing passes and regions of at most 400 and 300
-registers, did not help: with 400 the skew was 121.9 ps and the mean 363.7 ps.
-The tree was kept as it was, and the regions that wrap round macros are left
-as the next work on the clock.
+alone, with ten balancing passes and smaller regions, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Regions of at most
+     - Insertion (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - 800 registers, 6 passes (run 19)
+     - 296.5 to 386.4
+     - 344.7
+     - 89.9
+   * - 400 registers, 10 passes
+     - 310.7 to 432.6
+     - 363.7
+     - 121.9
+   * - 300 registers, 10 passes
+     - 325.1 to 402.9
+     - 363.9
+     - 77.9
+
+Smaller regions met the skew but raised the insertion further, because every
+region then needs a feed chain of its own to the latest one. The tree was kept
+as it was, and regions that do not wrap round macros are left as the next work
+on the clock.
 
 Hold
 ----
