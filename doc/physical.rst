@@ -528,7 +528,8 @@ pins over the limit at SS in sign-off, against 21), which is why the routed
 layout still misses on slew and setup, and why the wire values are now fitted
 to the extraction (see Wire parasitics). Run 19, the first run with the fitted
 values and with hold repaired in the tree stage, has 11,200 more cells than run
-17, and its detailed routing still had 5,784 violations after eight iterations.
+17, and its detailed routing still had 4,288 violations after eleven
+iterations.
 
 Fill puts decap cells into the rows first and plain filler after them, of each threshold flavour, since a gap takes the implant of its neighbours. The
 final stage connects the supplies of every added cell, writes the DEF and the

@@ -129,17 +129,19 @@ Results
      - 100,575
    * - Detailed-routing violations by iteration
      - 41,113, 9,498, 8,374, 722, ... 0 after 10
-     - 66,799, 26,906, 24,683, 9,338, 7,486, 6,455, 5,945, 5,784
+     - 66,799, 26,906, 24,683, 9,338, 7,486, 6,455, 5,945, 5,784, 5,463,
+       4,914, 4,288
 
 Detailed routing
 ----------------
 
 The block has 11,200 more cells than run 17, almost all of them hold buffers
 (11,393 in the tree stage and 1,187 at global route, on top of the first
-round's 5,501), and detailed routing converged far more slowly. After eight
-iterations (about 60 minutes at 12 threads) 5,784 violations were left,
-falling by about 3% an iteration. The run was stopped there for lack of time,
-so run 19 has no final database, extraction, sign-off run or own-check results.
+round's 5,501), and detailed routing converged far more slowly. After eleven
+iterations (100 minutes at 12 threads) 4,288 violations were left, falling by
+3 to 13% an iteration at 10 to 15 minutes each. The run was stopped there for
+lack of time, so run 19 has no final database, extraction, sign-off run or
+own-check results.
 The layout that was last signed off is still run 17's, and its figures stand
 in ``signoff/pending``.
 

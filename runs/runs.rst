@@ -234,13 +234,13 @@ global and detailed routing. Figures before extraction are estimates.
      - —
      - 100,575 cells
    * - 19
-     - Same run, detailed routing stopped after 8 iterations for time
+     - Same run, detailed routing stopped after 11 iterations for time
      - 5_2 route, stopped
      - —
      - —
      - —
      - 0
-     - 5,784
+     - 4,288
      - 
 
 Run 8 is the placement of the RTL as it stood before the freeze. Its floorplan and scan check passed

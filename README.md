@@ -21,8 +21,8 @@ at FF) and slew (490 pins at SS) are open, as are the write lanes' windows and
 the `core_clk` insertion (380.0 ps against 350 ps). The flow has changed since
 (runs 18 and 19): its wire parasitics are now fitted to run 17's extraction,
 the `tck` gates' enables are buffered, and hold is repaired in bounded rounds.
-Run 19 reached detailed routing but was stopped with 5,784 violations after
-eight iterations, so the table below still gives run 17's figures. Every open
+Run 19 reached detailed routing but was stopped with 4,288 violations after
+eleven iterations, so the table below still gives run 17's figures. Every open
 item is listed in `signoff/pending` with its figure.
 
 ## RTL freeze
