@@ -232,7 +232,17 @@ proc build_clock {name net} {
       continue
     }
     set gated [[$inst findITerm GCLK] getNet]
-    set top [build_levels ${name}_g$index [input_points $gated] $::fanout]
+    set sinks [input_points $gated]
+
+    # Move a read-lane FIFO gate to the middle of its entries
+    # The placer left these gates up to 100 um from the far end of their entries, so their trees were the
+    # latest of the lane and set the whole rck insertion. Their enables have about 490 ps of slack at SS.
+    if {[string match rck* $name]} {
+      lassign [clear_point {*}[box_center $sinks]] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+    set top [build_levels ${name}_g$index $sinks $::fanout]
     set head [add_buffer ${name}_g${index}_head {*}[pin_point [$inst findITerm GCLK]]]
     move_pins $top [[$head findITerm Y] getNet]
     [$head findITerm A] connect $gated
@@ -574,6 +584,17 @@ proc step_leaves {name tolerance} {
   puts [format "cts: %s, %d leaves delayed and %d raised toward %.1f ps" $name $delayed $raised $target]
 }
 
+# Give the host write-buffer gates the SLVT gate
+# Their enables come from host_req_valid, 420 ps into the cycle, and the gate's clock is the earliest
+# of its tree. The regular gate's 75 ps of setup left run 27 28 ps short after the tree stage, and the
+# SLVT gate needs 53 ps.
+set fast_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match {u_host_if.g_write*.u_entry_gate.u_cell} [$inst getName]]} {
+    $inst swapMaster $fast_gate
+  }
+}
+
 # Take the SRAM clock pins off the net
 # Each pin carries 25 fF, as much as 50 flops, so it gets a buffer of its own on the register tree
 # once the tree is built.
@@ -642,12 +663,16 @@ proc tap_sram {tap pins want} {
   }
   lassign $best cost output cx cy
   set input [$tap findITerm A]
+  if {[$input getNet] eq [$output getNet]} {
+    return 0
+  }
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect [$output getNet]
   lassign [clear_point $cx $cy] cx cy
   $tap setLocation [expr {$cx - [[$tap getMaster] getWidth] / 2}] [expr {$cy - [[$tap getMaster] getHeight] / 2}]
+  return 1
 }
 
 set heads {}
@@ -704,12 +729,15 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set error [expr {[mean_arrival $pins] - ($mean - $lead)}]
     lappend errors [format %.1f $error]
     if {($error >= -14 && $error <= 7) || $pass == 7} continue
-    incr changed
+
+    # Retap a late SRAM without pads
+    # A retap that finds the same net again changes nothing, and is not counted, so that the loop can end.
     if {$error > 0 && ![llength [lindex $pads $position]]} {
       lset wants $position [expr {[lindex $wants $position] - $error - 10}]
-      tap_sram $tap $pins [lindex $wants $position]
+      incr changed [tap_sram $tap $pins [lindex $wants $position]]
       continue
     }
+    incr changed
     set inst [$head getInst]
     set count [expr {max(1, int(round(abs($error) / $pad_delay)))}]
     for {set step 0} {$step < $count} {incr step} {
@@ -736,6 +764,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
   puts "cts: SRAM clock errors [join $errors {, }] ps, $changed corrected"
   if {!$changed} break
 }
+
+# Correct the leaves once more
+# The SRAM taps load upper tree nets and move the leaves below them. This pass took the skew at the
+# tree stage from 75.6 to 68.1 ps in run 31.
+step_leaves core_clk 22
 
 # Remove tree buffers left without a load
 # Trimming and the SRAM heads can take the last load off a feed chain. Run 17 kept two such buffers, whose

@@ -2,7 +2,7 @@
 
 # Each lane's launch flops and tck gate sit on one lane root at mid-lane. A single leaf net of 290 sinks
 # over the 130 um lane reads 357 ps of slew and 90 ps of skew with the M5 estimate, so the root drives
-# eight leaf buffers instead, and the derate then covers the leaf buffer on both branches.
+# eight leaf buffers through two branch buffers instead, and the derate then covers those on both branches.
 set lane_output [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set lane_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set lane_root [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
@@ -10,7 +10,6 @@ set lane_leaf [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set lane_leaves 8
-set lane_taper 0.6
 
 # The flop and the inverter after its QN take about 50 ps more than the gate at SS, so the gate
 # is clocked through two small buffers. Their size sets the offset, and was chosen at SS and FF.
@@ -82,31 +81,45 @@ for {set lane 0} {$lane < 2} {incr lane} {
     place_at $buffer $tck_x [expr {$lane_y + 5 * $row_height}]
   }
 
-  # Build the lane root and its leaves
-  # Outer leaves take fewer flops to make up for the longer root wire.
-  set root [add_buffer wr_lane${lane}_root $tck_x [expr {$lane_y + 6 * $row_height}] $lane_root]
+  # Build the lane root, two branch buffers and the leaves
+  # A root that drove all eight leaves along the lane reached the outer leaves 16 ps after the inner ones
+  # at CTS in run 27. So each half of the lane hangs on a branch buffer at its middle, whose four leaves
+  # lie two on either side of it, and the root sits midway between the branches.
   set sinks [lmap bit [lsort -integer -index 0 $bits] {
     list [lindex $bit 0] [expr {$lane_y + 2 * $row_height}] [[lindex $bit 1] findITerm CLK]
   }]
-  set middle [expr {($lane_leaves - 1) / 2.0}]
-  set weights {}
+  set leaf_xs {}
+  set leaf_buffers {}
   for {set leaf 0} {$leaf < $lane_leaves} {incr leaf} {
-    lappend weights [expr {1.0 / (1.0 + $lane_taper * abs($leaf - $middle) / $middle)}]
-  }
-  set total [tcl::mathop::+ {*}$weights]
-  set bounds {0}
-  set sum 0.0
-  foreach weight $weights {
-    set sum [expr {$sum + $weight}]
-    lappend bounds [expr {int(round($sum / $total * [llength $sinks]))}]
-  }
-  set nearest {}
-  for {set leaf 0} {$leaf < $lane_leaves} {incr leaf} {
-    set group [lrange $sinks [lindex $bounds $leaf] [expr {[lindex $bounds [expr {$leaf + 1}]] - 1}]]
+    set first [expr {$leaf * [llength $sinks] / $lane_leaves}]
+    set last [expr {($leaf + 1) * [llength $sinks] / $lane_leaves - 1}]
+    set group [lrange $sinks $first $last]
     lassign [box_center $group] leaf_x
     set buffer [add_buffer wr_lane${lane}_leaf_$leaf $leaf_x [expr {$lane_y + 4 * $row_height}] $lane_leaf]
     move_pins $group [[$buffer findITerm Y] getNet]
-    [$buffer findITerm A] connect [[$root findITerm Y] getNet]
+    lappend leaf_xs $leaf_x
+    lappend leaf_buffers $buffer
+  }
+  set half [expr {$lane_leaves / 2}]
+  set branch_xs {}
+  set branches {}
+  for {set branch 0} {$branch < 2} {incr branch} {
+    set xs [lrange $leaf_xs [expr {$branch * $half}] [expr {($branch + 1) * $half - 1}]]
+    set branch_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set buffer [add_buffer wr_lane${lane}_branch_$branch $branch_x [expr {$lane_y + 5 * $row_height}] $lane_root]
+    foreach leaf [lrange $leaf_buffers [expr {$branch * $half}] [expr {($branch + 1) * $half - 1}]] {
+      [$leaf findITerm A] connect [[$buffer findITerm Y] getNet]
+    }
+    lappend branch_xs $branch_x
+    lappend branches $buffer
+  }
+  set root_x [expr {([lindex $branch_xs 0] + [lindex $branch_xs 1]) / 2}]
+  set root [add_buffer wr_lane${lane}_root $root_x [expr {$lane_y + 6 * $row_height}] $lane_root]
+  foreach branch $branches {
+    [$branch findITerm A] connect [[$root findITerm Y] getNet]
+  }
+  set nearest {}
+  foreach buffer $leaf_buffers leaf_x $leaf_xs {
     if {$nearest eq "" || abs($leaf_x - $tck_x) < [lindex $nearest 0]} {
       set nearest [list [expr {abs($leaf_x - $tck_x)}] $buffer]
     }
