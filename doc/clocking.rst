@@ -70,7 +70,9 @@ level of its H-tree and then adds balancing buffers ahead of the register tree
 to match the gated branches. The script builds each tree in four steps:
 
 #. Every clock gate gets a tree of its own below its ``GCLK`` pin, with a head
-   buffer next to the gate, so that the gate drives a single short load.
+   buffer next to the gate, so that the gate drives a single short load. The
+   read-lane FIFO gates first move to the middle of their entries, because the
+   placer leaves them up to 100 um from the far end (see below).
 #. The ungated registers are halved along the wider side until each region
    holds at most 800 registers, and each region gets its own tree.
 #. A tree is built bottom up. Leaves hold at most 28 sinks within 20 um, and
@@ -133,6 +135,17 @@ SRAMs within -13.8 to +6.9 ps of their aims after one correction, and the
      - 10
      - Four feed stages cross the die to the AHB registers
 
+Three smaller steps complete the tree stage. The eight host write-buffer
+gates (``u_host_if.g_write[*].u_entry_gate``) are swapped to the SLVT gate
+before the trees are built. Their enables come from ``host_req_valid``, 420 ps
+into the cycle, and a gate's clock arrives about 200 ps ahead of its
+registers, so the regular gate's 75 ps of setup left them 28 ps short after
+the tree stage of run 27. The SLVT gate needs 53 ps. An SRAM retap that lands
+on the net it already had is not counted as a correction, so the SRAM loop
+ends once nothing changes. A last pass of the leaf correction follows the SRAM
+buffers, because their taps load upper tree nets (skew after the tree stage
+75.6 ps without it and 68.1 ps with it, runs 30 and 31).
+
 The SRAM clock pins are taken off the net before any tree is built and hung on
 the register tree afterwards. Each pin carries 25 fF, as much as 50 flops, and
 would slow the leaf it fell in.
@@ -142,12 +155,12 @@ Write lanes
 
 Each lane's 289 launch flops (``u_wr_lane<s>.phy_data[*]`` and
 ``u_wr_lane<s>.phy_valid`` in the netlist) and its ``tck`` gate hang on one
-lane root at mid-lane, next to the ``tck`` pin. The lane root is fed from the
+lane root near mid-lane. The lane root is fed from the
 ``core_clk`` root like a gate. The script finds every bit by tracing each
 ``phy_wr<s>`` port back through its output buffer and inverter to the flop, and
 stops if the structure differs.
 
-Below the lane root both branches have the same form:
+Below the lane root the data and ``tck`` paths have the same form:
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +169,11 @@ Below the lane root both branches have the same form:
    * - Step
      - Data bit
      - ``tck``
+   * - Branch
+     - ``BUFx12`` at the middle of its half of the lane
+     - The same
    * - Leaf
-     - ``BUFx16f`` leaf, 30 to 44 flops
+     - ``BUFx16f`` leaf, 36 or 37 flops
      - ``BUFx16f`` leaf nearest the pin
    * - Delay
      -
@@ -181,11 +197,16 @@ repair can mend (run 17 read 828 ps of slew at the enable without it).
 
 A single leaf net for all 290 sinks does not work at this size. With all
 290 sinks on one ``BUFx24`` at mid-lane, the estimate reads 357 ps of slew and
-90 ps of skew across the 130 um lane. The lane root therefore drives eight
-leaves. The outer leaves take fewer flops (the weight of leaf ``k`` falls as
-``1 / (1 + 0.6 d)``, with ``d`` its distance from the middle in half-lanes) to
-make up for the longer root wire, which brings the launch skew from 9.5 to
-6.7 ps at SS. The cost is that each leaf buffer is outside the common path.
+90 ps of skew across the 130 um lane. The lane therefore has eight leaves of
+equal size. Until run 30 the lane root drove all eight along the lane, and the
+root wire reached the outer leaves 16 ps after the inner ones (run 27, after
+the tree repair), which tapering the leaf sizes did not make up. Now the root
+drives two branch buffers, each at the middle of its half of the lane, and
+each branch drives four leaves that lie two on either side of it, so every
+leaf sees the same wire length to within a few micrometres. On run 27's
+placement this took lane 0's launch skew after the tree repair from 18 to
+6 ps (run 30). The cost is that the branch and leaf buffers are outside the
+common path.
 
 The flop and its inverter take about 50 ps more than the gate at SS, so the
 gate is clocked through two ``BUFx4`` stages. Their size sets the offset and
@@ -211,9 +232,19 @@ Read lanes
 
 The read window of the constraints section gives ``d - L < 190`` ps for setup
 and ``L - d < 220`` ps for hold, with ``L`` the ``rck`` insertion at the
-capture flops and ``d`` the data delay from the pin. The capture flops sit at
-148 to 157 ps from the pin at SS, at the low end of the 150 to 200 ps aim. The FIFO
-entries are gated and arrive up to 20 ps later.
+capture flops and ``d`` the data delay from the pin.
+
+The capture flops form one register region of their ``rck`` tree, and the
+FIFO entries hang below their four gates. The placer leaves those gates near
+the lane's write pointer, up to 100 um from the far end of their entries, and
+the gate trees then set the balance of the whole clock. In run 27 the capture
+flops of ``rck0`` sat at 218 to 260 ps after the tree stage, fed through four
+padding stages to meet the gate trees, and the routed layout of run 23 read
+253.4 ps against the 250 ps limit. The tree script now moves each such gate
+to the middle of its entries before it builds the gate's tree. The enables
+have about 490 ps of slack at SS, so the longer enable wire costs nothing.
+After the tree stage the capture flops of ``rck0`` then sit at 181 to 222 ps
+and those of ``rck1`` at 173 to 213 ps (run 29).
 
 Repair
 ------

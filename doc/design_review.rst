@@ -170,6 +170,8 @@ Second review
      - The write-lane derate budget holds only for bits on the same leaf net
        as the ``tck`` gate. Several leaf nets share only the lane root.
      - Serious
-     - Each lane's ``tck`` gate and 289 launch flops hang on one net from one
-       strong driver with a spine at mid-lane.
-     - Clock-tree stage of one lane and the per-lane report (not built yet).
+     - Each lane's ``tck`` gate and 289 launch flops hang on one lane root,
+       which drives eight leaves of equal wire length through two branch
+       buffers. The derate of the window covers the branch and leaf buffers
+       on both paths (clocking section, Write-lane window).
+     - Per-lane report on the routed layout (``make lane_final``).

@@ -348,6 +348,26 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - —
      - 
+   * - 27
+     - ``make signoff`` from a clean checkout of ``f6af030`` (run 26's flow
+       and the ECO), stopped in detailed routing (:doc:`27_lane_branches`)
+     - 5_2 route, 8 iterations
+     - -26.4
+     - -0.2
+     - +9.0, shift +5.8
+     - 0
+     - 430
+     - 
+   * - 28 to 37
+     - Tree-stage trials: lane branch buffers, read-lane gate move, SLVT host
+       gates, enable restructure in the RTL (:doc:`27_lane_branches`)
+     - 4_1 tree, run 30 to 5_1
+     - -9.0 (run 30)
+     - -0.04 (run 30)
+     - +1.5 (run 30)
+     - 0
+     - —
+     - 
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.
