@@ -488,8 +488,11 @@ for slew and capacitance, and with SLVT for setup. Setup is repaired once more
 after legalization, which otherwise costs about 50 ps on the worst path, and
 the slews that this sizing leaves are mended before the final legalization.
 
-Before that repair, every net that drives eight or more macro input pins gets
-one ``BUFx4f`` at the centre of those pins. These are the 16 write-mask
+Before that repair, every net that drives eight or more macro input pins,
+clock pins not counted, gets one ``BUFx4f`` at the centre of those pins. The
+SRAM clock pins belong to the tree stage, and counting them put a buffer on
+``core_clk`` that was left without loads on a clock leaf (run 38). The
+buffered nets are the 16 write-mask
 selects of the sketch register files, each of which drives 16 mask pins in a
 line on the macro edge. Left to ``repair_design``, each became a chain of up to
 15 buffers in series, about 600 ps, which made the mask the worst input of

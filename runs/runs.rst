@@ -368,6 +368,36 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - —
      - 
+   * - 38
+     - ``make signoff`` from a clean checkout of ``36b54cd``: lane branch
+       buffers, FIFO gates moved, SLVT host gates (:doc:`38_release`)
+     - 5_1 global route
+     - -14.5
+     - -0.04
+     - +1.2, shift +5.0
+     - 0
+     - —
+     - 
+   * - 38
+     - Same run, detailed routing (22 iterations), ECO (19 swaps), fill,
+       extraction, sign-off
+     - 6_final, sign-off
+     - -2.9
+     - -0.006
+     - -12.3
+     - 0
+     - 0
+     - 85,880 cells, 63.1%
+   * - 39
+     - Run 38's routed database, ECO with an 8 ps margin (29 swaps), not
+       kept (:doc:`38_release`)
+     - 6_final, sign-off timing
+     - -2.9
+     - -0.006
+     - -12.3
+     - 0
+     - 0
+     - 
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

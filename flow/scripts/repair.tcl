@@ -14,7 +14,10 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # Drive wide macro fanouts from one buffer
 # Each register-file write-mask select drives 16 pins in a line on the macro edge. Left to
 # repair_design, such a net became a chain of 15 buffers in series, about 600 ps (run 23), so
-# one buffer at the centre of the pins drives them instead.
+# one buffer at the centre of the pins drives them instead. The SRAM clock pins are left to the
+# tree step, which takes them off the clock net. Counted here, they put a buffer on core_clk
+# whose output lost every load at the tree step, and it stayed as a dead load on a clock leaf
+# (run 38).
 set block [ord::get_db_block]
 set fanout_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set index 0
@@ -22,7 +25,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock] && ![$iterm isClocked]} {
       lappend pins $iterm
     }
   }

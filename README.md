@@ -11,32 +11,25 @@ source-synchronous lanes and write data leaves on two forwarded-clock lanes.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run 23 (see `runs/runs.rst`).
+The picture is the routed layout of run 38 (see `runs/runs.rst`).
 
-**Status: not signed off.** The RTL is frozen (see below). Run 23 is the last
-layout that went through sign-off, and run 24 repeated it exactly with
-`make signoff` from a clean checkout: it routes without overflow or routing
-violations and passes the sign-off command's grid, IR drop, routing, DRC, LVS
-and clock checks. Setup at SS (-32.8 ps on 71
-endpoints), hold at FF (-8.6 ps on one sketch register file's write data), the
-slew at one pin (322.4 ps against 320 ps), the write lanes' windows, the
-`core_clk` skew (84.9 ps against 80 ps) and the `rck0` insertion (253.4 ps
-against 250 ps) are open. Run 22, one step earlier, met every slew limit.
-Every open item is listed in `signoff/pending` with its figure.
+**Status: not signed off.** Run 38 is `make signoff` from a clean checkout of
+commit `36b54cd`. It routes without overflow or routing violations, and the
+sign-off command passes every check but timing: electrical limits, grid, IR
+drop, routing, DRC, LVS, equivalence, crossings, clocks, bench, gate-level
+simulation, mutants and coverage. Setup at SS misses by 2.9 ps on two input
+paths into the host write buffer, hold misses by 12.3 ps at SS on one scan
+input, and the write lanes miss their window by up to 6.7 ps at SS (met at
+FF). The `core_clk` skew is 88.3 ps against 80 ps. Every open item is listed
+in `signoff/pending` with its figure. The verdict of run 38 reads FAIL only
+because its pending list still held the electrical row, which run 38 met and
+which is now removed, so the same layout gives OPEN.
 
-The flow has changed since run 24, and the changed flow has not been routed
-yet (run 25 in `runs/`). The SRAM clocks are now driven from tap buffers and
-aimed ahead of the register mean, the sketch register files' mask selects
-each drive their pins through one buffer, and a threshold-swap ECO on the
-routed layout mends setup without moving a cell or a wire. In run 25, which
-also held the write-lane stacks firm, these changes took setup after global
-routing from -29.3 to -15.3 ps and the `core_clk` skew after the tree stage
-from 73.6 to 55.3 ps, and on run 23's routed layout the ECO alone took setup
-from -32.8 to -6.1 ps. Run 25's detailed routing took about two and a half
-hours to come down to one violation (run 23: 68 minutes to none), the firm
-stacks are the suspected cause, and they are not in the committed flow. Run 26, the committed flow on the same placement, reached
-global routing with setup at -26.4 ps (clock-gate enables of the host write
-buffer) and hold met in both modes, and was not routed in detail.
+Since run 38 the macro fanout step of the repair stage leaves the SRAM clock
+pins alone. It had put a buffer on `core_clk` that lost its loads at the tree
+step and stayed as a dead load on a clock leaf (run 38's clock check found
+its output net without parasitics). That change has been run through global
+routing only (run 40 in `runs/`).
 
 ## RTL freeze
 
@@ -65,20 +58,20 @@ whole 0.54 um rows, and the width is the area over that height, rounded to
 |---|---|---|---|
 | Host throughput | at least 68 GB/s | 68.30 GB/s | bench run `test=workload` |
 | Demand request to command port | at most 5 cycles | 5 cycles, checked on every quiet request | bench |
-| Setup at SS, 937 ps, 5% OCV | slack at least 0 | -32.8 ps (71 endpoints), write-lane outputs -13.7 ps | run 23, sign-off |
-| Hold at SS and FF | slack at least 0 | -8.6 ps at FF in `func` (6 endpoints) and `shift` (17); met at SS and TT | run 23, sign-off |
-| core_clk skew, insertion | 80 ps, 350 ps | 84.9 ps, 263.2 to 348.1 ps at SS | run 23, clock check |
-| rck skew, insertion | 60 ps, 250 ps | at most 29.0 ps; rck0 253.4 ps, rck1 238.8 ps at SS | run 23, clock check |
-| Port-register skew, clock slew | 46.85 ps, 60 ps at TT | met | run 23, sign-off clocks |
-| Read lanes | 240 ps window at the pin | met: setup at least 96.7 ps, hold at least 31.2 ps, SS and FF | run 23, lane report |
-| Write lanes | 45 ps window at the pin | missed: lane 0 setup -13.7 ps, lane 1 setup -13.2 ps at SS | run 23, lane report |
+| Setup at SS, 937 ps, 5% OCV | slack at least 0 | -2.9 ps (2 endpoints), write-lane outputs -6.7 ps | run 38, sign-off |
+| Hold at SS and FF | slack at least 0 | -12.3 ps at SS, -5.0 ps at FF on one scan input, `func` and `shift`; write-lane outputs -6.0 ps at SS | run 38, sign-off |
+| core_clk skew, insertion | 80 ps, 350 ps | 88.3 ps, 253.5 to 341.8 ps at SS; 71.2 ps at FF | run 38, clock check |
+| rck skew, insertion | 60 ps, 250 ps | at most 40.4 ps; rck0 207.3 ps, rck1 214.1 ps at SS | run 38, clock check |
+| Port-register skew, clock slew | 46.85 ps, 60 ps | 42.3 ps, 40.7 ps | run 38, sign-off clocks |
+| Read lanes | 240 ps window at the pin | met: setup at least 87.8 ps, hold at least 63.6 ps, SS and FF | run 38, lane report |
+| Write lanes | 45 ps window at the pin | missed at SS: lane 0 setup -5.2 ps and hold -3.8 ps, lane 1 setup -6.7 ps and hold -6.0 ps; met at FF | run 38, lane report |
 | Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% | run 12, frozen |
-| Placed cells | about 50,000 (estimate) | about 71,700 placed, 85,948 routed | runs 21 and 23 |
-| SLVT share | at most 25% of cells | 4.08% | run 23, SLVT check |
-| Layers | M1 to M7 | routed on M2 to M7, no overflow, no routing violation, LVS pass, DRC pass | run 23, sign-off |
-| Slew, capacitance | limits of the SDC and Liberty | one pin over by 2.4 ps (run 23); met in run 22 | runs 22 and 23, sign-off |
-| Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | run 23, sign-off |
-| Sign-off | SIGNOFF PASS | not passed: slack and electrical open | run 23 |
+| Placed cells | about 50,000 (estimate) | 70,989 placed, 85,880 routed | run 38 |
+| SLVT share | at most 25% of cells | 4.18% | run 38, SLVT check |
+| Layers | M1 to M7 | routed on M2 to M7, no overflow, no routing violation, LVS pass, DRC pass | run 38, sign-off |
+| Slew, capacitance | limits of the SDC and Liberty | met | run 38, sign-off |
+| Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | run 38, sign-off |
+| Sign-off | SIGNOFF PASS | not passed: slack open | run 38 |
 
 Figures marked as estimates rest on placement parasitics and on the SRAMs'
 typical-only timing views. The placed count is well over the planned 50,000
