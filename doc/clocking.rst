@@ -275,7 +275,9 @@ Measured figures
 
 The figures below come from ``scripts/lane_report.tcl`` on
 ``4_2_cts_repair.odb``, one corner to a session, with placement estimates of
-the parasitics. They were taken on the current ``3_4_dplace.odb``. An earlier
+the parasitics. They were taken on an earlier placement and have
+not been taken again, so they show the kind of gap between the estimate and
+the routed figures of the next section rather than the present tree. A second
 placement of the same RTL gave the same write-lane figures and is shown in the
 timing table. The repair does not move the trees, so ``4_1_cts.odb`` gives the
 same clock figures. All figures are in ps.
@@ -461,8 +463,9 @@ On the routed layout
 
 Run 16 gave the first figures from extraction, on a layout whose clock nets
 detoured around 5,535 global-route overflows (``core_clk`` skew 369.3 ps,
-insertion up to 629.3 ps). Run 17 routes without overflow. With one corner
-loaded at a time and ``6_final.spef``:
+insertion up to 629.3 ps). From run 17 on the block routes without overflow.
+The figures below are run 38's, with one corner loaded at a time and
+``6_final.spef`` (``make clock-check`` and ``make lane_final``):
 
 .. list-table::
    :header-rows: 1
@@ -474,32 +477,35 @@ loaded at a time and ``6_final.spef``:
      - Limit skew
      - Limit insertion
    * - ``core_clk``, SS
-     - 76.8
-     - 303.2 to 380.0
+     - 88.3
+     - 253.5 to 341.8
      - 80
      - 350
    * - ``core_clk``, FF
-     - 71.0
-     - 197.1 to 268.0
+     - 71.2
+     - 172.7 to 243.9
      - 80
      - —
    * - ``rck0``, SS
-     - 15.5
-     - 200.3 to 215.8
+     - 31.1
+     - 176.2 to 207.3
      - 60
      - 250
    * - ``rck1``, SS
-     - 11.9
-     - 183.5 to 195.4
+     - 40.4
+     - 173.7 to 214.1
      - 60
      - 250
 
-The ``rck`` figures are over the capture flops. ``core_clk`` meets its skew
-but its latest registers are 30 ps past the insertion limit at SS. Sign-off
-reads a port-register skew of 38.7 ps against 46.85 ps and a clock-pin slew of
-44.9 ps at TT against 60 ps, both met. The read lanes meet their window with at
-least 195.0 ps of setup and 51.5 ps of hold. The write lanes miss by up to
-18.1 ps (lane 0 setup at SS), and lane 1 misses hold at SS by 5.0 ps.
+The ``rck`` figures are over the capture flops. ``core_clk`` meets its
+insertion limit but misses its skew by 8.3 ps at SS, where the tree stage
+read 69.9 ps with the flow's wire estimate. Sign-off reads a port-register
+skew of 42.3 ps against 46.85 ps and a clock-pin slew of 40.7 ps against
+60 ps, both met. The read lanes meet their window with at least 87.8 ps of
+setup and 63.6 ps of hold. The write lanes meet it at FF and miss it at SS by
+up to 6.7 ps on setup (lane 1) and 6.0 ps on hold (lane 1). Their launch
+flops spread over 9.4 and 10.6 ps and their clock-to-pin delays over 13.9 and
+17.8 ps, against a window of about 13 ps.
 
 Not yet checked
 ---------------

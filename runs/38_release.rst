@@ -73,7 +73,9 @@ Sign-off
    SIGNOFF FAIL hpp (not signed off): 25 passed; failed: electrical; open: slack
 
 Every slew, capacitance and fanout limit is met, so the electrical row is
-taken off the pending list, and with it the verdict of this layout is OPEN.
+taken off the pending list. With the new list, ``signoff run --only
+electrical`` on the same layout passes 13 of 13 items. The whole command has
+not been run again.
 Every other check passes: grid, IR drop (1.02%, an estimate), routing, DRC,
 LVS, equivalence, crossings, clocks (port-register skew 42.3 ps against
 46.85 ps), bench, gate-level simulation, mutants and coverage.
@@ -137,7 +139,13 @@ output net of ``macro_fanout_0``. The macro fanout step of the repair stage
 had counted the 18 SRAM clock pins as a wide macro fanout and put a buffer on
 ``core_clk``. The tree step takes the SRAM clock pins off the net, so the
 buffer lost every load and stayed on a clock leaf as a dead load. The step
-now skips clock pins (run 40).
+now skips clock pins. Run 40 took run 38's stitched placement through global
+routing with that change at 8 threads: 16 fanout buffers, ``core_clk`` skew
+70.6 ps after the tree stage (280.7 to 351.3 ps), and after global routing
+setup -31.8 ps (a write-lane launch flop's data input), TNS -44.7 ps, hold
+-8.0 ps in ``func`` and +5.2 ps in ``shift``, no overflow. That is worse than
+run 38's -14.5 ps at the same stage, for a tree that differs by one sink, and
+run 40 was not routed in detail, so whether the ECO recovers it is not known.
 
 Not run
 -------

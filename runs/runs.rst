@@ -398,6 +398,16 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 0
      - 
+   * - 40
+     - Run 38's stitched placement, macro fanout step without the SRAM clock
+       pins (:doc:`38_release`)
+     - 5_1 global route
+     - -31.8
+     - -0.04
+     - -8.0, shift +5.2
+     - 0
+     - —
+     - 
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

@@ -21,15 +21,19 @@ simulation, mutants and coverage. Setup at SS misses by 2.9 ps on two input
 paths into the host write buffer, hold misses by 12.3 ps at SS on one scan
 input, and the write lanes miss their window by up to 6.7 ps at SS (met at
 FF). The `core_clk` skew is 88.3 ps against 80 ps. Every open item is listed
-in `signoff/pending` with its figure. The verdict of run 38 reads FAIL only
-because its pending list still held the electrical row, which run 38 met and
-which is now removed, so the same layout gives OPEN.
+in `signoff/pending` with its figure. The verdict of run 38 reads FAIL,
+because its pending list still held the electrical row, which run 38 met.
+That row is now removed, and with the new list the electrical group passes
+on run 38's layout (13 of 13 items, `signoff run --only electrical`). The
+whole command has not been run again.
 
 Since run 38 the macro fanout step of the repair stage leaves the SRAM clock
 pins alone. It had put a buffer on `core_clk` that lost its loads at the tree
 step and stayed as a dead load on a clock leaf (run 38's clock check found
 its output net without parasitics). That change has been run through global
-routing only (run 40 in `runs/`).
+routing only (run 40 in `runs/`), where setup read -31.8 ps against run 38's
+-14.5 ps at the same stage, so the next `make signoff` may not repeat run
+38's figures.
 
 ## RTL freeze
 
