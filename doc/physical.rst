@@ -582,8 +582,13 @@ nets that they touched (65 nets for 20 swaps on run 23's layout), so a second
 session applies the written list (``reports/5_3_eco_swaps.txt``) to a fresh
 copy of the routed database by plain master swaps and checks that every
 connected net still has its wire. On run 23's routed layout the stage swapped
-20 cells and took setup from -32.8 to -6.1 ps. It runs ahead of fill, so that
-the fill sees the swapped implants.
+20 cells and took setup from -32.8 to -6.1 ps. In run 38 it swapped 19 cells
+and took setup from -26.8 to +2.0 ps in its own timing, where sign-off then
+read -2.9 ps on two input paths from the host ports. With a margin of 8 ps
+(run 39) the stage still saw those paths as met, so its extraction and its
+reference for the port budgets differ from sign-off's by more than 11 ps on
+them. It runs ahead of fill, so that the fill sees the
+swapped implants.
 
 Fill puts decap cells into the rows first and plain filler after them, of each threshold flavour, since a gap takes the implant of its neighbours. The
 final stage connects the supplies of every added cell, writes the DEF and the

@@ -82,11 +82,11 @@ LVS, equivalence, crossings, clocks (port-register skew 42.3 ps against
 
 The two setup misses are input paths from the host write data through two
 hold buffers (``HB4xp67``, 185 ps) into the write buffer. The flow's ECO
-timed them at +2.0 ps, about 5 ps more than sign-off, because its own
-extraction and its reference for the port budgets differ. Run 39 repeated the
-ECO on run 38's routed database with an 8 ps margin (29 swaps, +8.5 ps in the
-flow's timing), and sign-off read the same -2.9 ps on the same two
-endpoints, so the margin was not kept. The hold miss is a scan input that
+timed them as met. Run 39 repeated the ECO on run 38's routed database with
+an 8 ps margin (29 swaps, worst +8.5 ps in the flow's timing), and sign-off
+read the same -2.9 ps on the same two endpoints, so the ECO's extraction and
+its reference for the port budgets differ from sign-off's by more than 11 ps
+on these paths. The margin was not kept. The hold miss is a scan input that
 reaches its chain's first flop through one ``BUFx2`` in LVT, and the flop
 clocks 55 ps after the register that the port budget counts from. A
 threshold swap cannot slow that path further, and the ECO does not add cells.
