@@ -107,7 +107,7 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_dplace.odb $(call sums,$(STAGE_SCRI
 	$(call run_stage,4_1_cts,cts.tcl)
 
 $(FLOW_BUILD)/4_2_cts_repair.odb: export CTS_STEP = repair
-$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call sums,$(STAGE_SCRIPTS)/cts.tcl) $(STAGE_COMMON)
+$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call sums,$(STAGE_SCRIPTS)/cts.tcl $(STAGE_SCRIPTS)/corners.tcl) $(STAGE_COMMON)
 	$(call run_stage,4_2_cts_repair,cts.tcl)
 
 # Routing, fill and the final database

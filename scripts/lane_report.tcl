@@ -15,18 +15,22 @@ foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] {
 }
 read_db $::env(LANE_DB)
 
-# Read the constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+# Read the constraints over the parasitics
+# The port budgets count from the register nearest the mean arrival as the constraints are read, so the
+# parasitics come first, and once more after the port loads.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
-  read_spef $::env(LANE_SPEF)
-  set parasitics "SPEF $::env(LANE_SPEF)"
+  set parasitics [list read_spef $::env(LANE_SPEF)]
+  set label "SPEF $::env(LANE_SPEF)"
 } else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics {estimate_parasitics -placement}
+  set label "placement estimate"
 }
+{*}$parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+{*}$parasitics
 report_worst_slack -max -digits 1
 
 proc mid_arrival {pin edge} {
@@ -43,7 +47,7 @@ proc worst_slack {delay what args} {
 
 set lines {}
 set failures {}
-lappend lines "Lane report at $corner, [file tail $::env(LANE_DB)], $parasitics"
+lappend lines "Lane report at $corner, [file tail $::env(LANE_DB)], $source"
 lappend lines ""
 
 # Measure each read lane

@@ -37,6 +37,18 @@ proc read_tree_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# Read the constraints again over the parasitics
+# The port budgets count from the register that at_mean_arrival finds nearest the mean clock arrival as the constraints
+# are read. Read with no parasitics loaded, run 38's final layout chose u_rd_lane1.beat_data[1], 16 ps from the
+# register that sign-off chooses with its SPEF loaded, and timed the hold of scan_in[10] at -26.6 ps where sign-off read
+# -12.3 ps. The parasitics are given once more after the constraints, because the port loads that they set are not timed
+# until then.
+proc reread_tree_constraints {parasitics} {
+  {*}$parasitics
+  read_tree_constraints
+  {*}$parasitics
+}
+
 # Leave the write lanes out of repair
 # With two corners loaded, tck takes latency from both corners and its hold reads about 140 ps short. The lanes are
 # balanced in the tree step and judged one corner at a time by the lane report.

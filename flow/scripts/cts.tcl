@@ -4,35 +4,19 @@
 # It runs in a session of its own, because it loads SS and FF where the tree step loads SS only.
 if {$::env(CTS_STEP) eq "repair"} {
 
-  # Read both corners
-  define_corners slow fast
-  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
-    read_liberty -corner fast $lib
-  }
-  set flow_build $::env(FLOW_BUILD)
-  puts "load: 4_1_cts.odb"
-  read_db $flow_build/4_1_cts.odb
-
-  # Read the constraints with the tree built
+  # Read both corners and the constraints with the tree built
   # The port budgets then count from the register nearest the mean arrival. As in the other
   # stages, scan_en is left free with the shift budget.
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FUNC)
-  unset_case_analysis [get_ports scan_en]
-  set_max_delay 7000 -from [get_ports scan_en]
-  source $::env(FLOW_ROOT)/flow/scripts/wire_rc.tcl
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+  source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
+  load_stage 4_1_cts.odb
+  read_tree_constraints
+  set_flow_dont_use
 
   # Leave the write lanes out of the repair
   # With two corners loaded, tck takes latency from both corners and its hold reads 140 ps short,
   # which one corner alone does not show. The lanes are balanced by hand, one corner at a time.
-  set write_ports [get_ports {phy_wr0_* phy_wr1_*}]
-  set_false_path -to $write_ports
-  estimate_parasitics -placement
+  exclude_write_lanes
+  reread_tree_constraints {estimate_parasitics -placement}
   puts "repair: before"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

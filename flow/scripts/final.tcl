@@ -65,5 +65,5 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $flow_build/6_final.spef
 
 # Report timing on the extracted layout, both corners
-read_spef $flow_build/6_final.spef
+reread_tree_constraints [list read_spef $flow_build/6_final.spef]
 report_stage_timing 6_final

@@ -26,7 +26,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $r
   error "grt: no congestion table in the router's output"
 }
 puts "grt: overflow $overflow"
-estimate_parasitics -global_routing
+reread_tree_constraints {estimate_parasitics -global_routing}
 puts "grt: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -3,7 +3,11 @@
 source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
 load_stage 5_1_grt.odb
 
-# Read the shift constraints with the tree built
+# Read the shift constraints over the global routes
+# The port budgets count from the register nearest the mean arrival as the constraints are read, so the parasitics
+# come first, and once more after the port loads.
+source $::env(FLOW_ROOT)/flow/scripts/wire_rc.tcl
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 puts "constraints: $::env(SDC_SHIFT)"
 tee -variable sdc_log [list read_sdc $::env(SDC_SHIFT)]
@@ -11,7 +15,6 @@ if {[regexp -line {STA-\d+.*not found} $sdc_log]} {
   error "constraints name objects that do not exist"
 }
 set_propagated_clock [all_clocks]
-source $::env(FLOW_ROOT)/flow/scripts/wire_rc.tcl
 set_flow_dont_use
 estimate_parasitics -global_routing
 puts "shift hold: before repair"

@@ -17,9 +17,11 @@ read_db $flow_build/6_final.odb
 read_spef $flow_build/6_final.spef
 
 # Read the mode's constraints with the tree built
+# The SPEF comes first for the port budgets' reference register, and again after the port loads.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]
+read_spef $flow_build/6_final.spef
 
 # Write the constraints with the port budgets resolved to numbers
 if {$corner eq "SS"} {
