@@ -47,7 +47,7 @@ proc worst_slack {delay what args} {
 
 set lines {}
 set failures {}
-lappend lines "Lane report at $corner, [file tail $::env(LANE_DB)], $source"
+lappend lines "Lane report at $corner, [file tail $::env(LANE_DB)], $label"
 lappend lines ""
 
 # Measure each read lane
