@@ -141,6 +141,16 @@ the setup uncertainty, to the path between the pin and its register. That is
 mean arrival as reference pin, so you must read the SDC again after clock tree
 synthesis.
 
+The reference pin is chosen when the SDC is read, from the parasitics loaded
+at that moment. Read with no parasitics, run 38's final layout chose
+``u_rd_lane1.beat_data[1]``, 16 ps at SS from the register that sign-off
+chooses with its SPEF loaded, and the hold of ``scan_in[10]`` read -26.6 ps
+against sign-off's -12.3 ps. So every stage after the tree, the lane report and
+the view stage load the parasitics first, read the SDC, and then load the
+parasitics again, because a load that the SDC sets after them is not timed
+until they are read again. In that order run 38's layout gives exactly
+sign-off's figures (-2.9 ps setup, -12.3 ps hold).
+
 Each scan port is timed against the clock of its chain, because no chain
 crosses a domain. The stitching script shares the chains out by flop count,
 which gives the map below for the synthesized netlist. If the share-out

@@ -86,8 +86,8 @@ name. The sources come from ``design.json`` and the constraints from
        of antenna repair
    * - ``5_3_eco.odb``
      - ``eco.tcl``
-     - Extraction at SS and setup repair by threshold swaps alone, which
-       move no cell and no wire
+     - Extraction at SS, then threshold swaps alone, which move no cell and
+       no wire: early ``core_clk`` leaves, write-lane balance, setup repair
    * - ``5_4_fill.odb``
      - ``fill.tcl``
      - Decap and filler cells
@@ -572,23 +572,45 @@ routed with no violation after ten iterations in 34 minutes at 12 threads, and
 run 22, with the repeaters on long nets, after 17 iterations in 43 minutes,
 with no slew miss left in sign-off.
 
-Setup that routing leaves short is mended on the routed layout by threshold
-swaps alone (``flow/scripts/eco.tcl``). A swap changes only a cell's implant
-layers and keeps its footprint and every pin, so the routes stand as they are.
-The stage extracts the routed layout at SS and lets the resizer find the swaps
-for the failing setup paths, with the write lanes left out as in the earlier
-repairs. Applied by the resizer, the swaps dropped the detailed routes of the
-nets that they touched (65 nets for 20 swaps on run 23's layout), so a second
-session applies the written list (``reports/5_3_eco_swaps.txt``) to a fresh
-copy of the routed database by plain master swaps and checks that every
-connected net still has its wire. On run 23's routed layout the stage swapped
-20 cells and took setup from -32.8 to -6.1 ps. In run 38 it swapped 19 cells
-and took setup from -26.8 to +2.0 ps in its own timing, where sign-off then
-read -2.9 ps on two input paths from the host ports. With a margin of 8 ps
-(run 39) the stage still saw those paths as met, so its extraction and its
-reference for the port budgets differ from sign-off's by more than 11 ps on
-them. It runs ahead of fill, so that the fill sees the
-swapped implants.
+What routing leaves short is mended on the routed layout by threshold swaps
+alone (``flow/scripts/eco.tcl``). A swap changes only a cell's implant layers
+and keeps its footprint and every pin, so the routes stand as they are. The
+stage extracts the routed layout, reads the constraints over the extraction
+(see Constraints, Port budgets) and times it at SS. It then makes three kinds
+of swap, in this order:
+
+#. Early ``core_clk`` leaves. Each leaf whose earliest sink comes more than
+   76 ps (the 80 ps limit less 4 ps) ahead of the latest sink goes one
+   flavour slower, in up to four rounds. A leaf that is already RVT passes the
+   swap to its driver, if that driver feeds only leaves and every sink below
+   it is at least 20 ps ahead of the latest. On run 38's routed layout seven
+   leaves of one to six sinks and one driver were slowed, and the spread went
+   from 88.3 ps (253.5 to 341.8 ps) to 74.7 ps.
+#. Write-lane balance. The launch flops, inverters and output buffers are
+   SLVT already, so a bit can only be made later. First the ``tck`` delay and
+   output buffers are slowed until every bit meets setup with 1.5 ps. Then each
+   lane leaf, except the one that feeds the ``tck`` delay, is slowed while its
+   bits keep that setup margin and their worst hold improves. A leaf moves
+   about 36 bits on the rising edge alone, which costs their windows less than
+   swaps in their own paths. Last, every flavour combination of each bit's flop
+   (SLVT, LVT), inverter and output buffer (SLVT, LVT, RVT) is timed, and the
+   one with the best of setup and hold is kept.
+#. Setup repair by the resizer, threshold swaps only, with 2 ps of margin and
+   the write lanes left out. A lane flop that it makes faster for another path
+   gets its balanced flavour back.
+
+On run 38's routed layout (a trial of the stage, not a full run) the lane
+balance took write lane 0 from -5.2 ps setup and -3.8 ps hold to -1.5 ps, and
+lane 1 from -6.7 and -6.0 ps to -2.0 ps at SS, with both lanes at least 5.8 ps
+inside the window at FF. What is left comes from the step size: each bit that
+still misses lies between two flavour combinations several picoseconds apart,
+while its own window, centred, leaves only 1 to 2 ps on either side. The first session writes the
+swaps to ``reports/5_3_eco_swaps.txt``, and a second session applies them to a
+fresh copy of the routed database by plain master swaps, lifting and restoring
+dont_touch where it is set, and checks that every connected net still has its
+wire. Applied by the resizer, the swaps had dropped the detailed routes of the
+nets that they touched (65 nets for 20 swaps on run 23's layout). The stage
+runs ahead of fill, so that the fill sees the swapped implants.
 
 Fill puts decap cells into the rows first and plain filler after them, of each threshold flavour, since a gap takes the implant of its neighbours. The
 final stage connects the supplies of every added cell, writes the DEF and the

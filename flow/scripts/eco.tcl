@@ -1,13 +1,234 @@
 # Timing ECO on the routed layout
 
-# The ECO runs in two sessions. The first finds threshold swaps for the failing setup paths, and
-# the second applies them to a fresh copy of the routed database. Applied by the resizer, the
-# swaps dropped the detailed routes of 65 nets that they touched (trial on run 23), while a plain
-# master swap keeps every wire.
+# The ECO changes nothing but threshold flavours, which keep every footprint, pin and wire. It runs in
+# two sessions. The first times the routed layout at SS and finds the swaps that even the core_clk
+# leaves, balance the write lanes against tck and mend failing setup paths. The second applies them to
+# a fresh copy of the routed database. Applied by the resizer, the swaps dropped the detailed routes of
+# 65 nets that they touched (trial on run 23), while a plain master swap keeps every wire.
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 load_stage 5_2_route.odb
 set block [ord::get_db_block]
 set swap_file $flow_build/reports/5_3_eco_swaps.txt
+
+# Limit and margin of the core_clk spread at SS
+set clock_skew_limit 80.0
+set clock_skew_margin 4.0
+
+# Margin of each write-lane bit's setup and hold slack at SS
+set lane_margin 1.5
+
+# Next slower threshold flavour of a cell, or nothing at the slowest
+proc slower_cell {cell} {
+  return [slower_cell_of [get_lib_cells */[get_property $cell ref_name]]]
+}
+
+proc slower_cell_of {master} {
+  set name [get_name $master]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq ""} {
+    return ""
+  }
+  return [get_lib_cells */$base$next]
+}
+
+proc mid_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+# Register clock pins of a clock, with the SRAM clock pins, as the clock check counts them
+proc clock_sinks {clock} {
+  set cells [get_cells [all_registers -edge_triggered -clock $clock] -filter "ref_name !~ ICG*"]
+  set pins [get_pins -of_objects $cells -filter "is_register_clock == 1"]
+  return [concat $pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "name =~ *clk"]]
+}
+
+# Earliest and latest sink arrival from the clock pin, and the earliest and latest sink of each leaf
+proc clock_spread {sinks} {
+  set origin [mid_arrival [sta::find_pin core_clk]]
+  set leaves {}
+  set arrivals {}
+  foreach pin $sinks {
+    set arrival [expr {[mid_arrival $pin] - $origin}]
+    lappend arrivals $arrival
+    set leaf [get_full_name [driver_cell $pin]]
+    if {[dict exists $leaves $leaf]} {
+      lassign [dict get $leaves $leaf] earliest latest
+      dict set leaves $leaf [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
+    } else {
+      dict set leaves $leaf [list $arrival $arrival]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $leaves]
+}
+
+# Setup and hold slack of a port's worst paths
+proc port_slacks {ports} {
+  set slacks {}
+  foreach delay {max min} {
+    set path [find_timing_paths -to $ports -path_delay $delay]
+    if {![llength $path]} {
+      error "eco: no $delay path to [get_full_name [lindex $ports 0]]"
+    }
+    lappend slacks [get_property $path slack]
+  }
+  return $slacks
+}
+
+# Swap a cell's master, dont_touch or not
+# The tree step marks the write lanes' output stages and tck gates dont_touch against repair, and the
+# database refuses a new master for such a cell (ODB-0368) until the mark is lifted.
+proc swap_cell {cell master} {
+  if {[get_name $master] eq [get_property $cell ref_name]} {
+    return
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $cell $master
+  $inst setDoNotTouch $held
+}
+
+# Try each cell one flavour slower and keep the swap that scores best, if it beats the score now
+# The score is a command that returns a number, larger being better.
+proc best_swap {cells score} {
+  set now [{*}$score]
+  set best {}
+  foreach cell $cells {
+    set slower [slower_cell $cell]
+    if {$slower eq ""} continue
+    set master [get_lib_cells */[get_property $cell ref_name]]
+    swap_cell $cell $slower
+    set trial [{*}$score]
+    swap_cell $cell $master
+    if {$trial > $now + 0.2 && ($best eq "" || $trial > [lindex $best 0])} {
+      set best [list $trial $cell $slower]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  swap_cell [lindex $best 1] [lindex $best 2]
+  return 1
+}
+
+# Cell that drives a pin
+proc driver_cell {pin} {
+  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+
+# Cell that drives an output port, found in the database because the timer gives a port no net
+proc port_driver {port} {
+  set net [[sta::sta_to_db_port $port] getNet]
+  return [get_cells [[[$net getFirstOutput] getInst] getName]]
+}
+
+# The timer keeps a generated clock's latency through a cell swap in its source path, so every delay is
+# computed afresh when tck's path changes.
+proc lane_setup_score {ports} {
+  sta::delays_invalid
+  return [expr {min([lindex [port_slacks $ports] 0], $::lane_margin)}]
+}
+
+# Worst hold slack of a group of bits while every bit keeps the setup margin, the delays computed afresh
+# A bit that misses setup cannot be made faster later, where one that misses hold can still be slowed alone.
+proc group_score {ports} {
+  sta::delays_invalid
+  lassign [port_slacks $ports] setup hold
+  if {$setup < $::lane_margin} {
+    return [expr {$setup - 1000}]
+  }
+  return [expr {min($hold, $::lane_margin)}]
+}
+
+proc bit_score {port} {
+  lassign [port_slacks $port] setup hold
+  return [expr {min($setup, $hold)}]
+}
+
+# Flavours that a cell may take, its own and the slower ones, at most count of them
+proc flavours {cell count} {
+  set masters [list [get_lib_cells */[get_property $cell ref_name]]]
+  while {[llength $masters] < $count} {
+    set slower [slower_cell_of [lindex $masters end]]
+    if {$slower eq ""} break
+    lappend masters $slower
+  }
+  return $masters
+}
+
+# Give a bit's flop, inverter and output buffer the flavours that even its setup and hold best
+# Every combination is timed, because one flavour step of the flop moves the bit by about 12 ps and of the
+# buffers by 2 to 5 ps, and a swap shifts the rising and the falling edge by different amounts. Of equal
+# scores the one with fewer slow cells wins.
+proc balance_bit {port flop inverter output} {
+  set best {}
+  foreach flop_master [flavours $flop 2] {
+    swap_cell $flop $flop_master
+    foreach inverter_master [flavours $inverter 3] {
+      swap_cell $inverter $inverter_master
+      foreach output_master [flavours $output 3] {
+        swap_cell $output $output_master
+        set score [bit_score $port]
+        if {$best eq "" || $score > [lindex $best 0] + 0.1} {
+          set best [list $score $flop_master $inverter_master $output_master]
+        }
+      }
+    }
+  }
+  lassign $best score flop_master inverter_master output_master
+  swap_cell $flop $flop_master
+  swap_cell $inverter $inverter_master
+  swap_cell $output $output_master
+}
+
+proc balance_lane {lane} {
+  set ports [get_ports "phy_wr${lane}_data* phy_wr${lane}_valid"]
+  lassign [port_slacks $ports] setup hold
+  puts [format "eco: write lane %d setup %.1f ps, hold %.1f ps" $lane $setup $hold]
+
+  # Slow tck until every bit meets setup with the margin
+  # The gate keeps its master, because tck is generated at its clock pin.
+  set tck_output [port_driver [get_ports tck$lane]]
+  set tck_cells [concat $tck_output [get_cells wr_lane${lane}_tck_delay_*]]
+  while {[best_swap $tck_cells [list lane_setup_score $ports]]} {}
+  sta::delays_invalid
+
+  # Find each bit's flop, inverter and output buffer, and group the bits by their clock leaf
+  set bits {}
+  set groups {}
+  foreach port $ports {
+    set output [port_driver $port]
+    set inverter [driver_cell [get_pins -of_objects $output -filter "direction == input"]]
+    set flop [driver_cell [get_pins -of_objects $inverter -filter "direction == input"]]
+    lappend bits [list $port $flop $inverter $output]
+    lappend ::lane_flops $flop
+    set leaf [get_full_name [driver_cell [get_pins -of_objects $flop -filter "is_register_clock == 1"]]]
+    dict lappend groups $leaf $port
+  }
+
+  # Slow the leaves whose bits lead, as far as their latest bit allows
+  # A leaf moves about 36 bits on the rising clock edge alone, so it costs less of their windows than a swap in
+  # each bit's own path.
+  # The leaf that clocks the tck delay moves tck with its bits, and is left as it is.
+  set tck_leaf [get_full_name [driver_cell [get_pins wr_lane${lane}_tck_delay_0/A]]]
+  dict for {leaf group} $groups {
+    if {$leaf eq $tck_leaf} continue
+    while {[best_swap [get_cells $leaf] [list group_score $group]]} {}
+  }
+  sta::delays_invalid
+  lassign [port_slacks $ports] setup hold
+  puts [format "eco: write lane %d setup %.1f ps, hold %.1f ps with the leaves slowed" $lane $setup $hold]
+
+  # Even each bit's setup and hold
+  foreach bit $bits {
+    balance_bit {*}$bit
+  }
+  lassign [port_slacks $ports] setup hold
+  puts [format "eco: write lane %d setup %.1f ps, hold %.1f ps balanced" $lane $setup $hold]
+}
 
 if {$::env(ECO_STEP) eq "find"} {
 
@@ -40,21 +261,86 @@ if {$::env(ECO_STEP) eq "find"} {
   puts "eco: before"
   report_worst_slack -max -digits 1
   report_tns -digits 1
+  report_worst_slack -min -digits 1
 
-  # Swap failing setup paths to faster threshold flavours
-  # A swap changes only the threshold implant and keeps the footprint and every pin. Incremental
-  # global routing is opened first, because a swap on a database loaded with routes crashed the
-  # router's change callback outside it.
+  # Record every master and open incremental routing
+  # A swap on a database loaded with routes crashed the router's change callback outside it.
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  # Delay the earliest core_clk leaves
+  # Run 38's tree spread its sinks over 88.3 ps at SS against the limit of 80 ps, and its 30 earliest sinks hung on
+  # seven leaves of one to six sinks each. Each leaf whose sinks come more than the limit less a margin ahead of the
+  # latest sink goes one threshold flavour slower per round, which delays its sinks and keeps its footprint and wires.
+  # A leaf already at the slowest flavour passes the swap to its driver, if that driver feeds only leaves and every
+  # sink below it is at least 20 ps ahead of the latest.
+  set clock_sinks [clock_sinks core_clk]
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [clock_spread $clock_sinks] first last leaves
+    puts [format "eco: core_clk sinks %.1f to %.1f ps, round %d" $first $last $round]
+    set floor [expr {$last - $clock_skew_limit + $clock_skew_margin}]
+    set parents {}
+    dict for {leaf times} $leaves {
+      set parent [get_full_name [driver_cell [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]]]
+      lassign $times earliest latest
+      if {[dict exists $parents $parent]} {
+        set latest [expr {max($latest, [dict get $parents $parent])}]
+      }
+      dict set parents $parent $latest
+    }
+    set swapped {}
+    dict for {leaf times} $leaves {
+      if {[lindex $times 0] >= $floor} continue
+      set cell [get_cells $leaf]
+      if {[slower_cell $cell] eq ""} {
+        set cell [driver_cell [get_pins -of_objects $cell -filter "direction == input"]]
+        set parent [get_full_name $cell]
+        set loads [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell \
+          -filter "direction == output"]] -filter "direction == input"]]
+        set others [lmap load $loads {expr {[dict exists $leaves [get_full_name $load]] ? [continue] : $load}}]
+        if {[llength $others] || [dict get $parents $parent] > $last - 20 || [slower_cell $cell] eq ""} {
+          puts "eco: $leaf and its driver $parent cannot be slowed"
+          continue
+        }
+      }
+      if {[get_full_name $cell] in $swapped} continue
+      swap_cell $cell [slower_cell $cell]
+      lappend swapped [get_full_name $cell]
+    }
+    if {![llength $swapped]} break
+    puts "eco: slowed [join $swapped {, }]"
+  }
+  lassign [clock_spread $clock_sinks] first last
+  puts [format "eco: core_clk sinks %.1f to %.1f ps, skew %.1f ps" $first $last [expr {$last - $first}]]
+
+  # Balance each write lane against its tck
+  # Every bit's own window fits the pin window at SS, but run 38's bits spread over 25.4 ps where the window leaves
+  # about 13 ps. The launch stages are already at the fastest flavour, so the tck path is first made slower until no
+  # bit misses setup. The clock leaves whose bits lead are then slowed, and last each bit's own cells.
+  set lane_flops {}
+  for {set lane 0} {$lane < 2} {incr lane} {
+    balance_lane $lane
+  }
+
+  # Swap failing setup paths to faster threshold flavours
+  # The lanes stay out of this repair. A lane flop that it makes faster for another path is given its
+  # balanced flavour back.
+  set balanced [lmap flop $lane_flops {get_property $flop ref_name}]
   set_false_path -to [get_ports {phy_wr0_* phy_wr1_*}]
   repair_timing -setup -setup_margin 2 -sequence vt_swap -skip_last_gasp
+  foreach flop $lane_flops master $balanced {
+    if {[get_property $flop ref_name] ne $master} {
+      puts "eco: [get_full_name $flop] back to $master"
+      swap_cell $flop [get_lib_cells */$master]
+    }
+  }
   puts "eco: after"
   report_worst_slack -max -digits 1
   report_tns -digits 1
+  report_worst_slack -min -digits 1
 
   # Write the swaps
   set swaps {}
@@ -88,7 +374,10 @@ if {$::env(ECO_STEP) eq "find"} {
     if {[[$inst getMaster] getWidth] != [$master getWidth]} {
       error "eco: $master_name does not fit $name"
     }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster $master
+    $inst setDoNotTouch $held
     incr applied
   }
   puts "eco: $applied swaps applied"
