@@ -164,12 +164,15 @@ proc flavours {cell count} {
 # buffers by 2 to 5 ps, and a swap shifts the rising and the falling edge by different amounts. Of equal
 # scores the one with fewer slow cells wins.
 proc balance_bit {port flop inverter output} {
+  set flop_masters [flavours $flop 2]
+  set inverter_masters [flavours $inverter 3]
+  set output_masters [flavours $output 3]
   set best {}
-  foreach flop_master [flavours $flop 2] {
+  foreach flop_master $flop_masters {
     swap_cell $flop $flop_master
-    foreach inverter_master [flavours $inverter 3] {
+    foreach inverter_master $inverter_masters {
       swap_cell $inverter $inverter_master
-      foreach output_master [flavours $output 3] {
+      foreach output_master $output_masters {
         swap_cell $output $output_master
         set score [bit_score $port]
         if {$best eq "" || $score > [lindex $best 0] + 0.1} {
