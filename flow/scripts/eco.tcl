@@ -14,8 +14,10 @@ set swap_file $flow_build/reports/5_3_eco_swaps.txt
 set clock_skew_limit 80.0
 set clock_skew_margin 4.0
 
-# Margin of each write-lane bit's setup and hold slack at SS
-set lane_margin 1.5
+# Setup margin of the latest write-lane bits once tck is slowed, at SS
+# Every picosecond of it is taken from the hold of the earliest bits, which then cost their own cells a slower
+# flavour. On run 38's layout 0.5 ps left lane 1 at +0.6 ps where 1.5 and 3.0 ps left it at -0.2 ps.
+set lane_margin 0.5
 
 # Next slower threshold flavour of a cell, or nothing at the slowest
 proc slower_cell {cell} {
