@@ -464,8 +464,9 @@ On the routed layout
 Run 16 gave the first figures from extraction, on a layout whose clock nets
 detoured around 5,535 global-route overflows (``core_clk`` skew 369.3 ps,
 insertion up to 629.3 ps). From run 17 on the block routes without overflow.
-The figures below are run 38's, with one corner loaded at a time and
-``6_final.spef`` (``make clock-check`` and ``make lane_final``):
+The figures below are run 42's, the threshold-swap ECO on run 38's routed
+layout, with one corner loaded at a time and ``6_final.spef``
+(``make clock-check`` and ``make lane_final``):
 
 .. list-table::
    :header-rows: 1
@@ -477,13 +478,13 @@ The figures below are run 38's, with one corner loaded at a time and
      - Limit skew
      - Limit insertion
    * - ``core_clk``, SS
-     - 88.3
-     - 253.5 to 341.8
+     - 74.7
+     - 267.1 to 341.8
      - 80
      - 350
    * - ``core_clk``, FF
-     - 71.2
-     - 172.7 to 243.9
+     - 66.9
+     - 177.0 to 243.9
      - 80
      - —
    * - ``rck0``, SS
@@ -497,20 +498,23 @@ The figures below are run 38's, with one corner loaded at a time and
      - 60
      - 250
 
-The ``rck`` figures are over the capture flops. ``core_clk`` meets its
-insertion limit but misses its skew by 8.3 ps at SS, where the tree stage
-read 69.9 ps with the flow's wire estimate. Sign-off reads a port-register
-skew of 42.3 ps against 46.85 ps and a clock-pin slew of 40.7 ps against
-60 ps, both met. The read lanes meet their window with at least 87.8 ps of
-setup and 63.6 ps of hold. The write lanes meet it at FF and miss it at SS by
-up to 6.7 ps on setup (lane 1) and 6.0 ps on hold (lane 1). Their launch
-flops spread over 9.4 and 10.6 ps and their clock-to-pin delays over 13.9 and
-17.8 ps, against a window of about 13 ps.
+The ``rck`` figures are over the capture flops. Run 38's own tree read
+88.3 ps of ``core_clk`` skew at SS (253.5 to 341.8 ps), where the tree stage
+had read 69.9 ps with the flow's wire estimate. Its 30 earliest sinks hung on
+seven small leaves, which the ECO stage made slower by threshold swaps (see
+the physical design guide, Routing). The read lanes meet their window with at
+least 87.8 ps of setup and 63.6 ps of hold. Run 38's write-lane bits spread
+over 17.8 and 25.4 ps against a window of about 13 ps at SS, and missed it by
+up to 6.7 ps. After the ECO's lane balance they meet it at SS with 0.3 ps
+(lane 0) and 0.6 ps (lane 1) and at FF with at least 5.9 ps. Sign-off's
+clock group passed on run 42 (28 of 28 items), port-register skew and
+clock-pin slew included.
 
 Not yet checked
 ---------------
 
-* The remaining SS setup miss and FF hold miss after repair, given above.
+* The hold miss of one scan input, which run 42 keeps from run 38 (see the
+  run records).
 * Figures without SRAM estimates. The numbers ahead of the routed-layout
   section rest on placement estimates, and every number rests on SRAM models
   that have a typical view only.

@@ -583,12 +583,13 @@ of swap, in this order:
    76 ps (the 80 ps limit less 4 ps) ahead of the latest sink goes one
    flavour slower, in up to four rounds. A leaf that is already RVT passes the
    swap to its driver, if that driver feeds only leaves and every sink below
-   it is at least 20 ps ahead of the latest. On run 38's routed layout seven
-   leaves of one to six sinks and one driver were slowed, and the spread went
-   from 88.3 ps (253.5 to 341.8 ps) to 74.7 ps.
+   it is at least 20 ps ahead of the latest. In run 42, on run 38's routed
+   layout, seven leaves of one to six sinks and one driver were slowed, and
+   the spread went from 88.3 ps (253.5 to 341.8 ps) to 74.7 ps.
 #. Write-lane balance. The launch flops, inverters and output buffers are
    SLVT already, so a bit can only be made later. First the ``tck`` delay and
-   output buffers are slowed until every bit meets setup with 1.5 ps. Then each
+   output buffers are slowed until every bit meets setup with 0.5 ps. Every
+   picosecond more would come out of the hold of the earliest bits. Then each
    lane leaf, except the one that feeds the ``tck`` delay, is slowed while its
    bits keep that setup margin and their worst hold improves. A leaf moves
    about 36 bits on the rising edge alone, which costs their windows less than
@@ -599,14 +600,14 @@ of swap, in this order:
    the write lanes left out. A lane flop that it makes faster for another path
    gets its balanced flavour back.
 
-On run 38's routed layout (a trial of the stage, not a full run) the lane
-balance took write lane 0 from -5.2 ps setup and -3.8 ps hold to -1.5 ps, and
-lane 1 from -6.7 and -6.0 ps to -2.0 ps at SS, with both lanes at least 5.8 ps
-inside the window at FF. What is left comes from the step size: each bit that
-still misses lies between two flavour combinations several picoseconds apart,
-while its own window, centred, leaves only 1 to 2 ps on either side. The first session writes the
-swaps to ``reports/5_3_eco_swaps.txt``, and a second session applies them to a
-fresh copy of the routed database by plain master swaps, lifting and restoring
+In run 42 the lane balance took write lane 0 from -5.2 ps setup and -3.8 ps
+hold to +0.3 ps, and lane 1 from -6.7 and -6.0 ps to +0.6 ps at SS, with both
+lanes at least 5.9 ps inside the window at FF (lane report on the final
+layout), and sign-off met every lane output. In trials on the same layout,
+1.5 ps or 3.0 ps of setup margin at the ``tck`` step left lane 1 at -0.2 ps.
+
+The first session writes the swaps to ``reports/5_3_eco_swaps.txt``, and a
+second session applies them to a fresh copy of the routed database by plain master swaps, lifting and restoring
 dont_touch where it is set, and checks that every connected net still has its
 wire. Applied by the resizer, the swaps had dropped the detailed routes of the
 nets that they touched (65 nets for 20 swaps on run 23's layout). The stage

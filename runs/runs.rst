@@ -408,6 +408,26 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - —
      - 
+   * - 41
+     - Port budgets read over parasitics in every stage after the tree
+       (:doc:`41_eco_balance`)
+     - 5_2 detailed routing, stopped at iteration 50
+     - -19.9
+     - -0.06
+     - -0.2, shift +5.0
+     - 0
+     - 3
+     - 
+   * - 42
+     - Balancing ECO of ``0e12796`` on run 38's routed database
+       (:doc:`41_eco_balance`)
+     - 6_final, sign-off
+     - +0.3
+     - 0
+     - -12.7 (one scan input)
+     - 0
+     - 0
+     - 85,880 cells, 63.1%
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

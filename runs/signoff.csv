@@ -5,12 +5,12 @@ hpp,core_area_um2,43082.2
 hpp,die_area_um2,44008.3
 hpp,excepted_endpoints,3812
 hpp,exceptions,32
-hpp,hold_slack_ns,-0.012331
+hpp,hold_slack_ns,-0.012723
 hpp,max_delays_ns,8.57
 hpp,multicycles,-1
 hpp,period_ns,0.937
-hpp,power_mw,140.762
-hpp,setup_slack_ns,-0.006727
+hpp,power_mw,140.701
+hpp,setup_slack_ns,0.000308
 hpp,synth_cells,66791
 hpp,timed_endpoints,73174
 hpp,wire_length_um,1.13806e+06

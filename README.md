@@ -11,29 +11,30 @@ source-synchronous lanes and write data leaves on two forwarded-clock lanes.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run 38 (see `runs/runs.rst`).
+The picture is the routed layout of run 38, which run 42 keeps (see
+`runs/runs.rst`).
 
-**Status: not signed off.** Run 38 is `make signoff` from a clean checkout of
-commit `36b54cd`. It routes without overflow or routing violations, and the
-sign-off command passes every check but timing: electrical limits, grid, IR
-drop, routing, DRC, LVS, equivalence, crossings, clocks, bench, gate-level
-simulation, mutants and coverage. Setup at SS misses by 2.9 ps on two input
-paths into the host write buffer, hold misses by 12.3 ps at SS on one scan
-input, and the write lanes miss their window by up to 6.7 ps at SS (met at
-FF). The `core_clk` skew is 88.3 ps against 80 ps. Every open item is listed
-in `signoff/pending` with its figure. The verdict of run 38 reads FAIL,
-because its pending list still held the electrical row, which run 38 met.
-That row is now removed, and with the new list the electrical group passes
-on run 38's layout (13 of 13 items, `signoff run --only electrical`). The
-whole command has not been run again.
+**Status: not signed off.** Run 42 is the threshold-swap ECO stage of commit
+`0e12796` on run 38's routed database (run 38 is `make signoff` of `36b54cd`),
+followed by fill, the final stage, the views, a whole sign-off run and every
+own check. The ECO only swaps threshold flavours, which keep every footprint
+and wire. It evens the early `core_clk` leaves and balances the write lanes
+against `tck`. Sign-off reads SIGNOFF OPEN: every group passes but timing,
+which misses hold by 12.7 ps at SS (9.0 ps at TT, 5.2 ps at FF) on one scan
+input (`scan_in[10]`), in `func` and `shift`. Setup is met (+0.3 ps), the
+write lanes meet their window at SS and FF, and `core_clk` meets its skew
+(74.7 ps at SS). The clock check of the project fails only on a dead buffer
+that run 38's repair stage left on `core_clk`, whose output net therefore has
+no parasitics. Every open item is listed in `signoff/pending` with its figure.
 
-Since run 38 the macro fanout step of the repair stage leaves the SRAM clock
-pins alone. It had put a buffer on `core_clk` that lost its loads at the tree
-step and stayed as a dead load on a clock leaf (run 38's clock check found
-its output net without parasitics). That change has been run through global
-routing only (run 40 in `runs/`), where setup read -31.8 ps against run 38's
--14.5 ps at the same stage, so the next `make signoff` may not repeat run
-38's figures.
+The scan input's hold is set by the global-route stage, which run 42 did not
+repeat. Since run 38 every stage after the tree reads the SDC over the
+parasitics, so that the port budgets count from the same register as in
+sign-off. That change and the end of the dead buffer are in the committed
+flow, but no `make signoff` has routed them: run 41, a clean `make signoff`,
+reached global routing with setup -19.9 ps and hold -0.2 ps (run 40, before
+the change: -31.8 ps and -8.0 ps) and was stopped in detailed routing, which
+held three violations from its 27th to its 50th iteration.
 
 ## RTL freeze
 
@@ -62,20 +63,20 @@ whole 0.54 um rows, and the width is the area over that height, rounded to
 |---|---|---|---|
 | Host throughput | at least 68 GB/s | 68.30 GB/s | bench run `test=workload` |
 | Demand request to command port | at most 5 cycles | 5 cycles, checked on every quiet request | bench |
-| Setup at SS, 937 ps, 5% OCV | slack at least 0 | -2.9 ps (2 endpoints), write-lane outputs -6.7 ps | run 38, sign-off |
-| Hold at SS and FF | slack at least 0 | -12.3 ps at SS, -5.0 ps at FF on one scan input, `func` and `shift`; write-lane outputs -6.0 ps at SS | run 38, sign-off |
-| core_clk skew, insertion | 80 ps, 350 ps | 88.3 ps, 253.5 to 341.8 ps at SS; 71.2 ps at FF | run 38, clock check |
-| rck skew, insertion | 60 ps, 250 ps | at most 40.4 ps; rck0 207.3 ps, rck1 214.1 ps at SS | run 38, clock check |
-| Port-register skew, clock slew | 46.85 ps, 60 ps | 42.3 ps, 40.7 ps | run 38, sign-off clocks |
-| Read lanes | 240 ps window at the pin | met: setup at least 87.8 ps, hold at least 63.6 ps, SS and FF | run 38, lane report |
-| Write lanes | 45 ps window at the pin | missed at SS: lane 0 setup -5.2 ps and hold -3.8 ps, lane 1 setup -6.7 ps and hold -6.0 ps; met at FF | run 38, lane report |
+| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +0.3 ps, write-lane outputs included | run 42, sign-off |
+| Hold at SS and FF | slack at least 0 | -12.7 ps at SS, -5.2 ps at FF on one scan input, `func` and `shift`; every other path met | run 42, sign-off |
+| core_clk skew, insertion | 80 ps, 350 ps | 74.7 ps, 267.1 to 341.8 ps at SS; 66.9 ps at FF | run 42, clock check |
+| rck skew, insertion | 60 ps, 250 ps | at most 40.4 ps; rck0 207.3 ps, rck1 214.1 ps at SS | run 42, clock check |
+| Port-register skew, clock slew | 46.85 ps, 60 ps | 43.0 ps, 40.7 ps | run 42, sign-off clocks |
+| Read lanes | 240 ps window at the pin | met: setup at least 87.8 ps, hold at least 63.6 ps, SS and FF | run 42, lane report |
+| Write lanes | 45 ps window at the pin | met: setup and hold at least +0.3 ps (lane 0) and +0.6 ps (lane 1) at SS, at least +5.9 ps at FF | run 42, lane report |
 | Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% | run 12, frozen |
-| Placed cells | about 50,000 (estimate) | 70,989 placed, 85,880 routed | run 38 |
-| SLVT share | at most 25% of cells | 4.18% | run 38, SLVT check |
-| Layers | M1 to M7 | routed on M2 to M7, no overflow, no routing violation, LVS pass, DRC pass | run 38, sign-off |
-| Slew, capacitance | limits of the SDC and Liberty | met | run 38, sign-off |
-| Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | run 38, sign-off |
-| Sign-off | SIGNOFF PASS | not passed: slack open | run 38 |
+| Placed cells | about 50,000 (estimate) | 70,989 placed, 85,880 routed | run 38 (run 42 keeps the count) |
+| SLVT share | at most 25% of cells | 3.36% | run 42, SLVT check |
+| Layers | M1 to M7 | routed on M2 to M7, no overflow, no routing violation, LVS pass, DRC pass | run 42, sign-off |
+| Slew, capacitance | limits of the SDC and Liberty | met | run 42, sign-off |
+| Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | run 42, sign-off |
+| Sign-off | SIGNOFF PASS | not passed: SIGNOFF OPEN, hold on one scan input | run 42 |
 
 Figures marked as estimates rest on placement parasitics and on the SRAMs'
 typical-only timing views. The placed count is well over the planned 50,000
