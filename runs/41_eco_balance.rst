@@ -56,8 +56,8 @@ that had run by then are those of ``0e12796``. Placement and the tree match run
      - —
      - +0.7 ps, -5.0 ps
    * - Setup after global routing
-     - -31.8 ps (TNS -44.7 ns)
-     - -19.9 ps (TNS -57.7 ns)
+     - -31.8 ps (TNS -44.7 ps)
+     - -19.9 ps (TNS -57.7 ps)
    * - Hold after global routing, ``func`` and ``shift``
      - -8.0 ps, +5.2 ps
      - -0.2 ps, +5.0 ps
