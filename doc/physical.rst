@@ -556,8 +556,16 @@ in ``reports/5_1_grt_timing.txt`` and the congested edges in
 ``reports/5_1_congestion.rpt``. Antennas are repaired with diodes where the
 check finds any, first on the global routes and then in up to three rounds
 after detailed routing, each followed by another detailed route. Detailed
-routing runs at most 64 iterations, or only its first when global routing left
-overflow, and writes its violations to ``reports/5_2_route_drc.rpt``.
+routing runs at most 40 iterations, or only its first when global routing left
+overflow, and writes its violations to ``reports/5_2_route_drc.rpt``. Where
+violations remain after 40 iterations, the nets that the report names lose
+their wires and are routed again from their guides, at most twice, with the
+rest of the layout fixed. The router's later iterations only repeat a stuck
+solution (run 41 held three violations from its 27th to its 50th iteration),
+whereas a fresh route of the nets involved usually clears them. On run 38's
+routed layout, six nets near the write-lane 0 pins were cleared this way as a
+trial and routed again with no violation after four iterations, in 15 minutes
+at 4 threads.
 
 Run 17 routed without overflow (34% of the derated resources used) and
 detailed routing ended with no violation after 10 iterations, 40 minutes at 8
