@@ -562,7 +562,7 @@ violations remain after 40 iterations, the nets that the report names lose
 their wires and are routed again from their guides, at most twice, with the
 rest of the layout fixed. The router's later iterations only repeat a stuck
 solution (run 41 held three violations from its 27th to its 50th iteration),
-whereas a fresh route of the nets involved usually clears them. On run 38's
+whereas a fresh route of the nets involved can clear them. On run 38's
 routed layout, six nets near the write-lane 0 pins were cleared this way as a
 trial and routed again with no violation after four iterations, in 15 minutes
 at 4 threads.
