@@ -557,15 +557,12 @@ in ``reports/5_1_grt_timing.txt`` and the congested edges in
 check finds any, first on the global routes and then in up to three rounds
 after detailed routing, each followed by another detailed route. Detailed
 routing runs at most 40 iterations, or only its first when global routing left
-overflow, and writes its violations to ``reports/5_2_route_drc.rpt``. Where
-violations remain after 40 iterations, the nets that the report names lose
-their wires and are routed again from their guides, at most twice, with the
-rest of the layout fixed. The router's later iterations only repeat a stuck
-solution (run 41 held three violations from its 27th to its 50th iteration),
-whereas a fresh route of the nets involved can clear them. On run 38's
-routed layout, six nets near the write-lane 0 pins were cleared this way as a
-trial and routed again with no violation after four iterations, in 15 minutes
-at 4 threads.
+overflow, and writes its violations to ``reports/5_2_route_drc.rpt``. The
+router's late iterations only repeat a stuck solution (run 41 held three
+violations from its 27th to its 50th iteration, run 43 eight from its 29th to
+its 40th). Routing the nets of such violations again, with their wires removed
+and the rest of the layout fixed, was tried in run 43 and made them worse
+(eight, then 15 and 20 after two rounds), so the flow does not do it.
 
 Run 17 routed without overflow (34% of the derated resources used) and
 detailed routing ended with no violation after 10 iterations, 40 minutes at 8

@@ -36,62 +36,11 @@ if {$overflow > 0} {
 }
 
 # Route
+# The router's late iterations only repeat a stuck solution. Run 41 held three violations from its 27th to its 50th
+# iteration and run 43 eight from its 29th to its 40th, so 40 iterations end the stage about 25 minutes sooner.
 set drc_report $flow_build/reports/5_2_route_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $iterations -verbose 1]
 detailed_route {*}$route_args
-
-# Read the nets named in the violation report
-proc violation_nets {report} {
-  set nets {}
-  if {![file exists $report]} {
-    return $nets
-  }
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[lsearch -exact $nets $name] < 0} {
-        lappend nets $name
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-
-# Reroute the nets of stuck violations from their guides
-# Run 41 held three violations (an M3 spacing and two M4 shorts) from the 27th to the 50th iteration, where run 38
-# converged at the 22nd. Removing the wires of the nets involved lets the router route them again with the rest of the
-# layout fixed, which it does incrementally.
-set block [ord::get_db_block]
-set reroute_round 0
-while {$iterations > 0 && $reroute_round < 2} {
-  set names [violation_nets $drc_report]
-  if {[llength $names] == 0} {
-    break
-  }
-  incr reroute_round
-  set cleared 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      puts "route: violation source $name is not a routed signal net"
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "route: reroute round $reroute_round clears $cleared of [llength $names] nets in violation"
-  if {$cleared == 0} {
-    break
-  }
-  detailed_route -output_drc $drc_report -droute_end_iter 24 -verbose 1
-}
 
 # Repair antennas with diodes and reroute
 set round 0
