@@ -428,6 +428,16 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 0
      - 85,880 cells, 63.1%
+   * - 43
+     - ``make signoff`` of the committed flow, routing bounded at 40
+       iterations, two reroute rounds (:doc:`43_stuck_route`)
+     - 6_final, sign-off
+     - +2.0 (-2.0 at the write lanes)
+     - 0
+     - +2.8 (-2.0 at the write lanes)
+     - 0
+     - 20 (5 in sign-off), one spot
+     - 86,155 cells, 63.1%
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

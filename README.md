@@ -14,27 +14,23 @@ source-synchronous lanes and write data leaves on two forwarded-clock lanes.
 The picture is the routed layout of run 38, which run 42 keeps (see
 `runs/runs.rst`).
 
-**Status: not signed off.** Run 42 is the threshold-swap ECO stage of commit
-`0e12796` on run 38's routed database (run 38 is `make signoff` of `36b54cd`),
-followed by fill, the final stage, the views, a whole sign-off run and every
-own check. The ECO only swaps threshold flavours, which keep every footprint
-and wire. It evens the early `core_clk` leaves and balances the write lanes
-against `tck`. Sign-off reads SIGNOFF OPEN: every group passes but timing,
-which misses hold by 12.7 ps at SS (9.0 ps at TT, 5.2 ps at FF) on one scan
-input (`scan_in[10]`), in `func` and `shift`. Setup is met (+0.3 ps), the
-write lanes meet their window at SS and FF, and `core_clk` meets its skew
-(74.7 ps at SS). The clock check of the project fails only on a dead buffer
-that run 38's repair stage left on `core_clk`, whose output net therefore has
-no parasitics. Every open item is listed in `signoff/pending` with its figure.
+**Status: not signed off.** Run 43 is `make signoff` from a clean checkout of
+the committed flow (`9a491c3`, with the routing script of `2d6f961`). Sign-off
+reads SIGNOFF FAIL. Detailed routing left one spot of 0.7 by 2 um above the
+write-lane 0 pins unresolved, where the first rows along the edge are about 92% full, so routing,
+DRC and LVS fail there (four shorts and one spacing). Timing misses only at
+the write-lane outputs, by 2.0 ps at SS (lane 0, setup and hold) and 0.2 ps
+(lane 1, hold). Every other setup and hold path is met, including the scan
+input that run 42 missed, and the lanes meet their window at FF. Every open
+item is listed in `signoff/pending` with its figure.
 
-The scan input's hold is set by the global-route stage, which run 42 did not
-repeat. Since run 38 every stage after the tree reads the SDC over the
-parasitics, so that the port budgets count from the same register as in
-sign-off. That change and the end of the dead buffer are in the committed
-flow, but no `make signoff` has routed them: run 41, a clean `make signoff`,
-reached global routing with setup -19.9 ps and hold -0.2 ps (run 40, before
-the change: -31.8 ps and -8.0 ps) and was stopped in detailed routing, which
-held three violations from its 27th to its 50th iteration.
+The best routed database is still run 42's, the threshold-swap ECO of commit
+`0e12796` on run 38's routed database (run 38 is `make signoff` of
+`36b54cd`). It passes every sign-off group but timing, which misses hold by
+12.7 ps at SS on one scan input (`scan_in[10]`), and meets the write lanes and
+the `core_clk` skew. The routing spot needs other cells kept out of the rows of the
+write-lane stacks through every placement stage (see
+`runs/43_stuck_route.rst`).
 
 ## RTL freeze
 
@@ -59,24 +55,28 @@ whole 0.54 um rows, and the width is the area over that height, rounded to
 
 ## Targets
 
-| Target | Specification | Measured | Source |
+Run 43 is `make signoff` of the committed flow and run 42 is the best routed
+database. Sign-off and the own checks give both columns, the bench gives the
+first two rows and the frozen outline is that of run 12.
+
+| Target | Specification | Run 43 | Run 42 |
 |---|---|---|---|
-| Host throughput | at least 68 GB/s | 68.30 GB/s | bench run `test=workload` |
-| Demand request to command port | at most 5 cycles | 5 cycles, checked on every quiet request | bench |
-| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +0.3 ps, write-lane outputs included | run 42, sign-off |
-| Hold at SS and FF | slack at least 0 | -12.7 ps at SS, -5.2 ps at FF on one scan input, `func` and `shift`; every other path met | run 42, sign-off |
-| core_clk skew, insertion | 80 ps, 350 ps | 74.7 ps, 267.1 to 341.8 ps at SS; 66.9 ps at FF | run 42, clock check |
-| rck skew, insertion | 60 ps, 250 ps | at most 40.4 ps; rck0 207.3 ps, rck1 214.1 ps at SS | run 42, clock check |
-| Port-register skew, clock slew | 46.85 ps, 60 ps | 43.0 ps, 40.7 ps | run 42, sign-off clocks |
-| Read lanes | 240 ps window at the pin | met: setup at least 87.8 ps, hold at least 63.6 ps, SS and FF | run 42, lane report |
-| Write lanes | 45 ps window at the pin | met: setup and hold at least +0.3 ps (lane 0) and +0.6 ps (lane 1) at SS, at least +5.9 ps at FF | run 42, lane report |
-| Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% | run 12, frozen |
-| Placed cells | about 50,000 (estimate) | 70,989 placed, 85,880 routed | run 38 (run 42 keeps the count) |
-| SLVT share | at most 25% of cells | 3.36% | run 42, SLVT check |
-| Layers | M1 to M7 | routed on M2 to M7, no overflow, no routing violation, LVS pass, DRC pass | run 42, sign-off |
-| Slew, capacitance | limits of the SDC and Liberty | met | run 42, sign-off |
-| Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | run 42, sign-off |
-| Sign-off | SIGNOFF PASS | not passed: SIGNOFF OPEN, hold on one scan input | run 42 |
+| Host throughput | at least 68 GB/s | 68.30 GB/s | the same RTL |
+| Demand request to command port | at most 5 cycles | 5 cycles, checked on every quiet request | the same RTL |
+| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +2.0 ps inside, -2.0 ps at the write-lane outputs | +0.3 ps, write-lane outputs included |
+| Hold at SS and FF | slack at least 0 | +7.9 ps at SS, +2.8 ps at FF inside; -2.0 ps at the write-lane outputs at SS | -12.7 ps at SS, -5.2 ps at FF on one scan input; every other path met |
+| core_clk skew, insertion | 80 ps, 350 ps | 75.4 ps, 274.1 to 349.6 ps at SS | 74.7 ps, 267.1 to 341.8 ps at SS; 66.9 ps at FF |
+| rck skew, insertion | 60 ps, 250 ps | at most 38.9 ps; rck0 198.7 ps, rck1 213.5 ps at SS | at most 40.4 ps; rck0 207.3 ps, rck1 214.1 ps at SS |
+| Port-register skew, clock slew | 46.85 ps, 60 ps | 41.5 ps, 37.7 ps at TT | 43.0 ps, 40.7 ps |
+| Read lanes | 240 ps window at the pin | met: setup at least 61.6 ps, hold at least 74.2 ps, SS and FF | met: setup at least 87.8 ps, hold at least 63.6 ps, SS and FF |
+| Write lanes | 45 ps window at the pin | lane 0 -2.0 ps, lane 1 -0.2 ps at SS; at least +2.9 ps at FF | met: at least +0.3 ps at SS, +5.9 ps at FF |
+| Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% (run 12, frozen) | the same |
+| Placed cells | about 50,000 (estimate) | 70,988 placed, 86,155 routed | 70,989 placed, 85,880 routed (run 38) |
+| SLVT share | at most 25% of cells | 3.17% | 3.36% |
+| Layers | M1 to M7 | M2 to M7, no overflow; 4 shorts and 1 spacing violation in one spot, so DRC and LVS fail | M2 to M7, no violation, LVS and DRC pass |
+| Slew, capacitance | limits of the SDC and Liberty | met | met |
+| Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | 1.02% (estimate) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, LVS; timing open at the write lanes | SIGNOFF OPEN: hold on one scan input |
 
 Figures marked as estimates rest on placement parasitics and on the SRAMs'
 typical-only timing views. The placed count is well over the planned 50,000
