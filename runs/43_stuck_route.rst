@@ -26,7 +26,7 @@ violations by its 29th iteration and kept them to the 40th:
 .. code-block:: text
 
    48842 13618 11708 1467 748 570 485 445 347 316 235 121 104 60 51 51 11 11 11 11
-   11 10 10 10 10 10 10 9 9 8 8 8 8 8 8 8 8 8 8 8 8
+   11 10 10 10 10 10 10 9 9 8 8 8 8 8 8 8 8 8 8 8
    Viol/Layer          M2     M3     M4
    Metal Spacing        0      1      3
    Short                1      0      3
@@ -36,13 +36,13 @@ All eight lie in one spot of 0.7 by 2 um at x 76.5 to 77.2 um, y 1.0 to
 against the M4 pads of the ``VSS`` and ``VDD`` via stacks under the M5 straps
 at x 76.92 and 77.11 um. The nets are lane nets (``phy_rd0_data[47]``,
 ``phy_rd0_data[204]``, the lane 0 clock branch ``wr_lane0_branch_1``) and
-local nets of the cells there. Run 41's three stuck violations were in the
-same band. The rows along the south edge are nearly full: on the global-route
-database the cell area in the first four rows, taken in 5.4 um columns (one
-strap pitch), is 91% to 101% of the row area, against 60% for the placement
-as a whole. Over the whole edge, the write-lane cells (output buffers, inverters, SDFHx4
-launch flops and their multiplexers) take 60% of the first four rows, the host
-write buffer's flops 11% and other cells 20%.
+local nets of the cells there. The rows along the south edge are nearly full.
+On the global-route database the cell area in the first 16 rows (4.32 um),
+taken in 5.4 um columns (one strap pitch), is 91% to 101% of the row area,
+against the 60% density that global placement aims at. Over the whole edge,
+the write-lane cells (output buffers, inverters, SDFHx4 launch flops and their
+multiplexers) take 60% of the first four rows, the host write buffer's flops
+11% and other cells 20%.
 
 The two reroute rounds removed the wires of the nets named in the report and
 routed them again with the rest fixed. Each took about 40 minutes and made the
@@ -51,7 +51,7 @@ spot worse:
 .. code-block:: text
 
    route: reroute round 1 clears 9 of 11 nets in violation
-   188 72 56 49 49 23 23 17 17 17 17 16 16 15 15 15 15 15 15 15
+   188 72 56 49 49 23 23 17 17 17 17 16 16 15 15 15 15 15 15 15 15 15 15 15
    route: reroute round 2 clears 11 of 13 nets in violation
    245 90 51 44 44 22 22 22 22 22 22 21 21 20 20 20 20 20 20
    route: 20 routing violations after 0 antenna rounds
@@ -155,10 +155,10 @@ The spot needs room, not another route. A placement trial on run 43's pin
 database, not committed, kept every other cell out of the ten rows of the
 write-lane stacks (up to y 3.78 um) during global placement only. After
 detailed placement the first four rows held no host write-buffer flop, and the
-fullest 5.4 um column fell from 84% to 74%. A blockage kept in the database
-fails the placement check, because the tap and end cells in those rows lie
-under it. In run 43 the share of cells other than the lanes' and the write
-buffer's in those rows rose from 6% after placement to 20% after global
+fullest 5.4 um column of the first 16 rows fell from 84% to 74%. A blockage
+kept in the database fails the placement check, because the tap and end cells
+in those rows lie under it. In run 43 the share of cells other than the lanes' and the write
+buffer's in the first four rows rose from 6% after placement to 20% after global
 routing, as the tree, repair and hold stages added and moved cells, so the rows
 must stay closed through those stages as well.
 
