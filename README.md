@@ -28,9 +28,10 @@ The best routed database is still run 42's, the threshold-swap ECO of commit
 `0e12796` on run 38's routed database (run 38 is `make signoff` of
 `36b54cd`). It passes every sign-off group but timing, which misses hold by
 12.7 ps at SS on one scan input (`scan_in[10]`), and meets the write lanes and
-the `core_clk` skew. The routing spot needs other cells kept out of the rows of the
-write-lane stacks through every placement stage (see
-`runs/43_stuck_route.rst`).
+the `core_clk` skew. Since run 43 the flow closes the free sites of the write-lane stack rows
+to other cells with placement blockages kept to the end (commit `32e5f3c`, see
+`runs/43_stuck_route.rst`). That change has been run through detailed
+placement only.
 
 ## RTL freeze
 
