@@ -162,6 +162,13 @@ buffer's in the first four rows rose from 6% after placement to 20% after global
 routing, as the tree, repair and hold stages added and moved cells, so the rows
 must stay closed through those stages as well.
 
+Commit ``32e5f3c`` therefore covers only the free sites of those ten rows,
+1,115 gaps between the lane, tap and end cells, with blockages that stay in
+the database. On run 43's pin database the placement check passes, no lane
+cell moves, other cells take 0.3% of the first four rows (17% in run 43), the
+fullest column of the first 16 rows is 75% and the setup estimate after
+detailed placement is -67.7 ps (run 43: -67.4 ps). It has not been routed.
+
 Not run
 -------
 
