@@ -17,21 +17,24 @@ The picture is the routed layout of run 38, which run 42 keeps (see
 **Status: not signed off.** Run 43 is `make signoff` from a clean checkout of
 the committed flow (`9a491c3`, with the routing script of `2d6f961`). Sign-off
 reads SIGNOFF FAIL. Detailed routing left one spot of 0.7 by 2 um above the
-write-lane 0 pins unresolved, where the first rows along the edge are about 92% full, so routing,
-DRC and LVS fail there (four shorts and one spacing). Timing misses only at
-the write-lane outputs, by 2.0 ps at SS (lane 0, setup and hold) and 0.2 ps
-(lane 1, hold). Every other setup and hold path is met, including the scan
-input that run 42 missed, and the lanes meet their window at FF. Every open
-item is listed in `signoff/pending` with its figure.
+write-lane 0 pins unresolved, where the first rows along the edge are about
+92% full, so routing, DRC and LVS fail there (four shorts and one spacing).
+Timing misses only at the write-lane outputs, by 2.0 ps at SS (lane 0, setup
+and hold) and 0.2 ps (lane 1, hold). Every other setup and hold path is met,
+including the scan input that run 42 missed, and the lanes meet their window
+at FF. Every open item is listed in `signoff/pending` with its figure.
 
 The best routed database is still run 42's, the threshold-swap ECO of commit
 `0e12796` on run 38's routed database (run 38 is `make signoff` of
 `36b54cd`). It passes every sign-off group but timing, which misses hold by
 12.7 ps at SS on one scan input (`scan_in[10]`), and meets the write lanes and
-the `core_clk` skew. Since run 43 the flow closes the free sites of the write-lane stack rows
-to other cells with placement blockages kept to the end (commit `32e5f3c`, see
-`runs/43_stuck_route.rst`). That change has been run through detailed
-placement only.
+the `core_clk` skew.
+
+Since run 43 the flow closes the free sites of the write-lane stack rows to
+other cells with placement blockages kept to the end (commit `32e5f3c`), and
+detailed routing stops at 40 iterations without the reroute rounds of run 43
+(commit `02ddd49`). The blockages have been run through detailed placement
+only (see `runs/43_stuck_route.rst`).
 
 ## RTL freeze
 
