@@ -162,12 +162,23 @@ buffer's in the first four rows rose from 6% after placement to 20% after global
 routing, as the tree, repair and hold stages added and moved cells, so the rows
 must stay closed through those stages as well.
 
-Commit ``32e5f3c`` therefore covers only the free sites of those ten rows,
+Commit ``32e5f3c`` therefore covered only the free sites of those ten rows,
 1,115 gaps between the lane, tap and end cells, with blockages that stay in
-the database. On run 43's pin database the placement check passes, no lane
-cell moves, other cells take 0.3% of the first four rows (17% in run 43), the
-fullest column of the first 16 rows is 75% and the setup estimate after
-detailed placement is -67.7 ps (run 43: -67.4 ps). It has not been routed.
+the database. On run 43's pin database the placement check passed, no lane
+cell moved, other cells took 0.3% of the first four rows (17% in run 43), the
+fullest column of the first 16 rows was 75% and the setup estimate after
+detailed placement was -67.7 ps (run 43: -67.4 ps). The tree stage then
+stopped while it stepped the ``core_clk`` leaves:
+
+.. code-block:: text
+
+   cts: rck1, 2 of 114 leaves moved toward 206.7 ps
+   Error: cts.tcl, 619 domain error: argument not in valid range
+
+The leaf step averages the mid arrivals of the registers below each leaf, and
+the error is the sum of an infinite early and late arrival, so some register
+below a leaf had no clock arrival. The cause was not found, and the blockages
+were taken out again (commit ``a44d286``, reverting ``32e5f3c``).
 
 Not run
 -------

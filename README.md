@@ -30,11 +30,11 @@ The best routed database is still run 42's, the threshold-swap ECO of commit
 12.7 ps at SS on one scan input (`scan_in[10]`), and meets the write lanes and
 the `core_clk` skew.
 
-Since run 43 the flow closes the free sites of the write-lane stack rows to
-other cells with placement blockages kept to the end (commit `32e5f3c`), and
-detailed routing stops at 40 iterations without the reroute rounds of run 43
-(commit `02ddd49`). The blockages have been run through detailed placement
-only (see `runs/43_stuck_route.rst`).
+Since run 43 detailed routing stops at 40 iterations without the reroute
+rounds of run 43 (commit `02ddd49`). Placement blockages that keep other cells
+out of the write-lane stack rows emptied those rows at detailed placement, but
+the tree stage then failed on them, so they are not in the flow (see
+`runs/43_stuck_route.rst`).
 
 ## RTL freeze
 
