@@ -175,10 +175,12 @@ stopped while it stepped the ``core_clk`` leaves:
    cts: rck1, 2 of 114 leaves moved toward 206.7 ps
    Error: cts.tcl, 619 domain error: argument not in valid range
 
-The leaf step averages the mid arrivals of the registers below each leaf, and
-the error is the sum of an infinite early and late arrival, so some register
-below a leaf had no clock arrival. The cause was not found, and the blockages
-were taken out again (commit ``a44d286``, reverting ``32e5f3c``).
+The leaf step averages the mid arrivals of the registers below each leaf. A
+second tree run on the same placement, with the arrivals printed where the sum
+fails, showed registers of the copy staging with no clock arrival at all after
+the leaf trim (``u_migrate.stage_check_q[21]$_DFF_P_/CLK late -INF early INF``,
+and others of ``stage_check_q``). Why the trim left them without a clock was
+not found, and the blockages were taken out again (commit ``a44d286``, reverting ``32e5f3c``).
 
 Not run
 -------
