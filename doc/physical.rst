@@ -263,8 +263,15 @@ The remaining area holds the logic:
 The write lanes' bits are packed into legal rows over their pins before
 global placement and held there while it runs: the output buffers nearest the
 edge, then the inverters, the launch flops and the hold multiplexers, each kind
-in as many rows as keep its cells in pin order. The rest of the logic is then
-placed against the flops' final places. No other placement region is used. With
+in as many rows as keep its cells in pin order. Every free site left in those
+ten rows (up to y 3.78 um) is then covered by a placement blockage that stays
+to the end of the flow, so no other cell is placed among the lane cells. In
+run 43, without the blockages, other cells had filled the first rows along the
+edge to about 92%, and detailed routing stuck there (see Routing). On run 43's
+pin database the blockages took the fullest 5.4 um column of the first 16 rows
+from 84% to 75% at detailed placement, with the same setup estimate (-67.7 ps
+against -67.4 ps). No run has yet taken them through routing. The rest of the
+logic is then placed against the flops' final places. No other placement region is used. With
 the read and write lanes held in their halves of the band by regions (up to run
 16), global placement diverged and fell back to a snapshot at 23% overflow.
 

@@ -49,6 +49,38 @@ foreach inst $lane_cells {
 }
 puts "place: [llength $lane_cells] write-lane cells stacked at their pins"
 
+# Close the free sites of the lane-stack rows to every other cell
+# Run 43's detailed routing stuck above the write-lane 0 pins, where other cells had filled the stack rows to about
+# 92%. The blockages stay in the database, so the tree, repair and hold stages keep out of those rows as well.
+set band_top [tcl::mathfunc::max {*}[lmap inst $lane_cells {[$inst getBBox] yMax}]]
+set gaps 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] >= $band_top} continue
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]} continue
+    if {[$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
+    lappend spans [list [$box xMin] [$box xMax]]
+  }
+  set next [$row_box xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right
+    if {$left > $next} {
+      odb::dbBlockage_create $block $next [$row_box yMin] $left [$row_box yMax]
+      incr gaps
+    }
+    set next [expr {max($next, $right)}]
+  }
+  if {$next < [$row_box xMax]} {
+    odb::dbBlockage_create $block $next [$row_box yMin] [$row_box xMax] [$row_box yMax]
+    incr gaps
+  }
+}
+puts "place: $gaps gaps closed in the lane rows up to y [expr {$band_top / 1000.0}] um"
+
 # Place for timing and routability
 # No region holds the read lanes' registers in the lane band. With two such regions, placement in run 16 diverged
 # and fell back to a snapshot at 23% overflow, which detailed placement then had to spread.
