@@ -466,6 +466,21 @@ proc balance_clock {name entries} {
   puts [format "cts: %s, %d fed groups after %d passes, mean %.1f ps" $name [llength $groups] $pass $goal]
 }
 
+# Tell whether a tree cell lies below an instance
+proc is_below {inst ancestor} {
+  while {[dict exists $::tree_cells [$inst getName]]} {
+    if {$inst eq $ancestor} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return 0
+    }
+    set inst [[$net getFirstOutput] getInst]
+  }
+  return 0
+}
+
 # Move the inputs of early or late leaves to nearby tree nets whose arrival suits them
 # A leaf only moves within its own gate's tree, or among the ungated nets.
 proc trim_leaves {name tolerance} {
@@ -492,7 +507,8 @@ proc trim_leaves {name tolerance} {
     set output [$inst findITerm Y]
     lappend candidates [list $output [mid_arrival $output] {*}[pin_point $output] $domain]
   }
-  # A leaf that moved takes no loads, and one that took a load stays, so no loop can form.
+  # A leaf that moved takes no loads and one that took a load stays, within a pass. The second pass
+  # could still hang a leaf below itself, so a net under the leaf is never a candidate.
   set fixed {}
   set moved 0
   foreach leaf $leaves {
@@ -511,6 +527,7 @@ proc trim_leaves {name tolerance} {
       lassign $candidate output arrival cx cy owner_domain
       set owner [[$output getInst] getName]
       if {$owner_domain ne $domain || $owner eq [$inst getName] || [dict exists $fixed moved,$owner]} continue
+      if {[is_below [$output getInst] $inst]} continue
       set length [expr {(abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
       if {$length > 40} continue
       set stub [stub_delay $length]
