@@ -2,7 +2,7 @@
 
 # Each lane's launch flops and tck gate sit on one lane root at mid-lane. A single leaf net of 290 sinks
 # over the 130 um lane reads 357 ps of slew and 90 ps of skew with the M5 estimate, so the root drives
-# eight leaf buffers through two branch buffers instead, and the derate then covers those on both branches.
+# eight leaf buffers instead, and the derate then covers the root's wire and the leaves.
 set lane_output [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set lane_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set lane_root [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
@@ -81,10 +81,11 @@ for {set lane 0} {$lane < 2} {incr lane} {
     place_at $buffer $tck_x [expr {$lane_y + 5 * $row_height}]
   }
 
-  # Build the lane root, two branch buffers and the leaves
-  # A root that drove all eight leaves along the lane reached the outer leaves 16 ps after the inner ones
-  # at CTS in run 27. So each half of the lane hangs on a branch buffer at its middle, whose four leaves
-  # lie two on either side of it, and the root sits midway between the branches.
+  # Build the lane root and the leaves
+  # The root drives all eight leaves. With two branch buffers under it (runs 30 to 43) the tck leaf shared
+  # only the root with the bits of the other branch, and the derate on both branches took about 9 ps from
+  # their window in run 43. The outer leaves come about 16 ps after the inner ones (run 27), which the
+  # ECO evens by slowing the inner leaves.
   set sinks [lmap bit [lsort -integer -index 0 $bits] {
     list [lindex $bit 0] [expr {$lane_y + 2 * $row_height}] [[lindex $bit 1] findITerm CLK]
   }]
@@ -100,23 +101,10 @@ for {set lane 0} {$lane < 2} {incr lane} {
     lappend leaf_xs $leaf_x
     lappend leaf_buffers $buffer
   }
-  set half [expr {$lane_leaves / 2}]
-  set branch_xs {}
-  set branches {}
-  for {set branch 0} {$branch < 2} {incr branch} {
-    set xs [lrange $leaf_xs [expr {$branch * $half}] [expr {($branch + 1) * $half - 1}]]
-    set branch_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-    set buffer [add_buffer wr_lane${lane}_branch_$branch $branch_x [expr {$lane_y + 5 * $row_height}] $lane_root]
-    foreach leaf [lrange $leaf_buffers [expr {$branch * $half}] [expr {($branch + 1) * $half - 1}]] {
-      [$leaf findITerm A] connect [[$buffer findITerm Y] getNet]
-    }
-    lappend branch_xs $branch_x
-    lappend branches $buffer
-  }
-  set root_x [expr {([lindex $branch_xs 0] + [lindex $branch_xs 1]) / 2}]
-  set root [add_buffer wr_lane${lane}_root $root_x [expr {$lane_y + 6 * $row_height}] $lane_root]
-  foreach branch $branches {
-    [$branch findITerm A] connect [[$root findITerm Y] getNet]
+  set root_x [expr {([lindex $leaf_xs 0] + [lindex $leaf_xs end]) / 2}]
+  set root [add_buffer wr_lane${lane}_root $root_x [expr {$lane_y + 5 * $row_height}] $lane_root]
+  foreach leaf $leaf_buffers {
+    [$leaf findITerm A] connect [[$root findITerm Y] getNet]
   }
   set nearest {}
   foreach buffer $leaf_buffers leaf_x $leaf_xs {
