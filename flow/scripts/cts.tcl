@@ -569,7 +569,12 @@ proc step_leaves {name tolerance} {
     set input [$inst findITerm A]
     set net [$input getNet]
     if {$error < -$tolerance} {
-      set buffer [add_buffer [$inst getName]_delay {*}[pin_point $input]]
+      set name [$inst getName]_delay
+      set count 1
+      while {[$::block findInst $name] ne "NULL"} {
+        set name [$inst getName]_delay_[incr count]
+      }
+      set buffer [add_buffer $name {*}[pin_point $input]]
       $input disconnect
       $input connect [[$buffer findITerm Y] getNet]
       [$buffer findITerm A] connect $net
