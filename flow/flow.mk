@@ -128,10 +128,15 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call sums,$(STAGE_SCRIP
 	$(call run_stage,5_2_route,detail_route.tcl)
 
 # Setup is mended on the routed layout by threshold swaps alone, which move no cell and no wire.
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call sums,$(STAGE_SCRIPTS)/eco.tcl) $(STAGE_COMMON)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(call sums,$(STAGE_SCRIPTS)/eco.tcl \
+		$(STAGE_SCRIPTS)/eco_procs.tcl $(STAGE_SCRIPTS)/eco_fast.tcl) $(STAGE_COMMON)
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	cd $(FLOW_BUILD) && ECO_STEP=find openroad -exit -no_splash -threads $(NUM_CORES) \
 		-log logs/5_3_eco_find.log $(STAGE_SCRIPTS)/eco.tcl
+	cd $(FLOW_BUILD) && ECO_MODE=func openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/5_3_eco_fast_func.log $(STAGE_SCRIPTS)/eco_fast.tcl
+	cd $(FLOW_BUILD) && ECO_MODE=shift openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/5_3_eco_fast_shift.log $(STAGE_SCRIPTS)/eco_fast.tcl
 	cd $(FLOW_BUILD) && ECO_STEP=apply openroad -exit -no_splash -threads $(NUM_CORES) \
 		-log logs/5_3_eco.log $(STAGE_SCRIPTS)/eco.tcl
 

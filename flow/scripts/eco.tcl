@@ -1,9 +1,9 @@
 # Timing ECO on the routed layout
 
 # The ECO changes nothing but threshold flavours, which keep every footprint, pin and wire. It runs in
-# two sessions. The first times the routed layout at SS and finds the swaps that even the core_clk
-# leaves, balance the write lanes against tck and mend failing setup paths. The second applies them to
-# a fresh copy of the routed database. Applied by the resizer, the swaps dropped the detailed routes of
+# sessions. The first times the routed layout at SS and finds the swaps that even the core_clk leaves,
+# balance the write lanes against tck and mend failing setup paths. Two more at FF add what that corner
+# needs (eco_fast.tcl). The last applies them all to a fresh copy of the routed database. Applied by the resizer, the swaps dropped the detailed routes of
 # 65 nets that they touched (trial on run 23), while a plain master swap keeps every wire.
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 load_stage 5_2_route.odb
@@ -19,113 +19,14 @@ set clock_skew_margin 4.0
 # flavour. On run 38's layout 0.5 ps left lane 1 at +0.6 ps where 1.5 and 3.0 ps left it at -0.2 ps.
 set lane_margin 0.5
 
-# Next slower threshold flavour of a cell, or nothing at the slowest
-proc slower_cell {cell} {
-  return [slower_cell_of [get_lib_cells */[get_property $cell ref_name]]]
-}
+# Slew limit of the library at SS
+set slew_limit 320.0
 
-proc slower_cell_of {master} {
-  set name [get_name $master]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} {
-    return ""
-  }
-  set next [dict get {SL L L R R {}} $flavour]
-  if {$next eq ""} {
-    return ""
-  }
-  return [get_lib_cells */$base$next]
-}
+# Hold slack that the paths into a lane's flops are given, where setup allows, before their leaf is slowed
+set lane_hold_room 20.0
 
-proc mid_arrival {pin} {
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-}
-
-# Register clock pins of a clock, with the SRAM clock pins, as the clock check counts them
-proc clock_sinks {clock} {
-  set cells [get_cells [all_registers -edge_triggered -clock $clock] -filter "ref_name !~ ICG*"]
-  set pins [get_pins -of_objects $cells -filter "is_register_clock == 1"]
-  return [concat $pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "name =~ *clk"]]
-}
-
-# Earliest and latest sink arrival from the clock pin, and the earliest and latest sink of each leaf
-proc clock_spread {sinks} {
-  set origin [mid_arrival [sta::find_pin core_clk]]
-  set leaves {}
-  set arrivals {}
-  foreach pin $sinks {
-    set arrival [expr {[mid_arrival $pin] - $origin}]
-    lappend arrivals $arrival
-    set leaf [get_full_name [driver_cell $pin]]
-    if {[dict exists $leaves $leaf]} {
-      lassign [dict get $leaves $leaf] earliest latest
-      dict set leaves $leaf [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
-    } else {
-      dict set leaves $leaf [list $arrival $arrival]
-    }
-  }
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $leaves]
-}
-
-# Setup and hold slack of a port's worst paths
-proc port_slacks {ports} {
-  set slacks {}
-  foreach delay {max min} {
-    set path [find_timing_paths -to $ports -path_delay $delay]
-    if {![llength $path]} {
-      error "eco: no $delay path to [get_full_name [lindex $ports 0]]"
-    }
-    lappend slacks [get_property $path slack]
-  }
-  return $slacks
-}
-
-# Swap a cell's master, dont_touch or not
-# The tree step marks the write lanes' output stages and tck gates dont_touch against repair, and the
-# database refuses a new master for such a cell (ODB-0368) until the mark is lifted.
-proc swap_cell {cell master} {
-  if {[get_name $master] eq [get_property $cell ref_name]} {
-    return
-  }
-  set inst [sta::sta_to_db_inst $cell]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell $cell $master
-  $inst setDoNotTouch $held
-}
-
-# Try each cell one flavour slower and keep the swap that scores best, if it beats the score now
-# The score is a command that returns a number, larger being better.
-proc best_swap {cells score} {
-  set now [{*}$score]
-  set best {}
-  foreach cell $cells {
-    set slower [slower_cell $cell]
-    if {$slower eq ""} continue
-    set master [get_lib_cells */[get_property $cell ref_name]]
-    swap_cell $cell $slower
-    set trial [{*}$score]
-    swap_cell $cell $master
-    if {$trial > $now + 0.2 && ($best eq "" || $trial > [lindex $best 0])} {
-      set best [list $trial $cell $slower]
-    }
-  }
-  if {$best eq ""} {
-    return 0
-  }
-  swap_cell [lindex $best 1] [lindex $best 2]
-  return 1
-}
-
-# Cell that drives a pin
-proc driver_cell {pin} {
-  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-}
-
-# Cell that drives an output port, found in the database because the timer gives a port no net
-proc port_driver {port} {
-  set net [[sta::sta_to_db_port $port] getNet]
-  return [get_cells [[[$net getFirstOutput] getInst] getName]]
-}
+# Shared procedures
+source $::env(FLOW_ROOT)/flow/scripts/eco_procs.tcl
 
 # The timer keeps a generated clock's latency through a cell swap in its source path, so every delay is
 # computed afresh when tck's path changes.
@@ -134,13 +35,29 @@ proc lane_setup_score {ports} {
   return [expr {min([lindex [port_slacks $ports] 0], $::lane_margin)}]
 }
 
+# Worst hold slack of the paths into a group of pins, or a large number where none is timed
+proc inner_hold {pins} {
+  set path [find_timing_paths -to $pins -path_delay min]
+  if {![llength $path]} {
+    return 1000.0
+  }
+  return [get_property $path slack]
+}
+
 # Worst hold slack of a group of bits while every bit keeps the setup margin, the delays computed afresh
 # A bit that misses setup cannot be made faster later, where one that misses hold can still be slowed alone.
-proc group_score {ports} {
+# A slower leaf also delays the capture of the paths into its flops. In run 44 the scan inputs of lane 1's
+# flops, fed from the host write buffer, missed hold by 16.7 ps once their leaf was slowed, so a leaf is
+# never slowed below the hold those inputs had before, or below zero.
+proc group_score {ports inner floor} {
   sta::delays_invalid
   lassign [port_slacks $ports] setup hold
   if {$setup < $::lane_margin} {
     return [expr {$setup - 1000}]
+  }
+  set inner_slack [inner_hold $inner]
+  if {$inner_slack < $floor} {
+    return [expr {$inner_slack - 2000}]
   }
   return [expr {min($hold, $::lane_margin)}]
 }
@@ -204,14 +121,17 @@ proc balance_lane {lane} {
   # Find each bit's flop, inverter and output buffer, and group the bits by their clock leaf
   set bits {}
   set groups {}
+  set inputs {}
   foreach port $ports {
     set output [port_driver $port]
     set inverter [driver_cell [get_pins -of_objects $output -filter "direction == input"]]
     set flop [driver_cell [get_pins -of_objects $inverter -filter "direction == input"]]
     lappend bits [list $port $flop $inverter $output]
     lappend ::lane_flops $flop
+    lappend ::lane_flop_names [get_full_name $flop]
     set leaf [get_full_name [driver_cell [get_pins -of_objects $flop -filter "is_register_clock == 1"]]]
     dict lappend groups $leaf $port
+    dict lappend inputs $leaf {*}[get_pins -of_objects $flop -filter "direction == input && is_register_clock == 0"]
   }
 
   # Slow the leaves whose bits lead, as far as their latest bit allows
@@ -221,7 +141,14 @@ proc balance_lane {lane} {
   set tck_leaf [get_full_name [driver_cell [get_pins wr_lane${lane}_tck_delay_0/A]]]
   dict for {leaf group} $groups {
     if {$leaf eq $tck_leaf} continue
-    while {[best_swap [get_cells $leaf] [list group_score $group]]} {}
+    set inner [dict get $inputs $leaf]
+    set endpoints [lmap path [find_timing_paths -to $inner -path_delay min -slack_max $::lane_hold_room \
+      -group_path_count 40 -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
+    foreach endpoint $endpoints {
+      mend_hold [sta::find_pin $endpoint] $::lane_hold_room
+    }
+    set floor [expr {min(0.0, [inner_hold $inner])}]
+    while {[best_swap [get_cells $leaf] [list group_score $group $inner $floor]]} {}
   }
   sta::delays_invalid
   lassign [port_slacks $ports] setup hold
@@ -326,9 +253,18 @@ if {$::env(ECO_STEP) eq "find"} {
   # about 13 ps. The launch stages are already at the fastest flavour, so the tck path is first made slower until no
   # bit misses setup. The clock leaves whose bits lead are then slowed, and last each bit's own cells.
   set lane_flops {}
+  set lane_flop_names {}
   for {set lane 0} {$lane < 2} {incr lane} {
     balance_lane $lane
   }
+
+  # Record each write-lane bit's slacks at SS for the fast-corner pass
+  set file [open $flow_build/reports/5_3_eco_lanes_SS.txt w]
+  foreach port [get_ports {phy_wr0_* phy_wr1_*}] {
+    lassign [port_slacks $port] setup hold
+    puts $file [format "%s %.2f %.2f" [get_full_name $port] $setup $hold]
+  }
+  close $file
 
   # Swap failing setup paths to faster threshold flavours
   # The lanes stay out of this repair. A lane flop that it makes faster for another path is given its
@@ -342,6 +278,46 @@ if {$::env(ECO_STEP) eq "find"} {
       swap_cell $flop [get_lib_cells */$master]
     }
   }
+
+  # Slow the cells of paths that still miss hold
+  # The endpoints are named before any swap, which leaves the timer's paths stale. Ports are left out.
+  set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] \
+    {get_full_name [get_property $path endpoint]}]
+  set mended 0
+  foreach endpoint $endpoints {
+    if {[string first / $endpoint] < 0} continue
+    incr mended [mend_hold [sta::find_pin $endpoint] 0.0]
+  }
+  puts "eco: $mended swaps for hold"
+
+  # Speed the drivers of pins near the slew limit
+  # Sign-off read 320.5 ps against the 320 ps limit at SS on two pins of run 44, which this extraction put just
+  # under it, so every pin within 15 ps of the limit is taken. A driver keeps its faster flavour only where every
+  # hold path through it stays met. Clock tree cells are left to the skew.
+  set_max_transition [expr {$slew_limit - 15}] [current_design]
+  tee -variable slew_log {report_check_types -max_slew -violators}
+  set sped 0
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_log] {
+    set pin [sta::find_pin $pin]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set cell [driver_cell $pin]
+    if {[llength $cell] != 1} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [lsearch [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : \
+      [[$iterm getNet] getSigType]}}] CLOCK] >= 0} continue
+    set faster [faster_cell $cell]
+    if {$faster eq ""} continue
+    set master [get_lib_cells */[get_property $cell ref_name]]
+    swap_cell $cell $faster
+    set through [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] -path_delay min]
+    if {[llength $through] && [get_property $through slack] < 0} {
+      swap_cell $cell $master
+      continue
+    }
+    incr sped
+  }
+  puts "eco: $sped drivers made faster for slew"
+
   puts "eco: after"
   report_worst_slack -max -digits 1
   report_tns -digits 1
@@ -364,27 +340,7 @@ if {$::env(ECO_STEP) eq "find"} {
 } else {
 
   # Apply the swaps
-  set file [open $swap_file]
-  set lines [split [string trim [read $file]] \n]
-  close $file
-  set applied 0
-  foreach line $lines {
-    if {$line eq ""} continue
-    lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "eco: cannot apply '$line'"
-    }
-    if {[[$inst getMaster] getWidth] != [$master getWidth]} {
-      error "eco: $master_name does not fit $name"
-    }
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster $master
-    $inst setDoNotTouch $held
-    incr applied
-  }
+  set applied [apply_swaps $swap_file]
   puts "eco: $applied swaps applied"
 
   # Check that every connected net kept its wire
