@@ -2,6 +2,16 @@
 
 source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
 load_stage 5_3_eco.odb
+set block [ord::get_db_block]
+
+# Open the lane rows to the filler
+# The placement blockages over the write-lane stack rows have kept other cells out through routing. Left in,
+# they kept the filler out too, and 331 n-wells of the lane cells reached no tap in run 44.
+set blockages [$block getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "fill: [llength $blockages] placement blockages removed"
 
 # Fill the rows with decap first, then plain filler
 # The placer matches each gap to its neighbours' threshold implant (DPL-0050 with RVT alone), so every flavour is given.
