@@ -169,9 +169,6 @@ Below the lane root the data and ``tck`` paths have the same form:
    * - Step
      - Data bit
      - ``tck``
-   * - Branch
-     - ``BUFx12`` at the middle of its half of the lane
-     - The same
    * - Leaf
      - ``BUFx16f`` leaf, 36 or 37 flops
      - ``BUFx16f`` leaf nearest the pin
@@ -198,15 +195,20 @@ repair can mend (run 17 read 828 ps of slew at the enable without it).
 A single leaf net for all 290 sinks does not work at this size. With all
 290 sinks on one ``BUFx24`` at mid-lane, the estimate reads 357 ps of slew and
 90 ps of skew across the 130 um lane. The lane therefore has eight leaves of
-equal size. Until run 30 the lane root drove all eight along the lane, and the
-root wire reached the outer leaves 16 ps after the inner ones (run 27, after
-the tree repair), which tapering the leaf sizes did not make up. Now the root
-drives two branch buffers, each at the middle of its half of the lane, and
-each branch drives four leaves that lie two on either side of it, so every
-leaf sees the same wire length to within a few micrometres. On run 27's
-placement this took lane 0's launch skew after the tree repair from 18 to
-6 ps (run 30). The cost is that the branch and leaf buffers are outside the
-common path.
+equal size, all driven by the lane root. The root wire reaches the outer
+leaves about 16 ps after the inner ones (run 27, after the tree repair), and
+the ECO stage evens them by slowing the inner leaves on the routed layout.
+
+From run 30 to run 43 the root drove two branch buffers, each at the middle
+of its half of the lane, with four leaves on each. That evened the leaves
+(launch skew 6 ps after the tree repair in run 30) but put the branch buffers
+and their wires outside the common path of every bit whose leaf was not on
+the ``tck`` gate's branch. On run 43's final layout at SS the window of a bit
+(setup plus hold slack) was 18 to 22 ps on the ``tck`` leaf, 9 to 11 ps on the
+other leaves of its branch and -1.5 to 1.9 ps on the four leaves of the other
+branch, which set lane 0's miss. Without the branches, the smallest window
+after the tree repair (placement estimate, SS) rose from 9.7 ps in run 43 to
+14.5 ps in run 44.
 
 The flop and its inverter take about 50 ps more than the gate at SS, so the
 gate is clocked through two ``BUFx4`` stages. Their size sets the offset and

@@ -171,7 +171,7 @@ Second review
        as the ``tck`` gate. Several leaf nets share only the lane root.
      - Serious
      - Each lane's ``tck`` gate and 289 launch flops hang on one lane root,
-       which drives eight leaves of equal wire length through two branch
-       buffers. The derate of the window covers the branch and leaf buffers
-       on both paths (clocking section, Write-lane window).
+       which drives eight leaves directly. The derate of the window covers
+       the root wire and the leaf buffers on both paths (clocking section,
+       Write-lane window).
      - Per-lane report on the routed layout (``make lane_final``).

@@ -265,12 +265,13 @@ global placement and held there while it runs: the output buffers nearest the
 edge, then the inverters, the launch flops and the hold multiplexers, each kind
 in as many rows as keep its cells in pin order. Every free site left in those
 ten rows (up to y 3.78 um) is then covered by a placement blockage that stays
-to the end of the flow, so no other cell is placed among the lane cells. In
+until the filler stage, so no other cell is placed among the lane cells. In
 run 43, without the blockages, other cells had filled the first rows along the
 edge to about 92%, and detailed routing stuck there (see Routing). On run 43's
 pin database the blockages took the fullest 5.4 um column of the first 16 rows
 from 84% to 75% at detailed placement, with the same setup estimate (-67.7 ps
-against -67.4 ps). No run has yet taken them through routing. The rest of the
+against -67.4 ps). In run 44 the fullest column after global routing was 84%,
+and detailed routing ended with no violation after 17 iterations. The rest of the
 logic is then placed against the flops' final places. No other placement region is used. With
 the read and write lanes held in their halves of the band by regions (up to run
 16), global placement diverged and fell back to a snapshot at 23% overflow.
@@ -588,8 +589,8 @@ What routing leaves short is mended on the routed layout by threshold swaps
 alone (``flow/scripts/eco.tcl``). A swap changes only a cell's implant layers
 and keeps its footprint and every pin, so the routes stand as they are. The
 stage extracts the routed layout, reads the constraints over the extraction
-(see Constraints, Port budgets) and times it at SS. It then makes three kinds
-of swap, in this order:
+(see Constraints, Port budgets) and times it at SS. It then makes these
+swaps, in this order:
 
 #. Early ``core_clk`` leaves. Each leaf whose earliest sink comes more than
    76 ps (the 80 ps limit less 4 ps) ahead of the latest sink goes one
@@ -605,12 +606,35 @@ of swap, in this order:
    lane leaf, except the one that feeds the ``tck`` delay, is slowed while its
    bits keep that setup margin and their worst hold improves. A leaf moves
    about 36 bits on the rising edge alone, which costs their windows less than
-   swaps in their own paths. Last, every flavour combination of each bit's flop
+   swaps in their own paths. A slower leaf also delays the capture of the
+   paths into its flops. Some lane flops take their scan input straight from a
+   host write-buffer flop, whose gated clock comes about 70 ps earlier, and in
+   run 44 those inputs missed hold by 16.7 ps once their leaf was slowed. So
+   the paths into a leaf's flops are first given up to 20 ps of hold by slower
+   cells on the launching side where setup allows, and the leaf is never
+   slowed below the hold those inputs then have, or below zero. Last, every flavour combination of each bit's flop
    (SLVT, LVT), inverter and output buffer (SLVT, LVT, RVT) is timed, and the
    one with the best of setup and hold is kept.
 #. Setup repair by the resizer, threshold swaps only, with 2 ps of margin and
    the write lanes left out. A lane flop that it makes faster for another path
    gets its balanced flavour back.
+#. Hold. Each endpoint that still misses hold is walked back through
+   single-input cells to its launch flop, and those cells are slowed one step
+   at a time while the endpoint gains and every setup path through the cell
+   stays met.
+#. Slew. The driver of every pin within 15 ps of the library's 320 ps limit
+   at SS goes one flavour faster, unless a hold path through it would then
+   miss. Sign-off read two pins at 320.5 ps in run 44 that this extraction
+   put just under the limit.
+
+Two more sessions load FF alone, with those swaps in place
+(``flow/scripts/eco_fast.tcl``). In ``func``, a write-lane bit that reaches
+its pin less than 0.5 ps ahead of the setup limit at FF gets the faster cell
+that fixes it with the least change, provided its hold at SS, less twice the
+gain at FF, keeps 0.5 ps. A bit whose cells are all SLVT cannot be helped
+there. In ``shift``, each read-lane input path with less than 1 ps of hold at
+FF is slowed in the same way as the hold step above, without the setup test,
+since those paths keep at least 90 ps of setup at SS in ``func``.
 
 In run 42 the lane balance took write lane 0 from -5.2 ps setup and -3.8 ps
 hold to +0.3 ps, and lane 1 from -6.7 and -6.0 ps to +0.6 ps at SS, with both
@@ -618,14 +642,18 @@ lanes at least 5.9 ps inside the window at FF (lane report on the final
 layout), and sign-off met every lane output. In trials on the same layout,
 1.5 ps or 3.0 ps of setup margin at the ``tck`` step left lane 1 at -0.2 ps.
 
-The first session writes the swaps to ``reports/5_3_eco_swaps.txt``, and a
-second session applies them to a fresh copy of the routed database by plain master swaps, lifting and restoring
+The sessions write the swaps to ``reports/5_3_eco_swaps.txt``, and a last
+session applies them to a fresh copy of the routed database by plain master swaps, lifting and restoring
 dont_touch where it is set, and checks that every connected net still has its
 wire. Applied by the resizer, the swaps had dropped the detailed routes of the
 nets that they touched (65 nets for 20 swaps on run 23's layout). The stage
 runs ahead of fill, so that the fill sees the swapped implants.
 
-Fill puts decap cells into the rows first and plain filler after them, of each threshold flavour, since a gap takes the implant of its neighbours. The
+Fill first removes the placement blockages of the write-lane rows and then
+puts decap cells into the rows, and plain filler after them, of each threshold
+flavour, since a gap takes the implant of its neighbours. With the blockages
+left in (run 44), no filler went between the lane cells, and 331 of their
+n-wells reached no tap. The
 final stage connects the supplies of every added cell, writes the DEF and the
 netlist, and extracts ``6_final.spef`` with the kit's extraction rules, which
 hold one process model, so the one SPEF serves both corners.
