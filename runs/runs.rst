@@ -438,6 +438,27 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 20 (5 in sign-off), one spot
      - 86,155 cells, 63.1%
+   * - 44
+     - ``make signoff`` with the lane rows closed to other cells, one lane
+       root, two tree-stage faults fixed (:doc:`44_lane_rows`)
+     - 6_final, sign-off
+     - +0.5 (-0.3 at a write lane at FF)
+     - 0
+     - -16.7 (lane 1 scan inputs)
+     - 0
+     - 0
+     - 85,750 cells, 63.0%
+   * - 45
+     - ECO with lane-input hold, hold and slew steps and FF sessions, filler
+       without the lane-row blockages, on run 44's routed database
+       (:doc:`44_lane_rows`)
+     - 6_final, sign-off
+     - +0.5 (-0.3 at a write lane at FF)
+     - 0
+     - +0.5 (-4.3 in shift at FF)
+     - 0
+     - 0
+     - 85,750 cells, 63.0%
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

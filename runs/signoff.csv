@@ -1,16 +1,16 @@
 name,figure,value
 hpp,bench_host_gbps,68.3
-hpp,cell_area_um2,13952.2
+hpp,cell_area_um2,13906.8
 hpp,core_area_um2,43082.2
 hpp,die_area_um2,44008.3
 hpp,excepted_endpoints,3812
 hpp,exceptions,32
-hpp,hold_slack_ns,-0.002019
+hpp,hold_slack_ns,-0.004252
 hpp,max_delays_ns,8.57
 hpp,multicycles,-1
 hpp,period_ns,0.937
-hpp,power_mw,140.702
-hpp,setup_slack_ns,-0.001975
+hpp,power_mw,140.682
+hpp,setup_slack_ns,-0.000338
 hpp,synth_cells,66791
 hpp,timed_endpoints,73174
-hpp,wire_length_um,1.14058e+06
+hpp,wire_length_um,1.13635e+06

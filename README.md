@@ -11,30 +11,31 @@ source-synchronous lanes and write data leaves on two forwarded-clock lanes.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run 38, which run 42 keeps (see
-`runs/runs.rst`).
+The picture is the routed layout of run 45 (see `runs/runs.rst`).
 
-**Status: not signed off.** Run 43 is `make signoff` from a clean checkout of
-the committed flow (`9a491c3`, with the routing script of `2d6f961`). Sign-off
-reads SIGNOFF FAIL. Detailed routing left one spot of 0.7 by 2 um above the
-write-lane 0 pins unresolved, where the first rows along the edge are about
-92% full, so routing, DRC and LVS fail there (four shorts and one spacing).
-Timing misses only at the write-lane outputs, by 2.0 ps at SS (lane 0, setup
-and hold) and 0.2 ps (lane 1, hold). Every other setup and hold path is met,
-including the scan input that run 42 missed, and the lanes meet their window
-at FF. Every open item is listed in `signoff/pending` with its figure.
+**Status: not signed off.** Run 44 is `make signoff` from a clean checkout of
+`fd73b4a`. Run 45 carries that checkout forward to `b9b6137`, whose ECO and
+filler scripts answer run 44's misses, and reruns `make signoff` on run 44's
+routed database, so its ECO, filler, final, view and sign-off stages are those
+of the committed flow. Run 45 is the best routed database. Sign-off reads
+SIGNOFF OPEN: every group passes but timing, including routing, DRC, LVS and
+the electrical limits. Timing misses on two items that threshold swaps cannot
+reach:
 
-The best routed database is still run 42's, the threshold-swap ECO of commit
-`0e12796` on run 38's routed database (run 38 is `make signoff` of
-`36b54cd`). It passes every sign-off group but timing, which misses hold by
-12.7 ps at SS on one scan input (`scan_in[10]`), and meets the write lanes and
-the `core_clk` skew.
+- write lane 1 at FF, setup -0.3 ps on one bit (`phy_wr1_data[83]`, whose
+  cells are all SLVT already), with both lanes met at SS;
+- read-lane 0 inputs in `shift`, hold -4.3 ps at FF on 12 endpoints and
+  -0.6 ps at TT on one, where the capture flop's leaf comes late against the
+  flop that the shift constraints time the inputs from.
 
-Since run 43 detailed routing stops at 40 iterations without the reroute
-rounds of run 43 (commit `02ddd49`). Placement blockages that keep other cells
-out of the write-lane stack rows emptied those rows at detailed placement, but
-the tree stage then failed on them, so they are not in the flow (see
-`runs/43_stuck_route.rst`).
+Every other setup and hold path is met at SS, TT and FF in both modes. Every
+open item is listed in `signoff/pending` with its figure, and
+`runs/44_lane_rows.rst` gives the causes and the next steps.
+
+Since run 43, placement blockages keep every other cell out of the write-lane
+stack rows until the filler stage, which let detailed routing converge with
+no violation after 17 iterations. The write-lane root drives its eight leaves
+directly, so every bit shares the root with `tck`.
 
 ## RTL freeze
 
@@ -59,28 +60,29 @@ whole 0.54 um rows, and the width is the area over that height, rounded to
 
 ## Targets
 
-Run 43 is `make signoff` of the committed flow and run 42 is the best routed
-database. Sign-off and the own checks give both columns, the bench gives the
-first two rows and the frozen outline is that of run 12.
+Run 44 is `make signoff` from a clean checkout and run 45 is the committed
+ECO and later stages on its routed database, the best routed database so far.
+Sign-off and the own checks give both columns, the bench gives the first two
+rows and the frozen outline is that of run 12.
 
-| Target | Specification | Run 43 | Run 42 |
+| Target | Specification | Run 45 | Run 44 |
 |---|---|---|---|
 | Host throughput | at least 68 GB/s | 68.30 GB/s | the same RTL |
 | Demand request to command port | at most 5 cycles | 5 cycles, checked on every quiet request | the same RTL |
-| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +2.0 ps inside, -2.0 ps at the write-lane outputs | +0.3 ps, write-lane outputs included |
-| Hold at SS and FF | slack at least 0 | +7.9 ps at SS, +2.8 ps at FF inside; -2.0 ps at the write-lane outputs at SS | -12.7 ps at SS, -5.2 ps at FF on one scan input; every other path met |
-| core_clk skew, insertion | 80 ps, 350 ps | 75.4 ps, 274.1 to 349.6 ps at SS | 74.7 ps, 267.1 to 341.8 ps at SS; 66.9 ps at FF |
-| rck skew, insertion | 60 ps, 250 ps | at most 38.9 ps; rck0 198.7 ps, rck1 213.5 ps at SS | at most 40.4 ps; rck0 207.3 ps, rck1 214.1 ps at SS |
-| Port-register skew, clock slew | 46.85 ps, 60 ps | 41.5 ps, 37.7 ps at TT | 43.0 ps, 40.7 ps |
-| Read lanes | 240 ps window at the pin | met: setup at least 61.6 ps, hold at least 74.2 ps, SS and FF | met: setup at least 87.8 ps, hold at least 63.6 ps, SS and FF |
-| Write lanes | 45 ps window at the pin | lane 0 -2.0 ps, lane 1 -0.2 ps at SS; at least +2.9 ps at FF | met: at least +0.3 ps at SS, +5.9 ps at FF |
+| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +0.5 ps (a write-lane output); -0.3 ps at FF on one write-lane bit | the same |
+| Hold at SS and FF | slack at least 0 | func: +1.5 ps at SS, +0.5 ps at FF; shift: -4.3 ps at FF (12 endpoints) and -0.6 ps at TT (one) at read-lane 0 inputs | -16.7 ps at SS on lane 1 scan inputs; -4.3 ps at FF in shift |
+| core_clk skew, insertion | 80 ps, 350 ps | 74.3 ps, 271.3 to 345.6 ps at SS | the same |
+| rck skew, insertion | 60 ps, 250 ps | at most 28.6 ps; rck0 221.8 ps, rck1 208.0 ps at SS | the same |
+| Port-register skew, clock slew | 46.85 ps, 60 ps | 29.3 ps, 42.4 ps at TT | the same |
+| Read lanes | 240 ps window at the pin | met: setup at least 95.8 ps, hold at least 54.8 ps, SS and FF | met: setup at least 91.7 ps, hold at least 54.8 ps |
+| Write lanes | 45 ps window at the pin | at least +0.5 ps at SS; lane 0 at least +2.1 ps, lane 1 -0.3 ps at FF | the same |
 | Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% (run 12, frozen) | the same |
-| Placed cells | about 50,000 (estimate) | 70,988 placed, 86,155 routed | 70,989 placed, 85,880 routed (run 38) |
-| SLVT share | at most 25% of cells | 3.17% | 3.36% |
-| Layers | M1 to M7 | M2 to M7, no overflow; 4 shorts and 1 spacing violation in one spot, so DRC and LVS fail | M2 to M7, no violation, LVS and DRC pass |
-| Slew, capacitance | limits of the SDC and Liberty | met | met |
+| Placed cells | about 50,000 (estimate) | 70,980 placed, 85,750 routed | the same |
+| SLVT share | at most 25% of cells | 3.07% | 3.07% |
+| Layers | M1 to M7 | M2 to M7, no overflow, no routing violation, LVS and DRC pass | no violation, DRC pass; LVS open: 331 n-wells with no tap |
+| Slew, capacitance | limits of the SDC and Liberty | met | 2 pins at 320.5 ps against 320 ps at SS |
 | Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | 1.02% (estimate) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, DRC, LVS; timing open at the write lanes | SIGNOFF OPEN: hold on one scan input |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: timing only | SIGNOFF FAIL: electrical, and routing and DRC on pending rows that nothing failed under; open: LVS, timing |
 
 Figures marked as estimates rest on placement parasitics and on the SRAMs'
 typical-only timing views. The placed count is well over the planned 50,000
