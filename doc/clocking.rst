@@ -466,8 +466,8 @@ On the routed layout
 Run 16 gave the first figures from extraction, on a layout whose clock nets
 detoured around 5,535 global-route overflows (``core_clk`` skew 369.3 ps,
 insertion up to 629.3 ps). From run 17 on the block routes without overflow.
-The figures below are run 42's, the threshold-swap ECO on run 38's routed
-layout, with one corner loaded at a time and ``6_final.spef``
+The figures below are run 45's, the committed ECO and later stages on run
+44's routed layout, with one corner loaded at a time and ``6_final.spef``
 (``make clock-check`` and ``make lane_final``):
 
 .. list-table::
@@ -480,43 +480,44 @@ layout, with one corner loaded at a time and ``6_final.spef``
      - Limit skew
      - Limit insertion
    * - ``core_clk``, SS
-     - 74.7
-     - 267.1 to 341.8
+     - 74.3
+     - 271.3 to 345.6
      - 80
      - 350
    * - ``core_clk``, FF
-     - 66.9
-     - 177.0 to 243.9
+     - 49.8
+     - 186.4 to 236.1
      - 80
      - —
    * - ``rck0``, SS
-     - 31.1
-     - 176.2 to 207.3
+     - 14.7
+     - 207.2 to 221.8
      - 60
      - 250
    * - ``rck1``, SS
-     - 40.4
-     - 173.7 to 214.1
+     - 28.6
+     - 179.4 to 208.0
      - 60
      - 250
 
 The ``rck`` figures are over the capture flops. Run 38's own tree read
 88.3 ps of ``core_clk`` skew at SS (253.5 to 341.8 ps), where the tree stage
 had read 69.9 ps with the flow's wire estimate. Its 30 earliest sinks hung on
-seven small leaves, which the ECO stage made slower by threshold swaps (see
-the physical design guide, Routing). The read lanes meet their window with at
-least 87.8 ps of setup and 63.6 ps of hold. Run 38's write-lane bits spread
-over 17.8 and 25.4 ps against a window of about 13 ps at SS, and missed it by
-up to 6.7 ps. After the ECO's lane balance they meet it at SS with 0.3 ps
-(lane 0) and 0.6 ps (lane 1) and at FF with at least 5.9 ps. Sign-off's
-clock group passed on run 42 (28 of 28 items), port-register skew and
-clock-pin slew included.
+seven small leaves, which the ECO stage now makes slower by threshold swaps
+(see the physical design guide, Routing). In run 45 the read lanes meet their
+window with at least 95.8 ps of setup and 54.8 ps of hold. The write lanes
+meet theirs at SS with at least 0.5 ps, and lane 0 at FF with 2.1 ps, but
+lane 1 misses setup at FF by 0.3 ps on one bit whose cells are all SLVT
+already. Sign-off's clock group passed on run 45 (28 of 28 items),
+port-register skew and clock-pin slew included.
 
 Not yet checked
 ---------------
 
-* The hold miss of one scan input, which run 42 keeps from run 38 (see the
-  run records).
+* A fix for the two misses that run 45 keeps, write lane 1 at FF (-0.3 ps on
+  one bit) and the hold of the read-lane 0 inputs in ``shift`` at FF
+  (-4.3 ps). Neither has been tried beyond threshold swaps (see the run
+  records).
 * Figures without SRAM estimates. The numbers ahead of the routed-layout
   section rest on placement estimates, and every number rests on SRAM models
   that have a typical view only.
