@@ -47,9 +47,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 4050 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks hclk]
 set_max_delay 4050 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
 
-# Hold scan_en high so that every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -104,3 +101,8 @@ foreach {clock first last} {core_clk 0 10 rck0 11 12 rck1 13 14 hclk 15 15} {
         set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
     }
 }
+
+# Hold scan_en high so that every flop takes its scan input and every clock gate is open
+# The case comes after the port budgets. With SE held at 1 the timer passes no rising edge through an ASAP7 clock gate,
+# so the read-lane FIFO registers behind their gates would drop out of the mean rck arrival.
+set_case_analysis 1 [get_ports scan_en]

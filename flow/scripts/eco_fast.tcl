@@ -22,7 +22,7 @@ set lane_margin 0.5
 set slow_ratio 2.0
 
 # Hold that a read-lane input is given at FF in shift
-set shift_hold_margin 1.0
+set shift_hold_margin 2.0
 
 # Apply the swaps found so far and record every master
 puts "eco fast: [apply_swaps $swap_file] swaps applied"
@@ -45,6 +45,13 @@ read_sdc $sdc
 if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
   set_max_delay 7000 -from [get_ports scan_en]
+} else {
+
+  # Hold scan_en at the scan flops alone, as the shift hold repair does
+  set clock_gates [get_cells -filter "ref_name =~ ICG*"]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
 }
 set_propagated_clock [all_clocks]
 read_spef $flow_build/5_3_eco.spef

@@ -15,6 +15,15 @@ if {[regexp -line {STA-\d+.*not found} $sdc_log]} {
   error "constraints name objects that do not exist"
 }
 set_propagated_clock [all_clocks]
+
+# Hold scan_en at the scan flops alone
+# With SE held at 1 the timer passes no rising edge through a clock gate, which leaves the read-lane FIFO registers
+# untimed here where sign-off times them. In run 45 the read-lane inputs then missed hold at FF by 4.3 ps in sign-off.
+# The gates' SE pins are left free and their checks false, because sign-off holds them at 1.
+set clock_gates [get_cells -filter "ref_name =~ ICG*"]
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
 set_flow_dont_use
 estimate_parasitics -global_routing
 puts "shift hold: before repair"
