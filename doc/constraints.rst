@@ -310,5 +310,14 @@ Tool notes
   (such as the 1,024 data pins of the copy-buffer SRAMs) are therefore untimed.
   Sign-off corrects the model. The ``tck`` gates' enable (``tck_enable``) comes
   from a register, so the functional mode is not affected.
+* For the same reason the shift SDC holds ``scan_en`` only after the port
+  budgets. Set earlier, the case left the read-lane FIFO registers out of the
+  mean ``rck`` arrival in the flow but not in sign-off, and the two chose
+  different reference registers, 6 ps apart at FF. The flow then saw the
+  read-lane inputs 6 ps better than sign-off did, and run 45 missed hold there
+  by 4.3 ps. The flow's shift sessions (hold repair and ECO) also move the case
+  from the ``scan_en`` port to the ``SE`` pins of the scan flops and make the
+  gates' ``SE`` pins false path ends, so that the registers behind the gates
+  are timed there as in sign-off.
 * The SRAM Liberty files are in ns and pF. Read a standard-cell Liberty first,
   so that the session keeps ps and fF.
