@@ -35,26 +35,31 @@ report_worst_slack -max -digits 1
 # the functional window at FF, so they need hold buffers that the functional repair never asks for. Run 21 missed
 # hold there by 19.0 ps at FF. On run 22's global routes this repair met them with 119 cells, and the functional
 # setup and hold read as before.
-set_dont_use *_ASAP7_75t_SL
-unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 85 -max_buffer_percent 1} error]} {
-  if {![string match *RSZ-0060* $error]} {
-    error $error
+# Run 46's repair met every endpoint with 5 ps to spare, but placing its 160 cells (up to 4 um of movement) left two
+# read-lane inputs at -3.4 ps, so a second pass repairs what placement cost.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set_dont_use *_ASAP7_75t_SL
+  unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+  if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 85 -max_buffer_percent 1} error]} {
+    if {![string match *RSZ-0060* $error]} {
+      error $error
+    }
+    puts "shift hold: repair stopped at its buffer bound"
   }
-  puts "shift hold: repair stopped at its buffer bound"
+  unset_dont_use *_ASAP7_75t_SL
+  set_flow_dont_use
+
+  # Place and route the new cells
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  puts "shift hold: after repair pass $pass"
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  if {[sta::worst_slack_cmd min] >= 0} break
 }
-unset_dont_use *_ASAP7_75t_SL
-set_flow_dont_use
-
-# Place and route the new cells
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-check_placement -verbose
-
-estimate_parasitics -global_routing
-puts "shift hold: after repair"
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
 
 save_stage 5_1_grt.odb
