@@ -558,7 +558,13 @@ the read lanes' inputs from the mean ``rck`` arrival with no minimum delay,
 about 100 ps ahead of the functional window at FF, so those paths need hold
 buffers that the functional repair never asks for (run 21 missed them by 19.0
 ps at FF). On run 22's global routes 119 endpoints missed hold in shift, none of
-them in the ``core_clk`` and ``hclk`` groups, and 119 hold buffers met them. The repair is left out when any edge overflows, because the detoured
+them in the ``core_clk`` and ``hclk`` groups, and 119 hold buffers met them.
+Placing the new cells moves them and their neighbours by up to 4 um, which
+left two read-lane inputs of run 46 at -3.4 ps after a repair that had met
+every endpoint with 5 ps to spare, so the repair runs a second pass when
+placement leaves any hold path short. The session holds ``scan_en`` at the
+scan flops alone, so that the FIFO registers behind their clock gates are
+timed as sign-off times them (see the constraints guide, tool notes). The repair is left out when any edge overflows, because the detoured
 routes then misstate the parasitics. The stage reports timing and the overflow
 in ``reports/5_1_grt_timing.txt`` and the congested edges in
 ``reports/5_1_congestion.rpt``. Antennas are repaired with diodes where the
@@ -632,9 +638,14 @@ Two more sessions load FF alone, with those swaps in place
 its pin less than 0.5 ps ahead of the setup limit at FF gets the faster cell
 that fixes it with the least change, provided its hold at SS, less twice the
 gain at FF, keeps 0.5 ps. A bit whose cells are all SLVT cannot be helped
-there. In ``shift``, each read-lane input path with less than 1 ps of hold at
+there. In ``shift``, each read-lane input path with less than 2 ps of hold at
 FF is slowed in the same way as the hold step above, without the setup test,
 since those paths keep at least 90 ps of setup at SS in ``func``.
+
+The ECO times one corner per session. With SS and FF loaded together, OpenSTA
+took the ``tck`` clocks' latency from the other corner (SS setup against the
+FF delays of the ``tck`` path), so a write-lane balance at both corners at once
+cannot be made that way.
 
 In run 42 the lane balance took write lane 0 from -5.2 ps setup and -3.8 ps
 hold to +0.3 ps, and lane 1 from -6.7 and -6.0 ps to +0.6 ps at SS, with both
