@@ -459,6 +459,26 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 0
      - 85,750 cells, 63.0%
+   * - 46
+     - ``make signoff`` with the shift mode timed as sign-off times it
+       (:doc:`46_shift_reference`)
+     - 5_2_route
+     - -11.6 (global routing)
+     - —
+     - -3.4 in shift (global routing)
+     - 0
+     - 6
+     - —
+   * - 47
+     - ``make signoff`` with a second shift hold pass, stopped in detailed
+       routing (:doc:`46_shift_reference`)
+     - 5_1_grt
+     - -11.6 (global routing)
+     - —
+     - +5.0 in shift (global routing)
+     - 0
+     - —
+     - —
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

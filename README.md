@@ -17,7 +17,7 @@ The picture is the routed layout of run 45 (see `runs/runs.rst`).
 `fd73b4a`. Run 45 carries that checkout forward to `b9b6137`, whose ECO and
 filler scripts answer run 44's misses, and reruns `make signoff` on run 44's
 routed database, so its ECO, filler, final, view and sign-off stages are those
-of the committed flow. Run 45 is the best routed database. Sign-off reads
+of `b9b6137`. Run 45 is the best routed database. Sign-off reads
 SIGNOFF OPEN: every group passes but timing, including routing, DRC, LVS and
 the electrical limits. Timing misses on two items that threshold swaps cannot
 reach:
@@ -31,6 +31,15 @@ reach:
 Every other setup and hold path is met at SS, TT and FF in both modes. Every
 open item is listed in `signoff/pending` with its figure, and
 `runs/44_lane_rows.rst` gives the causes and the next steps.
+
+The shift miss came from the flow, not the layout. The flow's timer passes no
+rising edge through a clock gate whose `SE` is held at 1, so in `shift` it
+left the FIFO registers out of the mean `rck` arrival and timed the read-lane
+inputs from a register 6 ps later than sign-off's. The shift constraints and
+the flow's shift sessions now time those registers as sign-off does. Run 46,
+a clean `make signoff` with that change, needed 160 shift hold buffers where
+run 44 took 113, and its detailed routing held 6 violations in one spot among
+them (`runs/46_shift_reference.rst`).
 
 Since run 43, placement blockages keep every other cell out of the write-lane
 stack rows until the filler stage, which let detailed routing converge with
