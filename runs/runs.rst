@@ -462,13 +462,13 @@ global and detailed routing. Figures before extraction are estimates.
    * - 46
      - ``make signoff`` with the shift mode timed as sign-off times it
        (:doc:`46_shift_reference`)
-     - 5_2_route
-     - -11.6 (global routing)
-     - —
-     - -3.4 in shift (global routing)
+     - 6_final, sign-off
+     - +0.04 (FF)
+     - 0
+     - +1.9 (-0.2 in shift at FF)
      - 0
      - 6
-     - —
+     - 85,797 cells, 63.0%
    * - 47
      - ``make signoff`` with a second shift hold pass, stopped in detailed
        routing (:doc:`46_shift_reference`)

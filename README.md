@@ -39,7 +39,10 @@ inputs from a register 6 ps later than sign-off's. The shift constraints and
 the flow's shift sessions now time those registers as sign-off does. Run 46,
 a clean `make signoff` with that change, needed 160 shift hold buffers where
 run 44 took 113, and its detailed routing held 6 violations in one spot among
-them (`runs/46_shift_reference.rst`).
+them. Sign-off read the flow's shift view to the picosecond. Run 46 met
+timing everywhere but one read-lane input in `shift` at FF (-0.2 ps), with
+write lane 1 met at FF (+0.04 ps), and failed routing, DRC and LVS on that
+spot (`runs/46_shift_reference.rst`).
 
 Since run 43, placement blockages keep every other cell out of the write-lane
 stack rows until the filler stage, which let detailed routing converge with
@@ -69,29 +72,30 @@ whole 0.54 um rows, and the width is the area over that height, rounded to
 
 ## Targets
 
-Run 44 is `make signoff` from a clean checkout and run 45 is the committed
-ECO and later stages on its routed database, the best routed database so far.
-Sign-off and the own checks give both columns, the bench gives the first two
-rows and the frozen outline is that of run 12.
+Run 45 is the ECO and later stages of `b9b6137` on run 44's routed database
+(run 44 being `make signoff` from a clean checkout of `fd73b4a`), the best
+routed database so far. Run 46 is `make signoff` from a clean checkout with
+the shift timing of `7406533`. Sign-off and the own checks give both columns,
+the bench gives the first two rows and the frozen outline is that of run 12.
 
-| Target | Specification | Run 45 | Run 44 |
+| Target | Specification | Run 45 | Run 46 |
 |---|---|---|---|
-| Host throughput | at least 68 GB/s | 68.30 GB/s | the same RTL |
+| Host throughput | at least 68 GB/s | 68.30 GB/s | 68.30 GB/s |
 | Demand request to command port | at most 5 cycles | 5 cycles, checked on every quiet request | the same RTL |
-| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +0.5 ps (a write-lane output); -0.3 ps at FF on one write-lane bit | the same |
-| Hold at SS and FF | slack at least 0 | func: +1.5 ps at SS, +0.5 ps at FF; shift: -4.3 ps at FF (12 endpoints) and -0.6 ps at TT (one) at read-lane 0 inputs | -16.7 ps at SS on lane 1 scan inputs; -4.3 ps at FF in shift |
-| core_clk skew, insertion | 80 ps, 350 ps | 74.3 ps, 271.3 to 345.6 ps at SS | the same |
-| rck skew, insertion | 60 ps, 250 ps | at most 28.6 ps; rck0 221.8 ps, rck1 208.0 ps at SS | the same |
-| Port-register skew, clock slew | 46.85 ps, 60 ps | 29.3 ps, 42.4 ps at TT | the same |
-| Read lanes | 240 ps window at the pin | met: setup at least 95.8 ps, hold at least 54.8 ps, SS and FF | met: setup at least 91.7 ps, hold at least 54.8 ps |
-| Write lanes | 45 ps window at the pin | at least +0.5 ps at SS; lane 0 at least +2.1 ps, lane 1 -0.3 ps at FF | the same |
+| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +0.5 ps (a write-lane output); -0.3 ps at FF on one write-lane bit | +0.7 ps; +0.04 ps at FF |
+| Hold at SS and FF | slack at least 0 | func: +1.5 ps at SS, +0.5 ps at FF; shift: -4.3 ps at FF (12 endpoints) and -0.6 ps at TT (one) at read-lane 0 inputs | func: +1.9 ps at SS, +3.4 ps at FF; shift: -0.2 ps at FF on one read-lane 1 input |
+| core_clk skew, insertion | 80 ps, 350 ps | 74.3 ps, 271.3 to 345.6 ps at SS | 74.6 ps, 270.3 to 344.9 ps at SS |
+| rck skew, insertion | 60 ps, 250 ps | at most 28.6 ps; rck0 221.8 ps, rck1 208.0 ps at SS | at most 28.7 ps; rck0 221.5 ps, rck1 208.2 ps at SS |
+| Port-register skew, clock slew | 46.85 ps, 60 ps | 29.3 ps, 42.4 ps at TT | met (core_clk 23.6 ps, slew 36.8 ps at TT) |
+| Read lanes | 240 ps window at the pin | met: setup at least 95.8 ps, hold at least 54.8 ps, SS and FF | met: setup at least 83.7 ps, hold at least 68.2 ps, SS and FF |
+| Write lanes | 45 ps window at the pin | at least +0.5 ps at SS; lane 0 at least +2.1 ps, lane 1 -0.3 ps at FF | at least +0.7 ps at SS; lane 0 at least +2.4 ps, lane 1 +0.04 ps at FF |
 | Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% (run 12, frozen) | the same |
-| Placed cells | about 50,000 (estimate) | 70,980 placed, 85,750 routed | the same |
-| SLVT share | at most 25% of cells | 3.07% | 3.07% |
-| Layers | M1 to M7 | M2 to M7, no overflow, no routing violation, LVS and DRC pass | no violation, DRC pass; LVS open: 331 n-wells with no tap |
-| Slew, capacitance | limits of the SDC and Liberty | met | 2 pins at 320.5 ps against 320 ps at SS |
+| Placed cells | about 50,000 (estimate) | 70,980 placed, 85,750 routed | 85,797 routed |
+| SLVT share | at most 25% of cells | 3.07% | 3.05% |
+| Layers | M1 to M7 | M2 to M7, no overflow, no routing violation, LVS and DRC pass | no overflow; 6 routing violations, 10 DRC markers and 3 shorts in one spot |
+| Slew, capacitance | limits of the SDC and Liberty | met | met |
 | Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | 1.02% (estimate) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: timing only | SIGNOFF FAIL: electrical, and routing and DRC on pending rows that nothing failed under; open: LVS, timing |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: timing only | SIGNOFF FAIL: routing, DRC, LVS; open: timing |
 
 Figures marked as estimates rest on placement parasitics and on the SRAMs'
 typical-only timing views. The placed count is well over the planned 50,000
