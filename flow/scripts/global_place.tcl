@@ -81,6 +81,61 @@ foreach row [$block getRows] {
 }
 puts "place: $gaps gaps closed in the lane rows up to y [expr {$band_top / 1000.0}] um"
 
+# Keep cells off the grid via column inside each copy bank's lower pin corner
+# Runs 46 and 47 held their last routing violations on the M4 pads of the via column 4.5 um inside copy bank 1's
+# lower east corner, 3 to 5 um below the bank, where the bank's pin nets turn down into the lane band past the
+# host write-buffer flops and the read-lane hold buffers. A strip 2.4 um wide over that column, from the bank down
+# 8 um, leaves the router free tracks there.
+set dbu [$block getDbUnitsPerMicron]
+set strip_half [expr {round(1.2 * $dbu)}]
+set strip_depth [expr {round(8.0 * $dbu)}]
+set columns {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M3"} {
+        lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+}
+set columns [lsort -integer -unique $columns]
+set strips 0
+foreach inst [$block getInsts] {
+  if {![string match *u_copy_ram.u_macro [$inst getName]]} continue
+  set box [$inst getBBox]
+  set pin_x 0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin_box [$iterm getBBox]
+    incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    incr pin_count
+  }
+  set east_pins [expr {$pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2}]
+  set inside {}
+  foreach x $columns {
+    if {$x > [$box xMin] && $x < [$box xMax]} {
+      lappend inside $x
+    }
+  }
+  set column [expr {$east_pins ? [lindex $inside end] : [lindex $inside 0]}]
+  foreach x $columns {
+    if {abs($x - $column) < $strip_half && abs($x - $column) > 0} {
+      set column [expr {($x + $column) / 2}]
+      break
+    }
+  }
+  odb::dbBlockage_create $block [expr {$column - $strip_half}] [expr {[$box yMin] - $strip_depth}] \
+    [expr {$column + $strip_half}] [$box yMin]
+  puts [format "place: via column at x %.2f um kept free below %s" [expr {double($column) / $dbu}] [$inst getName]]
+  incr strips
+}
+if {$strips != 4} {
+  error "place: $strips copy banks found, not 4"
+}
+
 # Place for timing and routability
 # No region holds the read lanes' registers in the lane band. With two such regions, placement in run 16 diverged
 # and fell back to a snapshot at 23% overflow, which detailed placement then had to spread.

@@ -37,10 +37,13 @@ report_worst_slack -max -digits 1
 # setup and hold read as before.
 # Run 46's repair met every endpoint with 5 ps to spare, but placing its 160 cells (up to 4 um of movement) left two
 # read-lane inputs at -3.4 ps, so a second pass repairs what placement cost.
+# The detailed routes then took up to 5.7 ps more from these paths (run 47 read phy_rd1_data[240] at -0.7 ps at FF
+# in sign-off after 5 ps here), so the repair leaves 10 ps, and a second pass runs where placement left less than 8.
+set hold_margin 10.0
 for {set pass 1} {$pass <= 2} {incr pass} {
   set_dont_use *_ASAP7_75t_SL
   unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-  if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 85 -max_buffer_percent 1} error]} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 85 -max_buffer_percent 1} error]} {
     if {![string match *RSZ-0060* $error]} {
       error $error
     }
@@ -59,7 +62,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "shift hold: after repair pass $pass"
   report_worst_slack -min -digits 1
   report_worst_slack -max -digits 1
-  if {[sta::worst_slack_cmd min] >= 0} break
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin - 2.0} break
 }
 
 save_stage 5_1_grt.odb
