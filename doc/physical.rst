@@ -275,7 +275,12 @@ edge to about 92%, and detailed routing stuck there (see Routing). On run 43's
 pin database the blockages took the fullest 5.4 um column of the first 16 rows
 from 84% to 75% at detailed placement, with the same setup estimate (-67.7 ps
 against -67.4 ps). In run 44 the fullest column after global routing was 84%,
-and detailed routing ended with no violation after 17 iterations. The rest of the
+and detailed routing ended with no violation after 17 iterations. A second kind of blockage keeps a strip 2.4 um wide
+and 8 um deep below each copy bank free of cells, over the grid's via column
+nearest the bank's pin edge on the inside of the bank (x 77.08 um for copy bank
+1, whose pins face east). Runs 46 and 47 held their last routing violations on
+that column's M4 pads below copy bank 1, where the bank's pin nets turn down
+into the lane band. The rest of the
 logic is then placed against the flops' final places. No other placement region is used. With
 the read and write lanes held in their halves of the band by regions (up to run
 16), global placement diverged and fell back to a snapshot at 23% overflow.
@@ -565,8 +570,10 @@ ps at FF). On run 22's global routes 119 endpoints missed hold in shift, none of
 them in the ``core_clk`` and ``hclk`` groups, and 119 hold buffers met them.
 Placing the new cells moves them and their neighbours by up to 4 um, which
 left two read-lane inputs of run 46 at -3.4 ps after a repair that had met
-every endpoint with 5 ps to spare, so the repair runs a second pass when
-placement leaves any hold path short. The session holds ``scan_en`` at the
+every endpoint with 5 ps to spare, and detailed routing took up to 5.7 ps more
+(run 47 read ``phy_rd1_data[240]`` at -0.7 ps at FF in sign-off). The repair
+therefore leaves 10 ps, and runs a second pass when placement leaves any hold
+path under 8 ps. The session holds ``scan_en`` at the
 scan flops alone, so that the FIFO registers behind their clock gates are
 timed as sign-off times them (see the constraints guide, tool notes). The repair is left out when any edge overflows, because the detoured
 routes then misstate the parasitics. The stage reports timing and the overflow
