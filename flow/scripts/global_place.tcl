@@ -49,23 +49,19 @@ foreach inst $lane_cells {
 }
 puts "place: [llength $lane_cells] write-lane cells stacked at their pins"
 
-# Close the free sites of the lane-stack rows to every other cell
-# Run 43's detailed routing stuck above the write-lane 0 pins, where other cells had filled the stack rows to about
-# 92%. The blockages stay in the database, so the tree, repair and hold stages keep out of those rows as well.
-set band_top [tcl::mathfunc::max {*}[lmap inst $lane_cells {[$inst getBBox] yMax}]]
-set gaps 0
-foreach row [$block getRows] {
+# Close the free sites of a row between two x positions with placement blockages
+proc close_free_sites {row x_min x_max boxes} {
+  set block [ord::get_db_block]
   set row_box [$row getBBox]
-  if {[$row_box yMin] >= $band_top} continue
   set spans {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE"} continue
-    set box [$inst getBBox]
-    if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]} continue
-    if {[$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} continue
-    lappend spans [list [$box xMin] [$box xMax]]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$bottom >= [$row_box yMax] || $top <= [$row_box yMin]} continue
+    if {$right <= $x_min || $left >= $x_max} continue
+    lappend spans [list $left $right]
   }
-  set next [$row_box xMin]
+  set gaps 0
+  set next $x_min
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span left right
     if {$left > $next} {
@@ -74,10 +70,29 @@ foreach row [$block getRows] {
     }
     set next [expr {max($next, $right)}]
   }
-  if {$next < [$row_box xMax]} {
-    odb::dbBlockage_create $block $next [$row_box yMin] [$row_box xMax] [$row_box yMax]
+  if {$next < $x_max} {
+    odb::dbBlockage_create $block $next [$row_box yMin] $x_max [$row_box yMax]
     incr gaps
   }
+  return $gaps
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Close the free sites of the lane-stack rows to every other cell
+# Run 43's detailed routing stuck above the write-lane 0 pins, where other cells had filled the stack rows to about
+# 92%. The blockages stay in the database, so the tree, repair and hold stages keep out of those rows as well.
+set band_top [tcl::mathfunc::max {*}[lmap inst $lane_cells {[$inst getBBox] yMax}]]
+set gaps 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] >= $band_top} continue
+  incr gaps [close_free_sites $row [$row_box xMin] [$row_box xMax] $placed]
 }
 puts "place: $gaps gaps closed in the lane rows up to y [expr {$band_top / 1000.0}] um"
 
@@ -85,7 +100,8 @@ puts "place: $gaps gaps closed in the lane rows up to y [expr {$band_top / 1000.
 # Runs 46 and 47 held their last routing violations on the M4 pads of the via column 4.5 um inside copy bank 1's
 # lower east corner, 3 to 5 um below the bank, where the bank's pin nets turn down into the lane band past the
 # host write-buffer flops and the read-lane hold buffers. A strip 2.4 um wide over that column, from the bank down
-# 8 um, leaves the router free tracks there.
+# 8 um, leaves the router free tracks there. The tap cells in it stay, since a blockage over a placed cell fails
+# the legalizer's row check.
 set dbu [$block getDbUnitsPerMicron]
 set strip_half [expr {round(1.2 * $dbu)}]
 set strip_depth [expr {round(8.0 * $dbu)}]
@@ -127,8 +143,11 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  odb::dbBlockage_create $block [expr {$column - $strip_half}] [expr {[$box yMin] - $strip_depth}] \
-    [expr {$column + $strip_half}] [$box yMin]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMin] - $strip_depth || [$row_box yMax] > [$box yMin]} continue
+    close_free_sites $row [expr {$column - $strip_half}] [expr {$column + $strip_half}] $placed
+  }
   puts [format "place: via column at x %.2f um kept free below %s" [expr {double($column) / $dbu}] [$inst getName]]
   incr strips
 }
