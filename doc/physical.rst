@@ -593,7 +593,12 @@ The router cannot work on a routed database either. Run 46's routed layout,
 loaded and routed again with nothing changed, stopped in the first iteration
 with ``[ERROR DRT-1231] Pin ... /SE does not have access point`` on a scan flop
 that the first routing had connected. The same error would stop an antenna
-round after detailed routing. Antennas are repaired on the global routes
+round after detailed routing. Removing the wires of the net that the router
+names, and routing again, gets past the error: on run 47's routed layout, with
+the cells beside its seven markers moved and only their 57 nets and the one
+named net removed, the second attempt routed, but held 194 violations from its
+10th to its 40th iteration, shorts among the read-lane 0 port nets at their
+pins. Antennas are repaired on the global routes
 first, and runs 44 and 46 needed no round after detailed routing. Violations that routing holds are therefore cleared in a stage of
 their own, ``flow/scripts/route_mend.tcl``. It reads the markers of
 ``reports/5_2_route_drc.rpt`` and moves every movable cell within 1.5 um
