@@ -154,7 +154,10 @@ for {set round 1} {[llength $markers] > 0 && $round <= $max_rounds} {incr round}
   puts "mend: round $round removes the routes of $ripped nets"
 
   # Route the moved cells' nets globally, then the design in detail
-  global_route -end_incremental
+  # Congestion is allowed here as in the other incremental routes. On run 48 the global router stopped
+  # (GRT-0232) on the nets of 14 moved cells at copy bank 1's pin edge, and the detailed router that follows
+  # routes every net again in any case.
+  global_route -end_incremental -allow_congestion
   set report $flow_build/reports/5_2_mend_drc_$round.rpt
   file delete -force $report
   detailed_route -output_drc $report {*}$route_args
