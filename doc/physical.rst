@@ -605,8 +605,9 @@ their own, ``flow/scripts/route_mend.tcl``. It reads the markers of
 (x) and two rows (y) of a marker 12 sites away from the marker's centre. Only
 combinational cells on nets of at most 16 pins move, and detailed placement
 legalizes them with every register, clock cell and cell on a wider net held
-in place. The stage then removes every signal route and routes the design
-again with the same 40 iterations, and writes ``reports/5_2_mend_drc.rpt``.
+in place. The stage then removes every signal route, routes the moved cells'
+nets globally with congestion allowed (run 48's repair stopped there with
+GRT-0232 otherwise), and routes the design again with the same 40 iterations, and writes ``reports/5_2_mend_drc.rpt``.
 With no marker it only copies the database. The stage fails when the
 report is missing or gives a violation without its box.
 

@@ -74,7 +74,38 @@ iteration ran on about one thread, 5 to 10 minutes an iteration:
 .. code-block:: text
 
    run 47  48031 12984 10614 1847 1052 899 865 827 738 580 485 330 214 160 76 76 23 23 18 12 12 8 ... 7
-   run 48  42150 14031 12388 3149 2450 2237 2156 2119 1692 1622 1555 944 447 197 212 129 130 486 92 49 25 25 25 14 8 8 6
+   run 48  42150 14031 12388 3149 2450 2237 2156 2119 1692 1622 1555 944 447 197 212 129 130 486 92 49 25 25 25 14 8 8 6 5 5 5
+   route: 5 routing violations after 0 antenna rounds
+
+The router stopped after 30 iterations and 3 h 21 min (elapsed), with
+5 violations one via column east of run 47's spot, at copy bank 1's pin edge
+(x 81.58 um) and beside the strip:
+
+.. code-block:: text
+
+   Short                  (82.471, 16.956) - (82.535, 16.974) on M2
+   Short                  (81.607, 17.658) - (81.743, 17.676) on M2
+   Short                  (82.435, 18.000) - (82.535, 18.018) on M2
+   Metal Spacing          (82.425, 17.296) - (82.440, 17.297) on M3
+   Lef58CutSpacingTable   (82.692, 17.592) - (82.710, 17.616) on V3
+
+The strip cleared the column it covers, and the crowding moved to the next
+column, whose M3 stripes lie 0.75 um east of the bank's pin edge. The nets
+there include a read-data net of copy bank 0 (``u_migrate.g_bank[0].u_copy_ram.rdata[48]``).
+
+The routing repair then stopped in its incremental global route, with the
+wires of every net removed:
+
+.. code-block:: text
+
+   mend: round 1 moves 13 cells and placement 14 in all
+   mend: round 1 removes the routes of 88568 nets
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The other incremental routes of the flow allow congestion, and the detailed
+router that follows routes every net again, so the repair's global route now
+allows it too (``265272d``), and run 48 went on from its routed database with
+``make signoff`` of that commit.
 
 Write lane 1 at FF, on run 47's database
 ----------------------------------------

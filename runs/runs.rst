@@ -480,6 +480,16 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 0 (7 before the repair)
      - 85,799 cells, 63.0%
+   * - 48
+     - ``make signoff`` with strips free of cells over the via columns below
+       the copy banks and 10 ps of shift hold margin (:doc:`48_via_strips`)
+     - 5_2 routing repair (running)
+     - -2.0 (global route)
+     - —
+     - +1.8 (global route)
+     - 0
+     - 5
+     - —
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

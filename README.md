@@ -57,6 +57,14 @@ misses by 0.25 ps at FF on two write-lane 1 bits (`phy_wr1_data[83]`) and by
 own lane report fails on the same write-lane 1 bits; every other own check
 passes (`runs/47_route_mend.rst`). Run 47 is now the best routed database.
 
+Run 48, a clean `make signoff` of `67a04c8`, keeps a strip free of cells over
+the grid's via column below each copy bank and leaves 10 ps of shift hold
+margin on the global routes. The strip emptied run 47's spot, but detailed
+routing held 5 violations at the next via column east, on copy bank 1's pin
+edge, and its routing repair, ECO and sign-off are not yet recorded
+(`runs/48_via_strips.rst`). The same record shows why write lane 1 at FF
+cannot be mended by threshold swaps on the `tck1` path alone.
+
 Since run 43, placement blockages keep every other cell out of the write-lane
 stack rows until the filler stage, which let detailed routing converge with
 no violation after 17 iterations. The write-lane root drives its eight leaves
