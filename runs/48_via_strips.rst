@@ -39,8 +39,8 @@ now close only the free sites of each row, as the lane-row blockages do
 
 Counted in 4 by 4 um bins on the global-route databases, the two bins of the
 spot went from 87% and 56% of their area in cells (381 and 251 pins) in run
-47 to 47% and 21% (220 and 86 pins). Their neighbours took the rest, none
-above 89%. Placement and global routing read as in run 47:
+47 to 47% and 21% (220 and 86 pins). The bins around them took the rest, none
+above 89%. Placement and global routing compare with run 47 as follows:
 
 .. list-table::
    :header-rows: 1
