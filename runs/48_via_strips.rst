@@ -105,7 +105,26 @@ wires of every net removed:
 The other incremental routes of the flow allow congestion, and the detailed
 router that follows routes every net again, so the repair's global route now
 allows it too (``265272d``), and run 48 went on from its routed database with
-``make signoff`` of that commit.
+``make signoff`` of that commit. The repair's second routing followed the pace
+of the first and was stopped after its fifth iteration:
+
+.. code-block:: text
+
+   41536 14435 12160 3121 2349
+
+The ECO, the final stages and sign-off of run 48 were not run, and none of
+its timing is read here. Run 47 stays the best routed database.
+
+Next
+----
+
+The spot moves with the strip, so a strip over one column is not enough. The
+corner between copy bank 1's inner via column and its pin-edge column (x 75.9
+to 83.6 um) carries the bank's pin nets, copy bank 0's read data on its way
+east, the host write-buffer flops and the read-lane 0 hold buffers. The next
+placement should take cells out of that whole corner, or cap its density,
+and be judged by detailed routing from a clean run, since global routing
+shows no overflow there in either run.
 
 Write lane 1 at FF, on run 47's database
 ----------------------------------------

@@ -483,7 +483,7 @@ global and detailed routing. Figures before extraction are estimates.
    * - 48
      - ``make signoff`` with strips free of cells over the via columns below
        the copy banks and 10 ps of shift hold margin (:doc:`48_via_strips`)
-     - 5_2 routing repair (running)
+     - 5_2 routing repair (stopped)
      - -2.0 (global route)
      - —
      - +1.8 (global route)

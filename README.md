@@ -61,8 +61,8 @@ Run 48, a clean `make signoff` of `67a04c8`, keeps a strip free of cells over
 the grid's via column below each copy bank and leaves 10 ps of shift hold
 margin on the global routes. The strip emptied run 47's spot, but detailed
 routing held 5 violations at the next via column east, on copy bank 1's pin
-edge, and its routing repair, ECO and sign-off are not yet recorded
-(`runs/48_via_strips.rst`). The same record shows why write lane 1 at FF
+edge. Its routing repair was stopped early in its second routing, and its
+ECO and sign-off were not run (`runs/48_via_strips.rst`). The same record shows why write lane 1 at FF
 cannot be mended by threshold swaps on the `tck1` path alone.
 
 Since run 43, placement blockages keep every other cell out of the write-lane
