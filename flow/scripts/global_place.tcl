@@ -96,15 +96,16 @@ foreach row [$block getRows] {
 }
 puts "place: $gaps gaps closed in the lane rows up to y [expr {$band_top / 1000.0}] um"
 
-# Keep cells off the grid via column inside each copy bank's lower pin corner
+# Keep cells out of each copy bank's lower pin corner
 # Runs 46 and 47 held their last routing violations on the M4 pads of the via column 4.5 um inside copy bank 1's
-# lower east corner, 3 to 5 um below the bank, where the bank's pin nets turn down into the lane band past the
-# host write-buffer flops and the read-lane hold buffers. A strip 2.4 um wide over that column, from the bank down
-# 8 um, leaves the router free tracks there. The tap cells in it stay, since a blockage over a placed cell fails
-# the legalizer's row check.
+# lower east corner, 3 to 5 um below the bank, where the bank's pin nets turn down into the lane band. Run 48 kept a
+# strip over that column free and its last violations moved to the next column, 0.75 um outside the pin edge. The
+# block now runs from the inner column to 2.4 um past the pin edge, 8 um down from the bank. The tap cells in it
+# stay, since a blockage over a placed cell fails the legalizer's row check.
 set dbu [$block getDbUnitsPerMicron]
 set strip_half [expr {round(1.2 * $dbu)}]
-set strip_depth [expr {round(8.0 * $dbu)}]
+set corner_reach [expr {round(2.4 * $dbu)}]
+set corner_depth [expr {round(8.0 * $dbu)}]
 set columns {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
@@ -117,7 +118,7 @@ foreach net [$block getNets] {
   }
 }
 set columns [lsort -integer -unique $columns]
-set strips 0
+set corners 0
 foreach inst [$block getInsts] {
   if {![string match *u_copy_ram.u_macro [$inst getName]]} continue
   set box [$inst getBBox]
@@ -143,16 +144,25 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  if {$east_pins} {
+    set x_min [expr {$column - $strip_half}]
+    set x_max [expr {[$box xMax] + $corner_reach}]
+  } else {
+    set x_min [expr {[$box xMin] - $corner_reach}]
+    set x_max [expr {$column + $strip_half}]
+  }
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box yMin] < [$box yMin] - $strip_depth || [$row_box yMax] > [$box yMin]} continue
-    close_free_sites $row [expr {$column - $strip_half}] [expr {$column + $strip_half}] $placed
+    if {[$row_box yMin] < [$box yMin] - $corner_depth || [$row_box yMax] > [$box yMin]} continue
+    if {[$row_box xMax] <= $x_min || [$row_box xMin] >= $x_max} continue
+    close_free_sites $row [expr {max($x_min, [$row_box xMin])}] [expr {min($x_max, [$row_box xMax])}] $placed
   }
-  puts [format "place: via column at x %.2f um kept free below %s" [expr {double($column) / $dbu}] [$inst getName]]
-  incr strips
+  puts [format "place: x %.2f to %.2f um kept free below %s" [expr {double($x_min) / $dbu}] \
+    [expr {double($x_max) / $dbu}] [$inst getName]]
+  incr corners
 }
-if {$strips != 4} {
-  error "place: $strips copy banks found, not 4"
+if {$corners != 4} {
+  error "place: $corners copy banks found, not 4"
 }
 
 # Place for timing and routability
