@@ -214,6 +214,19 @@ The flop and its inverter take about 50 ps more than the gate at SS, so the
 gate is clocked through two ``BUFx4`` stages. Their size sets the offset and
 was chosen from runs at SS and FF.
 
+The leaf nets are routed on M2 and M3. The global router keeps the clock layers
+(M4 to M7) for clock nets that drive no register, so the lane root runs on M4
+and the leaves are routed as signals. On run 47's routed layout the wire from a
+leaf to its flops took 0.8 to 11.4 ps, nearly the same at SS and FF. The ECO
+stage balances the bits at SS with threshold swaps, whose delays shrink two to
+four times at FF, so a bit at the far end of a leaf reaches its pin late at FF.
+Lane 0's mean setup slack at FF fell from 12.3 ps for bits with less than 2 ps
+of leaf wire to 3.5 ps for bits with more than 8 ps, and the two bits of lane 1
+that missed at FF had 9.7 and 11.1 ps. Shorter leaf wires would remove the
+cause. Sixteen leaves per lane, tried on run 49's placement, raised the launch
+skew after the tree stage (placement estimate, SS) from 9.6 and 10.0 ps to 14.2
+and 14.9 ps, and were not carried further.
+
 Write-lane window
 ~~~~~~~~~~~~~~~~~
 

@@ -275,12 +275,14 @@ edge to about 92%, and detailed routing stuck there (see Routing). On run 43's
 pin database the blockages took the fullest 5.4 um column of the first 16 rows
 from 84% to 75% at detailed placement, with the same setup estimate (-67.7 ps
 against -67.4 ps). In run 44 the fullest column after global routing was 84%,
-and detailed routing ended with no violation after 17 iterations. A second kind of blockage keeps a strip 2.4 um wide
-and 8 um deep below each copy bank free of cells, over the grid's via column
-nearest the bank's pin edge on the inside of the bank (x 77.08 um for copy bank
-1, whose pins face east). Runs 46 and 47 held their last routing violations on
-that column's M4 pads below copy bank 1, where the bank's pin nets turn down
-into the lane band. The rest of the
+and detailed routing ended with no violation after 17 iterations. A second kind of blockage keeps the
+rows below each copy bank's pin corner free of cells, 8 um down from the bank
+and from the grid's via column nearest the pin edge on the inside of the bank
+to 2.4 um past the pin edge (x 75.88 to 83.98 um for copy bank 1, whose pins
+face east). The bank's pin nets turn down into the lane band there. Runs 46
+and 47 held their last routing violations on the inner column's M4 pads, and
+run 48, with a strip over that column alone, held them on the next column,
+0.75 um outside the pin edge. The rest of the
 logic is then placed against the flops' final places. No other placement region is used. With
 the read and write lanes held in their halves of the band by regions (up to run
 16), global placement diverged and fell back to a snapshot at 23% overflow.
