@@ -490,6 +490,16 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 5
      - —
+   * - 49
+     - ``make signoff`` with each copy bank's lower pin corner free of cells
+       (:doc:`49_bank_corner`)
+     - 5_2 routing repair (running when recorded)
+     - -2.2 (global route)
+     - —
+     - +0.4 (global route)
+     - 0
+     - 5
+     - —
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

@@ -63,7 +63,20 @@ margin on the global routes. The strip emptied run 47's spot, but detailed
 routing held 5 violations at the next via column east, on copy bank 1's pin
 edge. Its routing repair was stopped early in its second routing, and its
 ECO and sign-off were not run (`runs/48_via_strips.rst`). The same record shows why write lane 1 at FF
-cannot be mended by threshold swaps on the `tck1` path alone.
+cannot be mended by threshold swaps on the `tck1` path alone. The late bits
+are the far sinks of their leaves, whose wires run on M2 and M3 and take up to
+11 ps at both corners, while the ECO balances the bits with cells whose delays
+shrink at FF (see the write-lane clocks in `doc/clocking.rst`).
+
+Run 49, a clean `make signoff` of `197ebd7`, keeps each copy bank's lower pin
+corner free of cells, from the inner via column to 2.4 um past the pin edge.
+Detailed routing held 5 violations after 40 iterations and 4 hours, now on
+the via column just west of the free corner. Across runs 46 to 49 the spot has
+moved to whichever column beside the free space carries the east-west M4
+wires below copy bank 1, so the next change is in the global router's count
+of M4 tracks there and not in placement. Its routing repair was still running
+when the record was written, and its ECO and sign-off were not run
+(`runs/49_bank_corner.rst`).
 
 Since run 43, placement blockages keep every other cell out of the write-lane
 stack rows until the filler stage, which let detailed routing converge with
