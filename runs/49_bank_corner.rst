@@ -60,7 +60,7 @@ again ran on about one thread in its late iterations:
    route: 5 routing violations after 0 antenna rounds
 
 The five violations sit on the next via column west of the block (the VDD
-stripe at x 71.73 um), 6 to 7 um below copy bank 1, four of them on that
+strap at x 71.73 um), 6 to 7 um below copy bank 1, four of them on that
 column's M4 pads:
 
 .. code-block:: text
@@ -74,11 +74,12 @@ column's M4 pads:
 Over runs 46 to 49 the last violations have sat on whichever via column next
 to the free space carried the traffic: x 77.1 um in runs 46 and 47, x 82.5 um
 in run 48 and x 71.7 um here. Taking cells out moved them each time, so cell
-density is not their cause. The wires in them run east and west on M4
+density alone is not their cause. The wires in them run east and west on M4
 through the corridor between copy bank 1 (bottom at y 21.07 um) and the lane
 band, among them copy bank 0's read data, and they meet the grid's M4 pads.
-Below the banks each via column carries a stack from M3 to M5 at every rail,
-so a VDD and a VSS column 0.2 um apart put an M4 pad every 0.27 um of height.
+Each M5 strap of the grid is joined to every M2 rail by a stack through M3
+and M4, so a VDD and a VSS strap 0.2 um apart put an M4 pad every 0.27 um of
+height.
 Global routing reads no overflow there in any of the four runs, although the
 pads take a share of the M4 tracks at every via column.
 
@@ -94,12 +95,35 @@ It was still running when this record was written. The ECO, the final stages
 and sign-off of run 49 were not run, and none of its timing after global
 routing is read here. Run 47 stays the best routed database.
 
+The M4 count in the corridor
+----------------------------
+
+While the routing repair ran, global routing was run again on run 49's tree
+database with the M4 capacity of the corridor (x 12 to 84 um, y 3.78 to
+21.07 um) cut to 60% by a region adjustment, about what the pads take from the
+tracks that cross a via column:
+
+.. code-block:: text
+
+   grt: overflow 31
+   grt: before repair
+   worst slack max -123.2
+
+Run 49's own global route read no overflow and -69.1 ps at the same point.
+The router reported the congestion at copy bank 1's pin edge (x 80.94 um,
+y 53.01 um), among read-lane 0 data and copy bank 0 read data, so with fewer
+M4 tracks below the bank the same wires find no other way past it. A different
+count alone would move the failure into global routing.
+
 Next
 ----
 
-The corridor below copy bank 1 needs fewer M4 tracks in the global router's
-count, so that it spreads the east-west wires before detailed routing. A
-capacity adjustment for M4 over the corridor (x 48 to 84 um, y 4 to 21 um),
-sized from the pads that stand on its tracks, is the next change, judged by
-global-route overflow there and then by detailed routing. The corner block of
-this run stays, because it keeps the bank's pin nets clear of cells.
+The corridor below copy bank 1 needs more M4 tracks, not a different count.
+The grid connects the M2 rails to the M5 straps with a stack at every rail,
+so each VDD and VSS strap pair (every 5.4 um) puts an M4 pad every 0.27 um of
+height. Fewer stacks below the copy banks, or a wider gap between the banks
+and the lane band, would free tracks there. Either is a grid or floorplan
+change, to be checked against the static IR drop limit and judged first by
+global routing with the corridor's M4 count cut as above, then by detailed
+routing from a clean run. The corner block of this run stays, because it
+keeps the bank's pin nets clear of cells.

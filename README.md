@@ -73,8 +73,10 @@ corner free of cells, from the inner via column to 2.4 um past the pin edge.
 Detailed routing held 5 violations after 40 iterations and 4 hours, now on
 the via column just west of the free corner. Across runs 46 to 49 the spot has
 moved to whichever column beside the free space carries the east-west M4
-wires below copy bank 1, so the next change is in the global router's count
-of M4 tracks there and not in placement. Its routing repair was still running
+wires below copy bank 1. Global routing with that corridor's M4 count cut
+for the grid's via pads overflowed, so the corridor needs more M4 tracks
+(fewer grid stacks there or a wider gap below the banks), not another
+placement change. Its routing repair was still running
 when the record was written, and its ECO and sign-off were not run
 (`runs/49_bank_corner.rst`).
 
