@@ -219,6 +219,7 @@ module hpp #(
   logic [33:0] demand_addr;
   logic        demand_sub;
   logic [7:0]  demand_tag;
+  logic        demand_hit;
   logic        demand_take;
 
   // Copy slots
@@ -281,6 +282,7 @@ module hpp #(
     .demand_addr          (demand_addr),
     .demand_sub           (demand_sub),
     .demand_tag           (demand_tag),
+    .demand_hit           (demand_hit),
     .demand_take          (demand_take),
     .slot_active          (slot_active),
     .slot_set             (slot_set),
@@ -316,7 +318,6 @@ module hpp #(
     .set_entry_dirty      (set_entry_dirty),
     .set_entry_tag        (set_entry_tag),
     .set_entry_match      (set_entry_match),
-    .event_hit            (event_hit),
     .event_promotion      (event_promotion),
     .event_dir_write      (event_dir_write)
   );
@@ -465,8 +466,7 @@ module hpp #(
     .copy_beat_half    (copy_write_half),
     .copy_beat_data    (copy_write_data),
     .copy_write_done   (copy_write_done),
-    .event_demotion    (event_demotion),
-    .event_copy_line   (event_copy_line)
+    .event_demotion    (event_demotion)
   );
 
   // Commands and lane steering
@@ -479,6 +479,7 @@ module hpp #(
     .demand_addr           (demand_addr),
     .demand_sub            (demand_sub),
     .demand_tag            (demand_tag),
+    .demand_hit            (demand_hit),
     .demand_take           (demand_take),
     .copy_valid            (copy_valid),
     .copy_write            (copy_write),
@@ -513,7 +514,9 @@ module hpp #(
     .tck_enable            (tck_enable),
     .completion_offer      (completion_offer),
     .completion_push       (completion_push),
-    .completion_tag        (completion_tag)
+    .completion_tag        (completion_tag),
+    .event_hit             (event_hit),
+    .event_copy_line       (event_copy_line)
   );
 
   // Read lanes

@@ -11,6 +11,7 @@ module hpp_cmd (
   input  logic [33:0]       demand_addr,
   input  logic              demand_sub,
   input  logic [7:0]        demand_tag,
+  input  logic              demand_hit,
   output logic              demand_take,
 
   // Copy command
@@ -56,7 +57,11 @@ module hpp_cmd (
   // Write completions
   output logic              completion_offer,
   output logic              completion_push,
-  output logic [7:0]        completion_tag
+  output logic [7:0]        completion_tag,
+
+  // Events at the scheduler's acceptance
+  output logic              event_hit,
+  output logic              event_copy_line
 );
 
   localparam int RETURN_DEPTH = 32;
@@ -67,6 +72,7 @@ module hpp_cmd (
     logic        write;
     logic        pmem;
     logic        copy;
+    logic        hit;
     logic [7:0]  id;
     logic [33:0] addr;
   } command_t;
@@ -80,6 +86,7 @@ module hpp_cmd (
   logic        spare_pmem_q;
   logic [33:0] spare_addr_q;
   logic        spare_copy_q;
+  logic        spare_hit_q;
   logic [7:0]  spare_id_q;
   logic        room;
   logic        accepted;
@@ -119,6 +126,7 @@ module hpp_cmd (
   logic        new_pmem;
   logic [33:0] new_addr;
   logic        new_copy;
+  logic        new_hit;
   logic [7:0]  new_id;
 
   assign new_valid = demand_take | copy_take;
@@ -126,6 +134,7 @@ module hpp_cmd (
   assign new_pmem = copy_take ? copy_pmem : demand_pmem;
   assign new_addr = copy_take ? copy_addr : demand_addr;
   assign new_copy = copy_take;
+  assign new_hit = !copy_take & demand_hit;
   assign new_id = copy_take ? copy_id : demand_tag;
 
   // Form the command that a free register loads: the spare, else the new one
@@ -135,6 +144,7 @@ module hpp_cmd (
   assign load.write = spare_valid_q ? spare_write_q : new_write;
   assign load.pmem = spare_valid_q ? spare_pmem_q : new_pmem;
   assign load.copy = spare_valid_q ? spare_copy_q : new_copy;
+  assign load.hit = spare_valid_q ? spare_hit_q : new_hit;
   assign load.id = spare_valid_q ? spare_id_q : new_id;
   assign load.addr = spare_valid_q ? spare_addr_q : new_addr;
 
@@ -170,6 +180,7 @@ module hpp_cmd (
       spare_pmem_q <= new_pmem;
       spare_addr_q <= new_addr;
       spare_copy_q <= new_copy;
+      spare_hit_q <= new_hit;
       spare_id_q <= new_id;
     end
   end
@@ -428,6 +439,10 @@ module hpp_cmd (
   assign completion_offer = cmd_q.valid & cmd_q.write & !cmd_q.copy;
   assign completion_push = accepted & cmd_q.write & !cmd_q.copy;
   assign completion_tag = cmd_q.id;
+
+  // Count hits on the frame and copy writes only as the scheduler accepts them
+  assign event_hit = accepted & cmd_q.hit;
+  assign event_copy_line = accepted & cmd_q.copy & cmd_q.write;
 
   // Forwarded clocks run from the first cycle after reset
   always_ff @(posedge clk) begin

@@ -52,7 +52,7 @@ module hpp_host_if (
 );
 
   localparam int WRITE_DEPTH = 8;
-  localparam int COMPLETION_DEPTH = 16;
+  localparam int COMPLETION_DEPTH = 64;
 
   // Register the request
   logic ready_q;
@@ -158,18 +158,21 @@ module hpp_host_if (
   end
 
   // Reserve a completion entry for every write accepted
+  localparam int COMPLETION_BITS = $clog2(COMPLETION_DEPTH);
+  localparam int COUNT_BITS = COMPLETION_BITS + 1;
+
   logic [COMPLETION_DEPTH-1:0][7:0] completion_q;
-  logic [3:0]                       completion_head_q;
-  logic [3:0]                       completion_tail_q;
-  logic [4:0]                       completion_count_q;
-  logic [4:0]                       reserved_q;
+  logic [COMPLETION_BITS-1:0]       completion_head_q;
+  logic [COMPLETION_BITS-1:0]       completion_tail_q;
+  logic [COUNT_BITS-1:0]            completion_count_q;
+  logic [COUNT_BITS-1:0]            reserved_q;
   logic                             completion_sent;
 
-  (* keep *) logic [4:0] reserved_held;
-  (* keep *) logic [4:0] reserved_pushed;
+  (* keep *) logic [COUNT_BITS-1:0] reserved_held;
+  (* keep *) logic [COUNT_BITS-1:0] reserved_pushed;
 
-  assign reserved_held = reserved_q - 5'(completion_sent);
-  assign reserved_pushed = reserved_q - 5'(completion_sent) + 5'd1;
+  assign reserved_held = reserved_q - COUNT_BITS'(completion_sent);
+  assign reserved_pushed = reserved_q - COUNT_BITS'(completion_sent) + COUNT_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,13 +185,13 @@ module hpp_host_if (
   // Write the tag of a held demand write into the tail entry on every
   // cycle, so that the scheduler's acceptance, which comes late, moves only
   // the pointers. The entry is free, because the held write has reserved it.
-  (* keep *) logic [3:0] completion_tail_pushed;
-  (* keep *) logic [4:0] completion_count_held;
-  (* keep *) logic [4:0] completion_count_pushed;
+  (* keep *) logic [COMPLETION_BITS-1:0] completion_tail_pushed;
+  (* keep *) logic [COUNT_BITS-1:0]      completion_count_held;
+  (* keep *) logic [COUNT_BITS-1:0]      completion_count_pushed;
 
-  assign completion_tail_pushed = completion_tail_q + 4'd1;
-  assign completion_count_held = completion_count_q - 5'(completion_sent);
-  assign completion_count_pushed = completion_count_q - 5'(completion_sent) + 5'd1;
+  assign completion_tail_pushed = completion_tail_q + COMPLETION_BITS'(1);
+  assign completion_count_held = completion_count_q - COUNT_BITS'(completion_sent);
+  assign completion_count_pushed = completion_count_q - COUNT_BITS'(completion_sent) + COUNT_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -197,7 +200,7 @@ module hpp_host_if (
       completion_count_q <= '0;
     end else begin
       completion_tail_q <= completion_push ? completion_tail_pushed : completion_tail_q;
-      completion_head_q <= completion_head_q + 4'(completion_sent);
+      completion_head_q <= completion_head_q + COMPLETION_BITS'(completion_sent);
       completion_count_q <= completion_push ? completion_count_pushed : completion_count_held;
     end
   end
@@ -214,9 +217,9 @@ module hpp_host_if (
   (* keep *) logic ready_read;
   (* keep *) logic ready_write;
 
-  assign ready_idle = pipeline_room_idle & write_room_held & (reserved_held < 5'(COMPLETION_DEPTH));
-  assign ready_read = pipeline_room_accept & write_room_held & (reserved_held < 5'(COMPLETION_DEPTH));
-  assign ready_write = pipeline_room_accept & write_room_pushed & (reserved_pushed < 5'(COMPLETION_DEPTH));
+  assign ready_idle = pipeline_room_idle & write_room_held & (reserved_held < COUNT_BITS'(COMPLETION_DEPTH));
+  assign ready_read = pipeline_room_accept & write_room_held & (reserved_held < COUNT_BITS'(COMPLETION_DEPTH));
+  assign ready_write = pipeline_room_accept & write_room_pushed & (reserved_pushed < COUNT_BITS'(COMPLETION_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,7 +330,7 @@ module hpp_host_if (
     line_tag = held_valid_q ? held_tag_q : read_tag[send_lane];
   end
 
-  assign completion_sent = !send_line & (completion_count_q != 5'd0);
+  assign completion_sent = !send_line & (completion_count_q != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -357,7 +360,7 @@ module hpp_host_if (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(held_valid_q & (|line_end)));
-      assert (!(completion_push & (completion_count_q == 5'(COMPLETION_DEPTH))));
+      assert (!(completion_push & (completion_count_q == COUNT_BITS'(COMPLETION_DEPTH))));
     end
   end
 

@@ -32,6 +32,7 @@ module hpp_lookup
   output logic [33:0]       demand_addr,
   output logic              demand_sub,
   output logic [7:0]        demand_tag,
+  output logic              demand_hit,
   input  logic              demand_take,
 
   // Copy slots
@@ -75,7 +76,6 @@ module hpp_lookup
   output logic [3:0]        set_entry_match,
 
   // Events
-  output logic              event_hit,
   output logic              event_promotion,
   output logic              event_dir_write
 );
@@ -723,6 +723,7 @@ module hpp_lookup
   assign demand_write = head.write;
   assign demand_pmem = persistent_route;
   assign demand_tag = head.tag;
+  assign demand_hit = use_frame;
   assign demand_addr = use_frame ? {promo_base, head.addr[14:6], head.way, head.addr[5:0]} : head.addr;
   assign demand_sub = demand_sub_q;
 
@@ -754,7 +755,6 @@ module hpp_lookup
                               & (inflight_base <= (demand_take ? 4'(ROUTE_DEPTH - 1) : 4'(ROUTE_DEPTH - 2)));
 
   // Report events
-  assign event_hit = demand_take & use_frame;
   assign event_dir_write = port_rmw_write_q & !clear_active_q;
   assign event_promotion = event_dir_write & (rmw_kind_q == CHANGE_FILL);
 

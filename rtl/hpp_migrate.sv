@@ -89,8 +89,7 @@ module hpp_migrate
   input  logic              copy_write_done,
 
   // Events
-  output logic              event_demotion,
-  output logic              event_copy_line
+  output logic              event_demotion
 );
 
   typedef enum logic [3:0] {
@@ -399,7 +398,27 @@ module hpp_migrate
 
   assign copy_sub = offer_sub_q;
 
-  assign event_copy_line = take_write;
+  // Hold a copy write from its take until its beat 1 leaves the lane. The
+  // take only moves it into the command arbiter, which may hold it for the
+  // scheduler for any number of cycles, so the copy ends on the beat.
+  logic       sent_valid_q;
+  logic [1:0] sent_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid_q <= 1'b0;
+    end else if (take_write) begin
+      sent_valid_q <= 1'b1;
+    end else if (copy_write_done) begin
+      sent_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_write) begin
+      sent_slot_q <= stage_slot_q;
+    end
+  end
 
   // Register the steering of the read beats here, beside the copy buffer
   logic [1:0] return_valid;
@@ -965,7 +984,8 @@ module hpp_migrate
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      copy_end[k] = copying[k] & (write_line_q[k] == PAGE_LINES) & (outstanding_q[k] == 6'd0);
+      copy_end[k] = copying[k] & (write_line_q[k] == PAGE_LINES) & (outstanding_q[k] == 6'd0)
+                  & !(sent_valid_q & (sent_slot_q == 2'(k)));
       drained[k] = (drain_q[k] == 4'd0);
       change_granted[k] = change_taken & (change_slot == 2'(k));
       slot_release[k] = ((phase_q[k] == PHASE_INVALIDATE_DRAIN) & drained[k] & !hot_valid_q[k])
@@ -1188,6 +1208,8 @@ module hpp_migrate
       assert (!(((stage_state_q == STAGE_READ) | (stage_state_q == STAGE_FULL))
                 & ({1'b0, stage_line_q} != write_line_q[stage_slot_q])));
       assert (!(take_slot & !any_free));
+      assert (!(take_write & sent_valid_q));
+      assert (!(copy_write_done & !sent_valid_q));
     end
   end
 
