@@ -155,10 +155,11 @@ Write lanes
 
 Each lane's 289 launch flops (``u_wr_lane<s>.phy_data[*]`` and
 ``u_wr_lane<s>.phy_valid`` in the netlist) and its ``tck`` gate hang on one
-lane root near mid-lane. The lane root is fed from the
-``core_clk`` root like a gate. The script finds every bit by tracing each
-``phy_wr<s>`` port back through its output buffer and inverter to the flop, and
-stops if the structure differs.
+lane root near mid-lane, which drives eight leaves of 36 or 37 flops. The
+gate is clocked from the middle leaf, the one nearest the ``tck`` pin. The
+lane root is fed from the ``core_clk`` root like a gate. The script finds
+every bit by tracing each ``phy_wr<s>`` port back through its output buffer
+and inverter to the flop, and stops if the structure differs.
 
 Below the lane root the data and ``tck`` paths have the same form:
 
@@ -171,7 +172,7 @@ Below the lane root the data and ``tck`` paths have the same form:
      - ``tck``
    * - Leaf
      - ``BUFx16f`` leaf, 36 or 37 flops
-     - ``BUFx16f`` leaf nearest the pin
+     - ``BUFx16f`` middle leaf, shared with its flops
    * - Delay
      -
      - Two ``BUFx4`` stages
@@ -239,8 +240,52 @@ offset ``o`` (data minus ``tck`` at the pins) must satisfy:
    setup:  o <= 45 - 28 - 0.05 (D + T)
    hold:   o >= -45 + 8 + 0.05 (D + T)
 
-At SS, ``D`` is about 130 ps and ``T`` about 115 ps, so the window is about
--25 to +5 ps. The offsets are aimed at its middle, -10 ps.
+A bit's setup limit is its offset plus its setup slack, and its hold limit
+is its offset less its hold slack. On run 47's routed layout the per-lane
+report (``make lane_final``, ps) reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 14 16 16
+
+   * - Write lane
+     - Corner
+     - Setup slack
+     - Hold slack
+     - Offset min
+     - Offset max
+   * - ``wr0``
+     - SS
+     - 0.8
+     - 2.4
+     - -12.4
+     - -7.1
+   * - ``wr1``
+     - SS
+     - 0.1
+     - 1.8
+     - -12.6
+     - -6.7
+   * - ``wr0``
+     - FF
+     - 2.2
+     - 9.2
+     - -14.8
+     - 0.3
+   * - ``wr1``
+     - FF
+     - -0.2
+     - 11.2
+     - -12.6
+     - 2.7
+
+The offsets of both lanes lie between -12.6 and -6.7 ps at SS and between
+-14.8 and +2.7 ps at FF. The extreme bits put the window at about -14.5 to
+-6.5 ps at SS and about -24 to +2.5 ps at FF, so the derate takes about 23 ps
+from each side at SS and about 14 ps at FF. These limits are approximate,
+because the bit with the worst slack need not be the one with the extreme
+offset. The SS window is about 8 ps wide and centred near -10.5 ps, so the
+offsets are aimed at -10 ps at both corners.
 
 Read lanes
 ~~~~~~~~~~

@@ -209,19 +209,9 @@ With the offset ``o`` defined as data minus ``tck`` at the pins:
    hold:   o >= -45 + 8 = -37 ps
 
 Sign-off also derates the part of the launch and ``tck`` paths that is not
-shared by 5%, early and late. Below the common leaf net, each branch is a flop
-or the gate, one output buffer of the same size and a short wire, about 200 ps
-in all at SS. The derate takes about 10 ps from each side, so the offset must
-lie between about -27 and +7 ps. Aim at -10 ps at SS and at FF, with the
-launch flops within about 10 ps of each other at SS and the rise-fall
-difference inside the rest.
-
-Each lane's ``tck`` gate and its 289 launch flops must hang on one leaf net,
-from one strong driver with a wide spine at mid-lane. With several leaf nets,
-the data and ``tck`` paths part at the lane root, about 520 ps is then
-unshared at SS, the derate takes about 26 ps from each side, and about 2 ps of
-window is left for 289 bits. The leaf net must still meet sign-off's limit on
-clock-pin slew (60 ps at typical on ASAP7).
+shared by 5%, early and late, which narrows this window further. The lane's
+clock structure and the window that is left are given in the clocking section
+(Write lanes).
 
 Exceptions
 ----------

@@ -43,22 +43,26 @@ face south in the PHY's bit order (see the physical design section).
 Clocks and resets
 -----------------
 
-=============  ==============================================================
-Input          Requirement
-=============  ==============================================================
-``core_clk``   1.067 GHz from the chip PLL, on the east edge
-``hclk``       400 MHz fabric clock, asynchronous to ``core_clk``
-``rck0/1``     forwarded by the PHY with read data, 1.067 GHz, any phase,
-               running during a core reset
-``core_rst_n`` asserted for at least 64 ``core_clk`` cycles with every clock
-               running. The channel scheduler and the PHY data path must be
-               reset with it and drop the commands they have accepted.
-``ahb_hresetn`` asserted and released on ``hclk`` edges, at least 4 cycles
-=============  ==============================================================
+===============  ==============================================================
+Input            Requirement
+===============  ==============================================================
+``core_clk``     1.067 GHz from the chip PLL, on the east edge
+``hclk``         400 MHz fabric clock, asynchronous to ``core_clk``
+``rck0/1``       forwarded by the PHY with read data, 1.067 GHz, any phase,
+                 running during a core reset
+``core_rst_n``   asserted for at least 64 ``core_clk`` cycles with every clock
+                 running. The channel scheduler and the PHY data path must be
+                 reset with it. Both must drop the reads they have accepted
+                 and send no beat for them after ``core_rst_n`` has risen, and
+                 must complete every write whose two beats they have taken.
+``ahb_hresetn``  asserted and released on ``hclk`` edges, at least 4 cycles
+===============  ==============================================================
 
 Software must flush the block (``CTRL.FLUSH``, then wait for
 ``STATUS.FLUSH_DONE``) before a core reset or power-down, because promoted
-dirty lines live only in DRAM frames until they are demoted.
+dirty lines live only in DRAM frames until they are demoted. At
+``FLUSH_DONE`` the scheduler has taken both beats of every demotion write, so
+the write rule above keeps them across the reset.
 
 The promotion area (``PROMO_BASE``) takes 8 MB of the DRAM DIMM, which the
 host's DRAM address map must leave out.
@@ -66,10 +70,12 @@ host's DRAM address map must leave out.
 Power
 -----
 
-The supply pins are the M7 straps of ``VDD`` and ``VSS``. The block's static
-IR drop, which the controller's grid adds to its own, has not been measured
-yet. The limit is 3% per rail with 4 mW per SRAM, an estimate because the
-SRAM views carry no power.
+The supply pins are the M7 straps of ``VDD`` and ``VSS``. The controller's
+grid adds its own drop to the block's. The block's static IR drop, measured
+by the sign-off command's IR-drop check on run 17's layout, is 1.02% on
+``VDD`` and 0.97% on ``VSS``, against a limit of 3% per rail. Run 47's
+sign-off gave 1.02% on the worst rail. Both are estimates, because the SRAM
+views carry no power and 4 mW per SRAM is assumed.
 
 Scan
 ----

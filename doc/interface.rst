@@ -69,8 +69,8 @@ request offered in the same cycle. It is low:
 * for one cycle for each directory set that a copy slot reads at its choice
   or that the flush walk reads, since the directory SRAMs have one port (only
   when a request was offered in the cycle before);
-* while the write-completion queue has no free entry, so that every accepted
-  write owns its completion entry;
+* while the write-completion queue has no free entry, because a write is
+  accepted only with a free completion entry;
 * while the pipeline is full behind a command that the scheduler has not
   accepted, or behind a read to a subchannel that already has 32 reads
   outstanding.
@@ -99,9 +99,13 @@ with its tag:
   scheduler accepted its write command.
 
 Responses leave in any order. Read data has priority over completions, which
-wait in a 16-entry queue. When both read lanes finish a line in the same cycle,
+wait in a 64-entry queue. When both read lanes finish a line in the same cycle,
 one response leaves a cycle later, and the lanes alternate in taking the first
-place.
+place. A read's response leaves at most 7 ``core_clk`` edges after its beat 1
+is taken at ``rck<s>``, and one edge later for the second of two lines that
+finish in the same cycle. It is on the link from that edge, and the host takes
+it at the next. The 7 edges are the six of the read-lane FIFO (see `Scheduler
+command link`_) and the response register.
 
 A read returns the data of the last write to the same host line that was
 accepted before it. This holds for every line, whether the page is promoted,
@@ -145,9 +149,11 @@ subchannel at that limit, so the full request rate holds for read latencies
 
 The block offers the commands of demand requests in the order in which it
 accepted the requests. Copy commands are interleaved with them. Demand commands
-win the link, but a copy command that has lost eight times in a row wins the
-next cycle. The block never offers a write to a subchannel at the edge after a
-write to the same subchannel, so the write beats on a lane never overlap.
+win the link, but a copy command that has lost eight times in a row goes next.
+A copy command is offered no earlier than the second cycle after the previous
+one was taken, so under a full demand stream copy commands get one cycle in
+ten. The block never offers a write to a subchannel at the edge after a write
+to the same subchannel, so the write beats on a lane never overlap.
 
 PHY write lanes
 ---------------
@@ -160,9 +166,13 @@ Port                        Dir   Bits  Meaning
 ``phy_wr<s>_data``          out   288   beat: 256 data bits, then 32 check bits
 ==========================  ====  ====  ==========================================
 
-``tck<s>`` is ``core_clk`` passed through a clock gate. It stops low by the
-fifth ``core_clk`` edge after ``core_rst_n`` falls and runs again from the
-first cycle after the core reset ends in ``core_clk``. For a write accepted at edge ``t`` on subchannel ``s``, beat 0 is
+``tck<s>`` is ``core_clk`` passed through a clock gate. When the core reset
+is asserted, its last rising edge is the third ``core_clk`` edge after the
+first edge that samples ``core_rst_n`` low. After the reset, its first rising
+edge is the fourth ``core_clk`` edge after the first edge that samples
+``core_rst_n`` high, which falls inside the clear sweep (see `Resets`_).
+
+For a write accepted at edge ``t`` on subchannel ``s``, beat 0 is
 driven from edge ``t+2`` to edge ``t+3`` and beat 1 from edge ``t+3`` to edge
 ``t+4``, with ``phy_wr<s>_valid`` high for both. A PHY register on ``tck<s>``
 therefore captures beat 0 at edge ``t+3`` and beat 1 at edge ``t+4``.
@@ -175,7 +185,8 @@ Beat     ``phy_wr<s>_data`` and ``phy_rd<s>_data``
 =======  ===========================================================
 
 In cycles without a beat, ``phy_wr<s>_valid`` is low and the data bits hold
-their last value. Before the first beat after power-up the data bits are
+their last value. The data bits are not reset and hold their last value
+through a core reset. Before the first beat after power-up they are
 undefined. At the pins every data and valid bit changes within 45 ps of
 the rising edge of ``tck<s>``, at the slow and fast corners.
 
@@ -234,12 +245,12 @@ Offset   Name                 Type  Reset        Fields
 0x018    ``AGING_PERIOD``     RW    0x00100000   [31:0] cycles between halving sweeps, 0 stops aging
 0x01C    ``CONFIG``           RO    HOT_ENTRIES  [5:0] hot-list entries
 0x040    ``REQUESTS``         CNT   0            requests accepted
-0x044    ``HITS``             CNT   0            persistent requests sent to a DRAM frame
+0x044    ``HITS``             CNT   0            persistent request commands to a DRAM frame
 0x048    ``PROMOTIONS``       CNT   0            fills written
 0x04C    ``DEMOTIONS``        CNT   0            dirty victims copied back
 0x050    ``DIR_WRITES``       CNT   0            directory row writes
 0x054    ``SKETCH_DROPS``     CNT   0            sketch updates dropped
-0x058    ``COPY_LINES``       CNT   0            copy write commands issued
+0x058    ``COPY_LINES``       CNT   0            copy write commands
 0x060    ``SKETCH_SELECT``    RW    0x00000000   [8:0] counter index, [10:9] row
 0x064    ``SKETCH_VALUE``     RO    —            [15:0] selected counter
 0x068    ``HOT_SELECT``       RW    0x00000000   [4:0] hot-list entry
@@ -248,25 +259,32 @@ Offset   Name                 Type  Reset        Fields
                                                  [31] valid
 =======  ===================  ====  ===========  ===========================================
 
-A write of ``FLUSH`` while a flush is running is ignored. ``DIR_WRITES``
+Bits outside the listed fields read as 0, and writes to them are ignored. A
+write of ``FLUSH`` while a flush is running is ignored. ``DIR_WRITES``
 counts row writes (the clear sweep is not counted), ``PROMOTIONS`` counts
 fills as they are written, ``DEMOTIONS`` counts dirty copies as they end, and
 ``HITS`` and ``COPY_LINES`` count commands as the scheduler accepts them.
 
 ``FLUSH_DONE`` clears when ``FLUSH`` is written with 1 and rises when the flush
 has ended (see `Flush`_). A write of ``FLUSH`` in the cycle that the flush ends
-wins, so ``FLUSH_DONE`` stays low. ``SLOT_ACTIVE`` bit ``k`` is high while copy slot
-``k`` holds a page. A read of ``SKETCH_VALUE`` returns the counter's value at
-some cycle during the read's wait states, once every update accepted before
-the read has been applied. ``HOT_PAGE`` and ``HOT_STATE`` show the hot list as it stood at most one
-cycle before the read is sampled. ``HOT_SELECT`` values at or above ``HOT_ENTRIES``
-read as 0 in ``HOT_PAGE`` and ``HOT_STATE``.
+wins, so ``FLUSH_DONE`` stays low. ``FLUSH_BUSY`` falls one cycle before
+``FLUSH_DONE`` rises, so a read can show neither. Wait for ``FLUSH_DONE``.
+``SLOT_ACTIVE`` bit ``k`` is high while copy slot ``k`` holds a page.
+
+A read of ``SKETCH_VALUE`` returns the counter's value at some cycle during the
+read's wait states, once every update accepted before the read has been
+applied. ``HOT_PAGE`` and ``HOT_STATE`` show the hot list as it stood at most
+one cycle before the read is sampled. For an invalid entry, ``HOT_PAGE`` and
+``HOT_STATE[17:0]`` are undefined. ``HOT_SELECT`` values at or above
+``HOT_ENTRIES`` read as 0 in ``HOT_PAGE`` and ``HOT_STATE``.
 
 Promotion
 ---------
 
 Software enables promotion with ``CTRL.PROMOTE_EN``. The block then works as
 follows, and the outcome that you can observe is stated with each step.
+Clearing ``PROMOTE_EN`` stops new choices, drops a choice in progress (its
+entry stays listed), and lets copies already begun finish.
 
 Counting
 ~~~~~~~~
@@ -284,12 +302,12 @@ whose index ``h_r(P)`` is the XOR of the constants ``M_r[i]`` over the bits
    C      = {0x2D5, 0x1B3, 0x3A7, 0x0CB}
 
 An update adds 1 to each of the four counters, saturating at 65,535. Its
-estimate is the least of the four new values. When the estimate reaches
-``HOT_THRESHOLD`` the page is offered to the hot list. If the page is listed,
-its estimate is replaced. Otherwise it takes the free entry with the lowest index, or replaces the
-entry with the lowest estimate (the highest index among equals) if that
-estimate is lower than its own. The slots are offered the entry with the
-highest estimate (the lowest index among equals).
+estimate is the least of the four new values. Every update whose estimate is
+at or above ``HOT_THRESHOLD`` offers the page to the hot list. If the page is
+listed, its estimate is replaced. Otherwise it takes the free entry with the
+lowest index, or replaces the entry with the lowest estimate (the highest
+index among equals) if that estimate is lower than its own. The slots are
+offered the entry with the highest estimate (the lowest index among equals).
 
 Every ``AGING_PERIOD`` cycles a halving sweep shifts every counter right by one
 bit. The sweep takes one cycle in eight from the updates while it runs (1,024
@@ -299,24 +317,30 @@ update is dropped and counted in ``SKETCH_DROPS`` when the queue holds two and
 none leaves in that cycle, so a sweep under a full update stream drops 126
 or 127 updates, depending on the queue's state when it starts. The hot list is not aged.
 
-Sweeps start exactly ``AGING_PERIOD`` cycles apart, but never less than
-1,025 cycles apart, so a shorter period runs them back to back with one idle
-cycle between. Writing 0 stops new sweeps and lets a running
-one finish. No sweep starts during the clear sweep after reset. Aging runs
-whether or not ``SKETCH_EN`` is set.
+The period is counted from the release of the core reset and from the start
+of each sweep, and the count is held at 0 while ``AGING_PERIOD`` is 0. A sweep
+starts when the count reaches ``AGING_PERIOD``, so writing a period below the
+count already reached starts one at once. Sweeps therefore start exactly
+``AGING_PERIOD`` cycles apart, but never less than 1,025 cycles apart, so a
+shorter period runs them back to back with one idle cycle between. Writing 0
+stops new sweeps and lets a running one finish. No sweep starts during the
+clear sweep after reset, and one that falls due then starts when it ends.
+Aging runs whether or not ``SKETCH_EN`` is set.
 
 Copy slots
 ~~~~~~~~~~
 
-Four copy slots work side by side. A free slot takes the hot-list entry with
+Four copy slots work side by side. A free slot picks the hot-list entry with
 the highest estimate whose page no slot holds, and reads its directory set.
 
 * If a valid way of the set already holds the page, or a directory write still
   pending would make it do so, the entry is removed and nothing else happens.
 * Otherwise the slot chooses a victim way that no other slot holds: an invalid
   way first, then a clean one, then a dirty one, taking the lowest such way at
-  or after a rotating pointer. If every way is held by another slot, the entry
-  stays listed and the slot tries again later.
+  or after a rotating pointer, and takes the entry. If every way is held by
+  another slot, the entry stays listed and the slot tries again later.
+
+The entry leaves the hot list when a slot takes it.
 
 From the cycle of its choice the slot holds the hot page ``H``, the set, the
 way and, for a valid way, the victim page ``V``. No two slots hold one page or
@@ -358,9 +382,12 @@ Flush
 Writing ``CTRL.FLUSH`` stops new slots, waits until every slot has ended, and
 then walks the directory. It demotes each dirty page through a slot and
 invalidates each clean one in the same way. ``STATUS.FLUSH_DONE`` rises when
-the walk has ended with no slot active. Afterwards every directory entry is
-invalid and every line is in its persistent page. Promotion resumes after the
-flush if ``CTRL.PROMOTE_EN`` is set.
+the walk has ended with no slot active. A slot ends only once the scheduler
+has accepted every command of its copies and the two write beats of every
+copy write have left the write lane, so at ``FLUSH_DONE`` every demoted line
+is with the scheduler. Afterwards every directory entry is invalid and every
+line is in its persistent page. Promotion resumes after the flush if
+``CTRL.PROMOTE_EN`` is set.
 
 Where requests meet
 -------------------
@@ -383,7 +410,8 @@ Both read lanes finish a copy line in one       Both lines are kept. One line's 
 cycle (check-bit write port)                    written a cycle later, alternating.
 Read beat and copy-buffer drain (one port)      The read beat always wins.
 Read data and write completions                 Read data wins. Completions wait in their queue.
-Demand and copy commands                        Demand wins, but not more than eight times in a row.
+Demand and copy commands                        Demand wins, but a copy that has lost eight times in
+                                                a row goes next.
 Halving sweep and update on one counter         Both take effect, in cycle order.
 Writes to one subchannel                        At least two edges apart.
 AHB transfer during the core reset              ERROR response, no effect.
@@ -396,10 +424,10 @@ Resets
 =================  ======================================================  ==============================
 Reset              Effect                                                  Minimum length
 =================  ======================================================  ==============================
-``core_rst_n``     Clears every register on ``core_clk``, ``rck0`` and     64 ``core_clk`` cycles, with
+``core_rst_n``     Clears the state on ``core_clk``, ``rck0`` and          64 ``core_clk`` cycles, with
                    ``rck1``: configuration, counters, slots, queues,       ``core_clk``, ``hclk``, ``rck0``
-                   pipeline and lanes. The directory and sketch are        and ``rck1`` running
-                   cleared by a sweep after release.
+                   pipeline and lane control. The directory and sketch     and ``rck1`` running
+                   are cleared by a sweep after release.
 ``ahb_hresetn``    Clears the AHB side of the control port and the core    4 ``hclk`` cycles
                    side of its handshake. Traffic and configuration are
                    untouched.
@@ -413,17 +441,22 @@ requires.
 ``core_rst_n`` takes effect by the fifth ``core_clk`` edge after it falls,
 once it has passed the reset synchronizer. From then until the clear sweep
 has ended, ``host_req_ready``, ``host_rsp_valid``, ``sched_cmd_valid`` and
-``phy_wr<s>_valid`` are low, and ``tck<s>`` is stopped. Requests, responses
-and commands up to the fourth edge may still take place. The clear sweep takes
-256 cycles for the directory and 128 for the sketch, side by side, and
-``host_req_ready`` rises in the cycle after both have ended.
-``STATUS.CLEAR_BUSY`` is high meanwhile.
+``phy_wr<s>_valid`` are low. ``tck<s>`` is stopped until the core reset has
+ended in ``core_clk``. Requests, responses and commands up to the fourth edge
+may still take place. The clear sweep takes 256 cycles for the directory and
+128 for the sketch, side by side, and ``STATUS.CLEAR_BUSY`` is high meanwhile.
+A request can first be accepted at the 260th ``core_clk`` edge after the
+first edge that samples ``core_rst_n`` high (two synchronizer stages, one
+reset stage, the 256-cycle sweep and the ready register). A change of
+``core_rst_n`` close to an edge can be sampled at that edge or the next, so
+counted from the change itself each of these edges can come one cycle later.
 
 The core reset also drops every request, command and read in flight, so the
 controller must reset the channel scheduler and the PHY data path with it.
-Both must drop the commands they have accepted and send no read beat for them
-after ``core_rst_n`` has risen. Dirty lines of promoted pages are lost, so
-software flushes before a core reset.
+Both must drop the reads they have accepted and send no beat for them after
+``core_rst_n`` has risen, and must complete every write whose two beats they
+have taken. Dirty lines of promoted pages are lost, so software flushes before
+a core reset (see `Flush`_).
 
 While the ``hclk`` copy of the core reset is asserted, the control port
 answers every NONSEQ and SEQ transfer with the two-cycle ERROR response. That

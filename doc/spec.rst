@@ -190,8 +190,9 @@ The migration protocol was model-checked before its RTL was written (see
    directory write and drain, then walks the directory. It demotes each dirty
    page through a slot and invalidates each clean one with the same drain.
    ``FLUSH_DONE`` rises when the walk ends with no slot active. A victim
-   choice in progress counts as an active slot. The walk takes the lowest
-   valid way of a set that no slot holds. Promoted dirty
+   choice in progress counts as an active slot, and a slot stays active
+   until beat 1 of its last copy write has left the write lane. The walk
+   takes the lowest valid way of a set that no slot holds. Promoted dirty
    data is volatile until demoted, so software flushes before a core reset.
 
 The pipeline model showed three faults in the first form of these rules,
@@ -287,11 +288,10 @@ the four entries, so a beat is popped at most three cycles after it is
 written, one before its entry is written again. The steering after the FIFO
 therefore has no backpressure.
 
-Each write lane's 289 launch flops and its ``tck`` gate are sinks of one leaf
-net of a lane tree, driven by one strong driver with a spine at mid-lane.
-Below that net, data and clock have the same structure: a flop or the clock
-gate, one output buffer of the same size, and a short wire to the pin. The
-derivation of the window is in the constraints section.
+Each write lane's 289 launch flops and its ``tck`` gate hang on one lane root
+at mid-lane, which drives eight leaves. The gate is clocked from the middle
+leaf. The structure and the window that it leaves at the pins are given in
+the clocking section (Write lanes).
 
 Resets
 ------
@@ -312,8 +312,15 @@ The minimum lengths in the interface section cover the following:
   ``hclk`` and 3 ``core_clk`` cycles (13 ns, 14 core cycles). Together that is
   22 core cycles. The remainder is margin for the scheduler and the PHY, which
   are reset with the block.
-* AHB reset, 4 ``hclk`` cycles. The core side synchronizes it in 3
-  ``core_clk`` cycles, under one ``hclk`` cycle.
+* AHB reset, 4 ``hclk`` cycles. The core side of the bridge must be reset,
+  and its acknowledge must be low at the ``hclk`` synchronizer, before the AHB
+  side samples the release, or a stale acknowledge can complete the first
+  transfer. ``ahb_hresetn`` reaches the ``core_clk`` synchronizer within
+  2.3 ns of the ``hclk`` edge that asserts it (the bound of the constraints
+  section). Its two stages and the bridge flops take up to three ``core_clk``
+  cycles (2.8 ns), and the acknowledge crosses back within 0.7 ns. The 5.8 ns
+  in all is under the 7.5 ns after which the AHB side samples the release of a
+  two-cycle reset, and four cycles leave two cycles of margin.
 
 After the core reset, a sweep clears the directory (256 rows) and the sketch
 (128 words) side by side before ``host_req_ready`` rises.
@@ -360,9 +367,9 @@ Budgets
        needs roughly ``d - L < 190`` ps and hold ``L - d < 220`` ps. Aim at
        ``L`` of 150 to 200 ps with ``d`` above 30 ps.
    * - Write lane
-     - Offset (data minus ``tck``) between about -27 and +7 ps at SS after
-       uncertainty and 5% derate on about 200 ps of unshared path. Aim at
-       -10 ps at both corners.
+     - Offset (data minus ``tck``) aimed at -10 ps at SS and FF. The window
+       left after uncertainty and derate is derived in the clocking section
+       (Write-lane window).
    * - SLVT
      - At most 25% of cells. Synthesis maps LVT and RVT. SLVT is used on the
        write-lane launch and ``tck`` paths and by repair of failing paths.
@@ -376,6 +383,7 @@ Related sections
    interface
    protocol_models
    constraints
+   clocking
    physical
    verification
    integration
