@@ -47,11 +47,11 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=copy_window",
-      "+test=same_set",
+      "+test=same_set,hits_hold,copy_hold",
       "+test=dir_row",
       "+test=victim_race",
       "+test=lanes",
-      "+test=flush",
+      "+test=flush,flush_hold,flush_stall",
       "+test=core_reset,ahb_reset",
       "+test=resets +seed=2",
       "+test=sketch",

@@ -69,6 +69,8 @@ module hpp_sched_model
   bit              offer_held        = 1'b0;
   logic [37:0]     offer_fields      = '0;
   bit              reset_seen        = 1'b0;
+  bit              ready_draw        = 1'b0;
+  int unsigned     burst_left        = 0;
   initial sched_cmd_ready = 1'b0;
 
   // drop everything accepted before a core reset
@@ -82,6 +84,10 @@ module hpp_sched_model
     line_real     = '{1'b0, 1'b0};
     beat1_sent    = '{1'b0, 1'b0};
     offer_held    = 1'b0;
+    hold_armed    = 1'b0;
+    hold_first    = -1;
+    hold_last     = -2;
+    burst_left    = 0;
   end
 
   always @(posedge core_clk) begin
@@ -188,7 +194,35 @@ module hpp_sched_model
     open_last    = reads_open;
     offer_fields = fields;
 
-    sched_cmd_ready <= ($urandom_range(99) < sched_ready_pct);
+    ready_draw = ($urandom_range(99) < sched_ready_pct);
+    if (burst_left > 0) begin
+      burst_left--;
+      ready_draw = 1'b0;
+    end else if (burst_rate > 0 && $urandom_range(999) < burst_rate) begin
+      burst_left = $urandom_range(burst_max, 1) - 1;
+      ready_draw = 1'b0;
+    end
+  end
+
+  // The ready for edge c+1 is set in the cycle after edge c, once the
+  // command of that cycle is on the link, so that a hold can start on a
+  // command in the first cycle it is offered.
+  always @(negedge core_clk) begin
+    logic [35:0] fields;
+    bit          held;
+    fields = {sched_cmd_write, sched_cmd_pmem, sched_cmd_addr};
+    if (hold_armed && core_rst_n && sched_cmd_valid && !offer_held && (fields & hold_mask) == hold_value) begin
+      if (hold_skip > 0) begin
+        hold_skip--;
+      end else begin
+        hold_armed  = 1'b0;
+        hold_fields = fields;
+        hold_first  = longint'(cycle) + 1;
+        hold_last   = longint'(cycle) + longint'(hold_length);
+      end
+    end
+    held = longint'(cycle) + 1 >= hold_first && longint'(cycle) + 1 <= hold_last;
+    sched_cmd_ready = ready_draw && !held;
   end
 
   // drive read lanes at falling rck

@@ -347,8 +347,24 @@ module hpp_tb;
   int unsigned     ready_low_longest   = 0;
   bit              ready_count         = 1'b0;
   int unsigned     ready_low_total     = 0;
+  bit              offer_watch         = 1'b0;
+  int unsigned     offer_gaps          = 0;
 
   longint unsigned accepted_total      = 0;
+
+  // commands counted at the port
+  longint unsigned pmem_writes          = 0;
+  longint signed   last_pmem_write_edge = -1;
+  int              last_pmem_write_wait = 0;
+  longint signed   offer_edge           = 0;
+  bit              offer_waiting        = 1'b0;
+  longint unsigned frame_writes         = 0;
+  longint unsigned frame_reads          = 0;
+  longint signed   last_frame_read_edge = -1;
+  logic [33:0]     last_frame_read_addr = '0;
+
+  // request whose acceptance starts a scheduler hold
+  int unsigned     hold_seq             = 0;
 
   // edges logged for the directed model cases
   typedef struct {
@@ -407,10 +423,10 @@ module hpp_tb;
       outstanding_writes++;
       if (outstanding_writes > max_writes_open)
         max_writes_open = outstanding_writes;
-      // Allow 17, because a completion in the response register has left the
-      // 16-entry queue.
-      if (outstanding_writes > 17)
-        fail($sformatf("%0d writes accepted without completions, the queue holds 16",
+      // Allow 65, because a completion in the response register has left the
+      // 64-entry queue.
+      if (outstanding_writes > 65)
+        fail($sformatf("%0d writes accepted without completions, the queue holds 64",
                        outstanding_writes));
     end else begin
       entry.expect_data = host_read(entry.key);
@@ -425,6 +441,11 @@ module hpp_tb;
                               tag: tag, accepted: cycle, seq: entry.seq});
     if (log_events)
       accept_log[entry.seq] = cycle;
+    if (hold_seq != 0 && entry.seq == hold_seq) begin
+      hold_first = longint'(cycle) + 4;
+      hold_last  = longint'(cycle) + 3 + longint'(hold_length);
+      hold_seq   = 0;
+    end
     accepted_total++;
   endfunction
 
@@ -470,6 +491,22 @@ module hpp_tb;
     if (log_events)
       command_log.push_back('{edge_number: cycle, write: sched_cmd_write, pmem: sched_cmd_pmem,
                               addr: sched_cmd_addr});
+
+    // count commands at the port
+    if (sched_cmd_pmem && sched_cmd_write) begin
+      pmem_writes++;
+      last_pmem_write_edge = longint'(cycle);
+      last_pmem_write_wait = int'(longint'(cycle) - offer_edge);
+    end
+    if (!sched_cmd_pmem && sched_cmd_addr[33:17] == cfg_base) begin
+      if (sched_cmd_write) begin
+        frame_writes++;
+      end else begin
+        frame_reads++;
+        last_frame_read_edge = longint'(cycle);
+        last_frame_read_addr = sched_cmd_addr;
+      end
+    end
 
     // count writes into the watched set
     if (watch_set >= 0 && !sched_cmd_pmem && sched_cmd_write && sched_cmd_addr[33:17] == cfg_base &&
@@ -571,6 +608,11 @@ module hpp_tb;
           tck_edge[s] != longint'(cycle) && tck_edge[s] != longint'(cycle) - 1)
         fail($sformatf("tck%0d missed the core_clk edge %0d", s, cycle - 1));
 
+    // first edge of each command on the link
+    if (core_rst_n && sched_cmd_valid && !offer_waiting)
+      offer_edge = longint'(cycle);
+    offer_waiting = core_rst_n && sched_cmd_valid && !sched_cmd_ready;
+
     accept = core_rst_n && host_req_valid && host_req_ready;
     if (accept)
       on_accept();
@@ -586,12 +628,14 @@ module hpp_tb;
 
     if (ready_count && core_rst_n && !host_req_ready)
       ready_low_total++;
+    if (offer_watch && core_rst_n && !host_req_valid)
+      offer_gaps++;
     if (log_events && core_rst_n && ready_seen && !host_req_ready)
       ready_low_log.push_back(cycle);
 
     // sort host_req_ready low cycles
     if (ready_window && core_rst_n && ready_seen) begin
-      if (!host_req_ready && outstanding_writes >= 15) begin
+      if (!host_req_ready && outstanding_writes >= 63) begin
         ready_low_queue++;
         ready_low_run = 0;
       end else if (!host_req_ready && accept_run >= 4) begin
@@ -1247,6 +1291,9 @@ module hpp_tb;
     read_latency_max = 8;
     dram_region      = 6'h01;
     dram_high        = 17'h1_0000;
+    hold_seq         = 0;
+    burst_rate       = 0;
+    burst_max        = 0;
     core_reset_at_random_phase(64);
     wait_ready();
   endtask
@@ -1318,6 +1365,61 @@ module hpp_tb;
 
   // workload run
 
+  // Offer one request a cycle to sequential lines, each a read or a write
+  // and persistent or DRAM at random, and count acceptances over `cycles`
+  // edges from the first.
+  task automatic workload_mix(int cycles);
+    logic [33:0]     line;
+    logic [45:0]     addr;
+    longint unsigned first;
+    longint unsigned count;
+    int unsigned     value;
+    real             gbps;
+
+    enter_quiet(1'b1);
+    reg_write(REG_REQUESTS, 0);
+    requests_accepted = 0;
+    for (int i = 0; i < cycles + 256; i++) begin
+      line = {dram_high, 17'(i)};
+      addr = {$urandom_range(1) ? cfg_region : dram_region, line, 6'd0};
+      if ($urandom_range(1))
+        push_write(addr);
+      else
+        push_read(addr);
+    end
+
+    // count from the first acceptance
+    first = accepted_total;
+    while (accepted_total == first)
+      @(negedge core_clk);
+    first           = accepted_total - 1;
+    ready_low_total = 0;
+    offer_gaps      = 0;
+    max_writes_open = outstanding_writes;
+    ready_count     = 1'b1;
+    offer_watch     = 1'b1;
+    repeat (cycles - 1)
+      @(negedge core_clk);
+    ready_count = 1'b0;
+    offer_watch = 1'b0;
+    count       = accepted_total - first;
+    host_queue.delete();
+
+    gbps = 64.0 * count / (cycles * period_ps / 1000.0);
+    note($sformatf("workload: %0d requests in %0d cycles, host_req_ready low %0d cycles, at most %0d writes awaiting completion",
+                   count, cycles, ready_low_total, max_writes_open));
+    $display("FIGURE host_gbps %0.2f", gbps);
+    if (offer_gaps != 0)
+      fail($sformatf("bench offered no request in %0d cycles of the throughput window", offer_gaps));
+    if (gbps < 68.0)
+      fail($sformatf("host throughput %0.2f GB/s with a random mix, below 68.0", gbps));
+    wait_host_idle();
+    read_counter(REG_REQUESTS, value);
+    if (value != requests_accepted)
+      fail($sformatf("REQUESTS reads %0d, %0d accepted", value, requests_accepted));
+    leave_quiet(1'b0, 1'b1);
+  endtask
+
   task automatic test_workload();
     logic [33:0]     hot  [$];
     logic [33:0]     cold [$];
@@ -1333,6 +1435,18 @@ module hpp_tb;
     bit              sub;
     int              pick;
 
+    // A latency of 50 puts beat 1 of every read at the pin 52 cycles after
+    // its acceptance.
+    note("workload: random mix of reads and writes at one request a cycle, promotion off");
+    sched_ready_pct  = 100;
+    read_latency_min = 50;
+    read_latency_max = 50;
+    workload_mix(20_000);
+
+    // Clear the sketch that the mix filled before the promotions below.
+    note("workload: core reset after the mix");
+    core_reset_at_random_phase(64);
+    wait_ready();
     sched_ready_pct  = 100;
     read_latency_min = 12;
     read_latency_max = 12;
@@ -1359,7 +1473,7 @@ module hpp_tb;
     requests_accepted = 0;
     hits_seen         = 0;
 
-    note("workload: 4,096-cycle window at one request a cycle");
+    note("workload: strict alternation of reads and writes, 4,096-cycle window at one request a cycle");
     for (int i = 0; i < 4096 + 512; i++) begin
       role  = (i / 512) % 2;
       write = i % 2;
@@ -1385,10 +1499,9 @@ module hpp_tb;
       @(negedge core_clk);
     count = accepted_total - first;
     gbps  = 64.0 * count / (4096.0 * period_ps / 1000.0);
-    note($sformatf("workload: %0d requests in 4,096 cycles", count));
-    $display("FIGURE host_gbps %0.2f", gbps);
+    note($sformatf("workload: strict alternation, %0d requests in 4,096 cycles, %0.2f GB/s", count, gbps));
     if (gbps < 68.0)
-      fail($sformatf("host throughput %0.2f GB/s, below 68.0", gbps));
+      fail($sformatf("host throughput %0.2f GB/s with strict alternation, below 68.0", gbps));
     wait_host_idle();
 
     read_counter(REG_REQUESTS, value);
@@ -3808,11 +3921,295 @@ module hpp_tb;
         end
   endtask
 
+  // flush_hold and flush_stall runs
+
+  // wait for a scheduler hold to start
+  task automatic wait_hold_start(string what, int limit = 50_000);
+    int waited;
+    waited = 0;
+    while (hold_first < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%0s: the scheduler hold never started", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Promote two pages and write every line of both, so that a flush demotes
+  // 128 lines. Leaves promotion off.
+  task automatic dirty_pair(logic [33:0] pages [$]);
+    int unsigned promotions;
+    int          way;
+
+    reg_write(REG_HOT_THRESHOLD, 2);
+    reg_write(REG_AGING_PERIOD, 0);
+    set_ctrl(1'b1, 1'b1);
+    read_counter(REG_PROMOTIONS, promotions);
+    foreach (pages[p]) begin
+      push_read(page_line_addr(pages[p], 0));
+      push_read(page_line_addr(pages[p], 1));
+    end
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, promotions + pages.size(), "PROMOTIONS");
+    wait_slots_idle();
+
+    enter_quiet(1'b1);
+    foreach (pages[p])
+      expect_promoted(pages[p], way);
+    foreach (pages[p])
+      for (int line = 0; line < 64; line++)
+        push_write(page_line_addr(pages[p], line));
+    wait_host_idle();
+    quiet = 1'b0;
+    demand_fifo.delete();
+  endtask
+
+  // Flush two dirty pages, poll STATUS back to back until FLUSH_DONE, and
+  // then reset the core at once. Every line must survive in its persistent
+  // page. The scheduler holds the last demotion write for `hold` edges from
+  // its first cycle on the link.
+  task automatic flush_then_reset(logic [33:0] pages [$], int hold, string name);
+    key_t            keys  [$];
+    line_t           saved [$];
+    logic [31:0]     status;
+    longint unsigned writes_before;
+    longint unsigned writes;
+    longint unsigned start;
+    int              polls;
+    int              held_polls;
+    int              lost;
+    bit              landed;
+
+    dirty_pair(pages);
+
+    // keep the data last written
+    foreach (pages[p])
+      for (int line = 0; line < 64; line++) begin
+        keys.push_back({1'b1, pages[p][27:0], 6'(line)});
+        saved.push_back(host_read({1'b1, pages[p][27:0], 6'(line)}));
+      end
+
+    writes_before = pmem_writes;
+    if (hold > 0) begin
+      hold_mask   = {1'b1, 1'b1, 34'd0};
+      hold_value  = {1'b1, 1'b1, 34'd0};
+      hold_skip   = 2 * 64 - 1;
+      hold_length = hold;
+      hold_armed  = 1'b1;
+    end
+    note($sformatf("%0s: flush of two dirty pages", name));
+    reg_write(REG_CTRL, 32'h6);
+
+    // poll STATUS until FLUSH_DONE
+    start      = cycle;
+    polls      = 0;
+    held_polls = 0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      writes = pmem_writes - writes_before;
+      landed = writes >= 128 && longint'(cycle) >= last_pmem_write_edge + 4;
+      if (hold > 0 && hold_first >= 0 && longint'(cycle) <= hold_last) begin
+        held_polls++;
+        if (writes != 127)
+          fail($sformatf("%0s: %0d persistent writes accepted while the 128th is held", name, writes));
+      end
+      if (status[STATUS_FLUSH_DONE]) begin
+        if (writes < 128)
+          fail($sformatf("%0s: FLUSH_DONE read at edge %0d with %0d of 128 demotion writes accepted",
+                         name, cycle, writes));
+        else if (!landed)
+          fail($sformatf("%0s: FLUSH_DONE read at edge %0d, before beat 1 of the last demotion write (accepted at edge %0d) left the lane",
+                         name, cycle, last_pmem_write_edge));
+        break;
+      end
+      if (cycle - start > 200_000) begin
+        fail($sformatf("%0s: STATUS %08h, no FLUSH_DONE after 200,000 cycles", name, status));
+        finish_run();
+      end
+    end
+    note($sformatf("%0s: FLUSH_DONE after %0d STATUS reads, %0d demotion writes, the last accepted at edge %0d after %0d edges on the link",
+                   name, polls, pmem_writes - writes_before, last_pmem_write_edge, last_pmem_write_wait + 1));
+    if (hold > 0)
+      note($sformatf("%0s: held %0s to %0s %h (line %0d) at edges %0d to %0d, %0d STATUS reads ended meanwhile",
+                     name, hold_fields[35] ? "write" : "read", hold_fields[34] ? "pmem" : "DRAM", hold_fields[33:0],
+                     hold_fields[5:0], hold_first, hold_last, held_polls));
+    if (hold >= 1000 && held_polls < 10)
+      fail($sformatf("%0s: only %0d STATUS reads ended during the hold", name, held_polls));
+
+    // reset at the minimum length right after FLUSH_DONE
+    core_reset_pulse(64);
+    if (pmem_writes - writes_before != 128)
+      fail($sformatf("%0s: %0d persistent writes for two dirty pages", name, pmem_writes - writes_before));
+    lost = 0;
+    foreach (keys[i])
+      if (dimm_read(keys[i]) !== saved[i]) begin
+        if (lost == 0)
+          fail($sformatf("%0s: persistent line %h lost by the core reset after FLUSH_DONE, %0s", name,
+                         keys[i][33:0], hex_diff(dimm_read(keys[i]), saved[i])));
+        lost++;
+      end
+    note($sformatf("%0s: %0d of 128 lines lost by the core reset", name, lost));
+
+    // read back against the data last written
+    foreach (keys[i])
+      host_write(keys[i], saved[i]);
+    wait_ready();
+    enter_quiet(1'b1);
+    read_back(pages);
+    leave_quiet(1'b0, 1'b1);
+  endtask
+
+  task automatic test_flush_hold();
+    sched_ready_pct  = 100;
+    read_latency_min = 20;
+    read_latency_max = 20;
+    flush_then_reset('{make_page(9'd37, 19'd3000), make_page(9'd470, 19'd3001)}, 2000, "flush_hold");
+  endtask
+
+  // Bursts alone seldom catch the last write on the link, so each round also
+  // holds it for a random number of edges.
+  task automatic test_flush_stall();
+    int hold;
+    for (int round = 0; round < 6; round++) begin
+      sched_ready_pct  = $urandom_range(90, 50);
+      burst_rate       = $urandom_range(20, 5);
+      burst_max        = $urandom_range(400, 50);
+      read_latency_min = 20;
+      read_latency_max = 20;
+      hold             = $urandom_range(400, 1);
+      note($sformatf("flush_stall: round %0d, ready %0d%%, bursts of up to %0d cycles at %0d per 1,000 edges, last demotion write held %0d edges",
+                     round, sched_ready_pct, burst_max, burst_rate, hold));
+      flush_then_reset('{make_page(9'(50 + 97 * round), 19'(3100 + round)),
+                         make_page(9'(400 + 19 * round), 19'(3200 + round))}, hold, "flush_stall");
+    end
+    burst_rate = 0;
+  endtask
+
+  // hits_hold run
+
+  task automatic test_hits_hold();
+    logic [33:0]     page;
+    int unsigned     hits_before;
+    int unsigned     value;
+    longint unsigned reads_before;
+
+    sched_ready_pct  = 100;
+    read_latency_min = 20;
+    read_latency_max = 20;
+    reg_write(REG_HOT_THRESHOLD, 2);
+    reg_write(REG_AGING_PERIOD, 0);
+    set_ctrl(1'b1, 1'b1);
+
+    note("hits_hold: promote one page");
+    page = make_page(9'd211, 19'd3300);
+    push_read(page_line_addr(page, 0));
+    push_read(page_line_addr(page, 1));
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 1, "PROMOTIONS");
+    wait_slots_idle();
+
+    // Hold the link from the cycle before the read of line 7 is due on it.
+    note("hits_hold: read line 7 of the page with the scheduler holding");
+    read_counter(REG_HITS, hits_before);
+    reads_before = frame_reads;
+    hold_length  = 200;
+    hold_seq     = next_seq;
+    push_read(page_line_addr(page, 7));
+    wait_hold_start("hits_hold");
+    while (longint'(cycle) < hold_first + 30)
+      @(posedge core_clk);
+    read_counter(REG_HITS, value);
+    if (longint'(cycle) > hold_last || frame_reads != reads_before)
+      fail($sformatf("hits_hold: HITS read ended at edge %0d, after the hold (edges %0d to %0d) or after the read was accepted",
+                     cycle, hold_first, hold_last));
+    if (!sched_cmd_valid || sched_cmd_write || sched_cmd_pmem || sched_cmd_addr[33:17] != cfg_base ||
+        sched_cmd_addr[16:8] != page[8:0] || sched_cmd_addr[5:0] != 6'd7)
+      fail($sformatf("hits_hold: the link holds %0s %0s %h during the hold, expected the read of line 7 of the frame",
+                     sched_cmd_write ? "write" : "read", sched_cmd_pmem ? "pmem" : "DRAM", sched_cmd_addr));
+    note($sformatf("hits_hold: HITS reads %0d during the hold, %0d before the read was offered", value, hits_before));
+    if (value != hits_before)
+      fail($sformatf("hits_hold: HITS reads %0d while the frame read is held on the link, %0d before it was offered",
+                     value, hits_before));
+
+    // one more after the release
+    wait_host_idle();
+    if (frame_reads != reads_before + 1 || last_frame_read_edge <= hold_last ||
+        last_frame_read_addr[16:8] != page[8:0] || last_frame_read_addr[5:0] != 6'd7)
+      fail($sformatf("hits_hold: %0d frame reads, the last %h at edge %0d, expected line 7 of set %0d after edge %0d",
+                     frame_reads - reads_before, last_frame_read_addr, last_frame_read_edge, page[8:0], hold_last));
+    read_counter(REG_HITS, value);
+    note($sformatf("hits_hold: HITS reads %0d after the release", value));
+    if (value != hits_before + 1)
+      fail($sformatf("hits_hold: HITS reads %0d after the frame read was accepted, expected %0d", value,
+                     hits_before + 1));
+  endtask
+
+  // copy_hold run
+
+  task automatic test_copy_hold();
+    logic [33:0]     page;
+    int unsigned     value;
+    longint unsigned writes_before;
+    longint unsigned accepted;
+
+    sched_ready_pct  = 100;
+    read_latency_min = 20;
+    read_latency_max = 20;
+    reg_write(REG_HOT_THRESHOLD, 2);
+    reg_write(REG_AGING_PERIOD, 0);
+    set_ctrl(1'b1, 1'b1);
+    reg_write(REG_COPY_LINES, 0);
+    read_counter(REG_PROMOTIONS, value);
+    if (value != 0)
+      fail($sformatf("copy_hold: PROMOTIONS reads %0d before the first promotion", value));
+
+    // hold the tenth copy write into the page's frame
+    note("copy_hold: promote one page, holding its tenth copy write on the link");
+    page          = make_page(9'd333, 19'd3400);
+    writes_before = frame_writes;
+    hold_mask     = {1'b1, 1'b1, 17'h1_FFFF, 9'h1FF, 8'd0};
+    hold_value    = {1'b1, 1'b0, cfg_base, page[8:0], 8'd0};
+    hold_skip     = 9;
+    hold_length   = 200;
+    hold_armed    = 1'b1;
+    push_read(page_line_addr(page, 0));
+    push_read(page_line_addr(page, 1));
+    wait_hold_start("copy_hold");
+    while (longint'(cycle) < hold_first + 20)
+      @(posedge core_clk);
+    read_counter(REG_COPY_LINES, value);
+    accepted = frame_writes - writes_before;
+    if (longint'(cycle) > hold_last || accepted != 9)
+      fail($sformatf("copy_hold: COPY_LINES read ended at edge %0d with %0d copy writes accepted, expected 9 within the hold (edges %0d to %0d)",
+                     cycle, accepted, hold_first, hold_last));
+    note($sformatf("copy_hold: COPY_LINES reads %0d with %0d copy writes accepted and the next on the link",
+                   value, accepted));
+    if (value != accepted)
+      fail($sformatf("copy_hold: COPY_LINES reads %0d while a copy write is held, %0d accepted at the port", value,
+                     accepted));
+
+    // whole page after the release
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 1, "PROMOTIONS");
+    wait_slots_idle();
+    read_counter(REG_COPY_LINES, value);
+    accepted = frame_writes - writes_before;
+    note($sformatf("copy_hold: COPY_LINES reads %0d after the promotion, %0d copy writes accepted", value, accepted));
+    if (value != accepted || accepted != 64)
+      fail($sformatf("copy_hold: COPY_LINES reads %0d after one promotion, %0d copy writes accepted, expected 64",
+                     value, accepted));
+    enter_quiet(1'b1);
+    read_back('{page});
+  endtask
+
   // Give each test its own process. Verilator copies every task into its
   // caller, and a single process holding all tests takes twenty minutes to build.
-  string run_names [15] = '{"workload", "random", "copy_window", "same_set", "dir_row", "victim_race",
+  string run_names [19] = '{"workload", "random", "copy_window", "same_set", "dir_row", "victim_race",
                             "lanes", "flush", "core_reset", "ahb_reset", "resets", "sketch", "pm1", "pm2",
-                            "pm3"};
+                            "pm3", "flush_hold", "flush_stall", "hits_hold", "copy_hold"};
   int    run_now        = -1;
   bit    run_done       = 1'b0;
 
@@ -3980,6 +4377,42 @@ module hpp_tb;
     code = run_code("pm3");
     wait (run_now == code);
     test_pm3();
+    drain_run();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    int code;
+    code = run_code("flush_hold");
+    wait (run_now == code);
+    test_flush_hold();
+    drain_run();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    int code;
+    code = run_code("flush_stall");
+    wait (run_now == code);
+    test_flush_stall();
+    drain_run();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    int code;
+    code = run_code("hits_hold");
+    wait (run_now == code);
+    test_hits_hold();
+    drain_run();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    int code;
+    code = run_code("copy_hold");
+    wait (run_now == code);
+    test_copy_hold();
     drain_run();
     run_done = 1'b1;
   end

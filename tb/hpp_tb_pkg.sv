@@ -56,6 +56,20 @@ package hpp_tb_pkg;
   bit          hold_reads       = 1'b0;
   bit          reset_garbage    = 1'b1;
 
+  // scheduler holds
+  bit              hold_armed      = 1'b0;
+  logic [35:0]     hold_mask       = '0;
+  logic [35:0]     hold_value      = '0;
+  int unsigned     hold_skip       = 0;
+  int unsigned     hold_length     = 0;
+  longint signed   hold_first      = -1;
+  longint signed   hold_last       = -2;
+  logic [35:0]     hold_fields     = '0;
+
+  // ready-low bursts, started at a rate per 1,000 edges
+  int unsigned     burst_rate      = 0;
+  int unsigned     burst_max       = 0;
+
   // scheduler model counts
   longint unsigned cmd_reads      = 0;
   longint unsigned cmd_writes     = 0;
