@@ -100,7 +100,7 @@ One response a request                 every tag answered exactly once, with its
                                        zero data field for completions, and no response for an
                                        unknown tag
 Write completion                       not before the edge at which its command could be accepted
-Completion queue                       no more than 17 writes without completions (16 in the
+Completion queue                       no more than 65 writes without completions (64 in the
                                        queue and one in the response register)
 Command link                           a command stays unchanged until accepted,
                                        ``sched_cmd_sub`` equals ``sched_cmd_addr[0]``, and no
@@ -179,12 +179,32 @@ steps as it goes, prints the first 30 failed checks on lines that contain
 failures and the first one. ``+test`` also takes a comma-separated list, which
 runs the tests in order with a core reset between them. A watchdog ends a run
 that has not finished after 300 us of simulated time for each listed test. The
-twelve entries of the run list (fifteen tests) take about 19 s together on the
+twelve entries of the run list (nineteen tests) take about 29 s together on the
 RTL.
 
 The workload run prints ``FIGURE host_gbps`` followed by the host throughput:
-64 bytes times the requests accepted in a 4,096-cycle window, divided by the
-window's length in nanoseconds. It fails below 68.0 GB/s.
+64 bytes times the requests accepted in 20,000 cycles of a random mix,
+counted from the first acceptance, divided by that time in nanoseconds. It
+fails below 68.0 GB/s.
+
+Responses share one link and read data goes first, so completions wait while
+reads return. The writes awaiting completion stay below the number of reads
+accepted between a write's completion and a read's return, about the read
+latency, which the 64-entry queue covers up to the 58 cycles allowed at full
+rate. The plusargs ``+mix_cycles``, ``+mix_latency`` and ``+watchdog_ns`` set
+the mix's length, the scheduler model's read latency and the watchdog, for
+runs outside the bench list:
+
+=========================================  =========  ==============  ============  ==========
+Workload plusargs                          Beat 1 at  Ready low       Most waiting  GB/s
+=========================================  =========  ==============  ============  ==========
+(bench list)                               52         0 of 20,000     31            68.30
+``+mix_cycles=1000000``                    52         0 of 1,000,000  36            68.30
+``+mix_cycles=1000000 +mix_latency=56``    58         0 of 1,000,000  38            68.30
+=========================================  =========  ==============  ============  ==========
+
+With the 16-entry queue of the earlier RTL the bench's mix gave 67.44 GB/s,
+with ``host_req_ready`` low in 253 of 20,000 cycles.
 
 Runs
 ----
@@ -195,12 +215,18 @@ sections of the specification that each run covers.
 ================  ====================================================  ====================================
 Run               Drives and checks                                     Covers
 ================  ====================================================  ====================================
-``workload``      Promotes eight pages and dirties them, then offers    throughput target, demand latency
-                  one request every cycle for 4,096 cycles with         bound, ``REQUESTS`` and ``HITS``
-                  promotion off and the scheduler always ready:
-                  reads on one subchannel and writes on the other,
-                  to frames, persistent pages and DRAM. Every command
-                  must come exactly five edges after its request.
+``workload``      Offers one request every cycle for 20,000 cycles to   throughput target, demand latency
+                  sequential lines, each a read or a write at random    bound, ``REQUESTS`` and ``HITS``
+                  and half of them persistent, with promotion off, the
+                  scheduler always ready and beat 1 of every read at
+                  the pin 52 cycles after its acceptance. This gives
+                  the throughput figure. After a core reset it
+                  promotes eight pages and dirties them, then offers
+                  one request every cycle for 4,096 cycles in strict
+                  alternation (reads on one subchannel and writes on
+                  the other) to frames, persistent pages and DRAM,
+                  which must also reach 68.0 GB/s. Every command must
+                  come exactly five edges after its request.
                   Promotions run after the window for power activity.
 ``random``        Ten rounds of mixed traffic with a random             specification, sections Promotion
                   ``PMEM_REGION``, ``PROMO_BASE``, threshold,           and Where requests meet
@@ -239,6 +265,16 @@ Run               Drives and checks                                     Covers
                   dirty promoted page of tag 0 is read and written
                   while the fourth slot fills an invalid way of its
                   set.
+``hits_hold``     Runs in the ``same_set`` entry. The read of line 7    ``HITS`` counts at acceptance
+                  of a promoted page is held on the link from edge
+                  *a* + 4. ``HITS`` read 30 edges later must equal its
+                  value from before the read, and must rise by one
+                  after the release.
+``copy_hold``     Runs in the ``same_set`` entry. The 10th copy write   ``COPY_LINES`` counts at acceptance
+                  into a frame is held from its first cycle on the
+                  link. ``COPY_LINES`` read 20 edges later must equal
+                  the copy writes accepted at the port (9), and 64
+                  after the promotion.
 ``dir_row``       Back-to-back first writes to the pages of sets 2k     R2, lookups of a row with a dirty
                   and 2k+1 that share a way, in both orders, mixed      mark pending
                   with further writes to the same pages right behind
@@ -271,6 +307,21 @@ Run               Drives and checks                                     Covers
                   followed by a promotion. Last, a flush of an empty
                   directory while a read is offered every cycle may
                   hold ``host_req_ready`` low for at most 512 cycles.
+``flush_hold``    Runs in the ``flush`` entry. Two promoted pages of    specification, sections Flush and
+                  sets 37 and 470 are fully written, then flushed.      Resets, ``STATUS.FLUSH_DONE``
+                  The scheduler holds the 128th demotion write for
+                  2,000 edges from its first cycle on the link, while
+                  ``STATUS`` is read back to back: ``FLUSH_DONE`` must
+                  read 0 with 127 writes accepted. After it reads 1,
+                  a 64-cycle core reset follows at once, and all 128
+                  lines must hold their data in the DIMM model and
+                  on read-back.
+``flush_stall``   Runs in the ``flush`` entry. Six rounds of the        the same
+                  same flush with random readiness (50 to 90%),
+                  random ready-low bursts, and the last demotion write
+                  held 1 to 400 edges. ``FLUSH_DONE`` may read 1 only
+                  once all 128 writes are accepted and edge *t* + 4 of
+                  the last has passed. Reset and read-back as above.
 ``core_reset``    Runs together with ``ahb_reset`` in one entry         R7, specification, section Resets
                   (``+test=core_reset,ahb_reset``), first.
                   Three core resets of 64 cycles in mid-traffic with

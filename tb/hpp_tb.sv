@@ -157,6 +157,8 @@ module hpp_tb;
   int          hclk_phase    = 0;
   bit          options_done  = 1'b0;
   realtime     watchdog_ns   = 300_000.0;
+  int          mix_cycles    = 20_000;
+  int          mix_latency   = 50;
   realtime     hclk_rise_time = 0;
 
   // A run list names tests separated by commas, run in turn.
@@ -183,6 +185,9 @@ module hpp_tb;
     split_runs(test_name);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("mix_cycles=%d", mix_cycles));
+    void'($value$plusargs("mix_latency=%d", mix_latency));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     void'($urandom(seed));
     salt = {$urandom, $urandom};
@@ -1435,13 +1440,13 @@ module hpp_tb;
     bit              sub;
     int              pick;
 
-    // A latency of 50 puts beat 1 of every read at the pin 52 cycles after
-    // its acceptance.
+    // The default latency of 50 puts beat 1 of every read at the pin 52
+    // cycles after its acceptance.
     note("workload: random mix of reads and writes at one request a cycle, promotion off");
     sched_ready_pct  = 100;
-    read_latency_min = 50;
-    read_latency_max = 50;
-    workload_mix(20_000);
+    read_latency_min = mix_latency;
+    read_latency_max = mix_latency;
+    workload_mix(mix_cycles);
 
     // Clear the sketch that the mix filled before the promotions below.
     note("workload: core reset after the mix");
