@@ -49,7 +49,7 @@
       "+test=copy_window",
       "+test=same_set,hits_hold,copy_hold",
       "+test=dir_row",
-      "+test=victim_race",
+      "+test=victim_race,victim_write,late_mark",
       "+test=lanes",
       "+test=flush,flush_hold,flush_stall",
       "+test=core_reset,ahb_reset",

@@ -179,8 +179,8 @@ steps as it goes, prints the first 30 failed checks on lines that contain
 failures and the first one. ``+test`` also takes a comma-separated list, which
 runs the tests in order with a core reset between them. A watchdog ends a run
 that has not finished after 300 us of simulated time for each listed test. The
-twelve entries of the run list (nineteen tests) take about 29 s together on the
-RTL.
+twelve entries of the run list (21 tests) take about 43 s together on the
+RTL when four runs share the machine.
 
 The workload run prints ``FIGURE host_gbps`` followed by the host throughput:
 64 bytes times the requests accepted in 20,000 cycles of a random mix,
@@ -296,6 +296,25 @@ Run               Drives and checks                                     Covers
                   by a flush and read back. Each step bounds
                   ``DIR_WRITES`` by the fills, invalidates and marks
                   that its writes can cause.
+``victim_write``  Runs in the ``victim_race`` entry. Set 150 holds      victim dirty state at the choice
+                  three dirty pages and a clean one. For each slot in   (specification, section Migration)
+                  turn, with the lower slots busy, a fifth page of the
+                  set is made hot, and the clean page's first write is
+                  moved a request at a time until it goes to the
+                  persistent page instead of the frame. The last write
+                  that reaches the frame lands in the cycle in which
+                  the slot records its victim. ``DEMOTIONS`` must rise
+                  by one exactly when the write reached the frame,
+                  ``DIR_WRITES`` by the fills, invalidate and mark,
+                  and every line of the written page must read back.
+``late_mark``     Runs in the ``victim_race`` entry. Set 330 holds      a dirty mark in the first cycle of
+                  three dirty pages and a fourth is promoted into the   its row write
+                  last way, with its line 7 written 0 or 1 edges after
+                  its 64th copy write. A fifth page gets its fourth
+                  access 2 to 10 edges after the 62nd copy write, so
+                  that its choice reads the set while the mark waits
+                  in the change register. ``DEMOTIONS`` must read 1
+                  and the written line must read back.
 ``lanes``         Ten batches of four promotions beside demand reads    R5, both lanes finishing a line in
                   while both ``rck`` drift. Every copied line,          one cycle
                   check bits included, is compared in the DRAM model
@@ -430,10 +449,12 @@ Not covered
   edges measured in an undisturbed attempt (see `Protocol model cases`_), so
   they cover the stated cycles only as far as the timing repeats from one
   attempt to the next, which it does on the RTL.
-* The late attempts of the pm3 test bring the eviction's choice to the cycles
-  in which the written page's late dirty mark is queued only at the present
-  pipeline timing. If that timing moves, they still pass on a correct design
-  but may no longer reach those cycles.
+* The late attempts of the pm3 test, and the victim_write and late_mark
+  tests, reach their cycles only at the present pipeline timing. If that
+  timing moves, they still pass on a correct design but may no longer reach
+  those cycles. The pm3 late attempts no longer reach a late dirty mark on the
+  present RTL (every attempt gives three directory writes), and late_mark
+  covers that case.
 
 Protocol model cases
 --------------------
@@ -516,11 +537,11 @@ every fill clean (rule 6)                           pm3     ``DEMOTIONS rose by 
 Mutants
 -------
 
-Sign-off's mutant check now catches 26 of 30 mutants over all modules, which
-meets the bar of 26, and 18 of 20 in control logic. The change to the sketch's
-bypass increments moved the draw, so the survivors listed before as 24 and 25
-are drawn as 23 and 24. Both columns below count on the present RTL, before
-and after the changes to the bench.
+Sign-off's mutant check catches 26 of 30 mutants over all modules, which
+meets the bar of 26, and 18 of 20 in control logic. The draw follows the RTL's
+lines, so the change to command acceptance and the completion queue drew two
+new mutants as 3 and 21, which the bench then missed. Both columns below count
+on the present RTL, before and after the victim_write and late_mark tests.
 
 ==============================  ===========  ==========
 Draw                            Before       After
@@ -534,12 +555,11 @@ The two survivors of the control draw, 97 and 102, were not looked at.
 ==========  ==============================================  =================================================
 Survivor    Change                                          Outcome
 ==========  ==============================================  =================================================
-5           hot-list entry 0, parked for a page that a      caught by copy_window
-            copy slot holds, is offered again a cycle
-            later
-21          a slot's late dirty mark in the change          caught by pm3
-            register is not forwarded to lookups and set
-            reads
+3           a slot compares a dirty mark that lands         caught by victim_write
+            during its choice drain with the set of
+            slot ``k`` XOR 2
+21          a dirty mark in the first cycle of its row      caught by late_mark
+            write is not forwarded to a set read
 2           the carry into the upper half of                survives, not reachable in a short run
             ``SKETCH_DROPS`` is not added to a read in
             the cycle the lower half wraps
@@ -550,6 +570,12 @@ Survivor    Change                                          Outcome
             the test for lines left to read
 ==========  ==============================================  =================================================
 
+Mutant 3 misses a first write to the clean victim that lands in the cycle in
+which the slot records it, so the victim is invalidated as clean and the
+write is lost. Mutant 21 reads the way as clean while a finished slot's dirty
+mark waits in the change register, the only place that holds it in that
+cycle, so the next choice demotes the page with no lines copied.
+
 Mutant 5 is caught by a step added to the copy_window run after its first
 step. With every read held, a page is read 40 times at one a cycle, so that
 it comes back as a late entry in hot-list entry 0 while its slot copies it. A
@@ -558,11 +584,6 @@ The free slot must take the second page with a single set read, so
 ``host_req_ready`` may be low for one cycle at most, and ``SLOT_ACTIVE`` must
 read 0011. The mutant keeps offering the held entry and retries the choice,
 which holds ``host_req_ready`` low for 13 cycles.
-
-Mutant 21 is caught by the late attempts of the pm3 test, in 9 of the 16. The
-choice reads the written page's entry as clean while its dirty mark waits in
-the change register, demotes it with no lines copied, and ``DEMOTIONS`` reads
-0 with the page's write lost.
 
 The other four survivors were examined against the RTL, and none of them can
 be caught by a run of the present length:

@@ -3926,6 +3926,238 @@ module hpp_tb;
         end
   endtask
 
+  // victim_write run
+
+  // first write command to a line of a page, to its persistent page or to a
+  // frame of its set, at or after an edge
+  function automatic longint signed write_command_of(logic [33:0] page, int line, longint unsigned from,
+                                                     output bit pmem);
+    pmem = 1'b0;
+    foreach (command_log[i])
+      if (command_log[i].edge_number >= from && command_log[i].write && command_log[i].addr[5:0] == line &&
+          (command_log[i].pmem ? command_log[i].addr[33:6] == page[27:0]
+                               : command_log[i].addr[33:17] == cfg_base && command_log[i].addr[16:8] == page[8:0])) begin
+        pmem = command_log[i].pmem;
+        return longint'(command_log[i].edge_number);
+      end
+    return -1;
+  endfunction
+
+  // Fill a set with three dirty pages and one clean page, keep the slots
+  // below `slot` busy with pages of other sets, and make a fifth page of the
+  // set hot, so that slot `slot` chooses the clean page as its victim. The
+  // clean page gets its first write `gap` requests after the fourth access
+  // to the hot page, in a stream of DRAM reads. `pmem` tells whether the
+  // write went to the page's frame or to its persistent page.
+  task automatic victim_write_attempt(int slot, int gap, output bit pmem);
+    logic [33:0]   pages [$];
+    logic [33:0]   spread [$];
+    logic [33:0]   blockers [$];
+    logic [33:0]   clean;
+    logic [33:0]   hot;
+    logic [8:0]    set;
+    int unsigned   fourth;
+    int unsigned   written;
+    int unsigned   fills;
+    int unsigned   dir_before;
+    int unsigned   demotions_before;
+    int unsigned   value;
+    longint signed command_edge;
+
+    fresh_block();
+    set = 9'd150;
+    for (int w = 0; w < 4; w++)
+      pages.push_back(make_page(set, 19'(600 + w)));
+    clean = pages[3];
+    hot   = make_page(set, 19'd610);
+    heat_together(pages, 4);
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 4, "PROMOTIONS");
+    wait_slots_idle();
+    for (int w = 0; w < 3; w++)
+      push_write(page_line_addr(pages[w], 9));
+
+    // Move every slot off the set, since a slot keeps its last set.
+    for (int i = 0; i < 4; i++)
+      spread.push_back(make_page(9'(160 + 10 * i), 19'(620 + i)));
+    heat_together(spread, 4);
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 8, "PROMOTIONS");
+    wait_slots_idle();
+    fills = 8;
+    read_counter(REG_DIR_WRITES, dir_before);
+    read_counter(REG_DEMOTIONS, demotions_before);
+
+    // busy slots, then the hot page and the write in a stream of DRAM reads
+    @(negedge core_clk);
+    clear_logs();
+    for (int b = 0; b < slot; b++)
+      blockers.push_back(make_page(9'(210 + 10 * b), 19'(630 + b)));
+    if (slot > 0)
+      heat_together(blockers, 4);
+    for (int i = 0; i < 40; i++)
+      push_read(dram_line(17'(i)));
+    heat(hot, 4);
+    fourth = next_seq - 1;
+    for (int i = 0; i < 80; i++) begin
+      if (i == gap) begin
+        written = next_seq;
+        push_write(page_line_addr(clean, 20));
+      end
+      push_read(dram_line(17'(40 + i)));
+    end
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, fills + slot + 1, "PROMOTIONS");
+    wait_slots_idle();
+    log_events = 1'b0;
+
+    // A write that reached the frame makes the page dirty
+    command_edge = write_command_of(clean, 20, accept_log[written], pmem);
+    if (command_edge < 0)
+      fail($sformatf("victim_write: no command for the write to page %h", clean));
+    note($sformatf("victim_write: slot %0d, write accepted %0d edges after the hot page's fourth access, sent to the %0s",
+                   slot, accept_log[written] - accept_log[fourth], pmem ? "persistent page" : "frame"));
+    read_counter(REG_DEMOTIONS, value);
+    if (value - demotions_before != (pmem ? 0 : 1))
+      fail($sformatf("victim_write: DEMOTIONS rose by %0d with the write to page %h sent to its %0s",
+                     value - demotions_before, clean, pmem ? "persistent page" : "frame"));
+    read_counter(REG_DIR_WRITES, value);
+    if (value - dir_before != slot + 2 + (pmem ? 0 : 1))
+      fail($sformatf("victim_write: %0d directory writes for %0d fills, an invalidate and %0d dirty marks",
+                     value - dir_before, slot + 1, pmem ? 0 : 1));
+
+    // every line of the written page, then the dirty pages
+    enter_quiet();
+    if (pmem)
+      expect_persistent(clean);
+    read_back('{clean});
+    void'(pages.pop_back());
+    read_back(pages);
+  endtask
+
+  // The last write sent to the frame is the one whose lookup falls in the
+  // cycle in which the slot takes the page as its victim. Each slot searches
+  // for it from the gap found for the slot before.
+  task automatic test_victim_write();
+    int gap;
+    int step;
+    int tries;
+    bit pmem;
+    bit pmem_before;
+
+    gap = 12;
+    for (int slot = 0; slot < 4; slot++) begin
+      victim_write_attempt(slot, gap, pmem);
+      step = pmem ? -1 : 1;
+      for (tries = 0; tries < 8; tries++) begin
+        pmem_before = pmem;
+        gap += step;
+        victim_write_attempt(slot, gap, pmem);
+        if (pmem != pmem_before)
+          break;
+      end
+      if (tries == 8) begin
+        fail($sformatf("victim_write: slot %0d, every write from gap %0d to %0d went to the %0s", slot,
+                       gap - 8 * step, gap, pmem ? "persistent page" : "frame"));
+        finish_run();
+      end
+      if (step > 0)
+        gap--;
+      note($sformatf("victim_write: slot %0d, a gap of %0d is the last one to reach the frame", slot, gap));
+    end
+  endtask
+
+  // late_mark run
+
+  // Fill three ways of a set with dirty pages and promote a fourth page into
+  // the last way. Its line 7 is written `write_delay` edges after its 64th
+  // copy write, late enough that the slot ends with a dirty mark of its own.
+  // A fifth page of the set, read three times beforehand, gets its fourth
+  // access `hot_delay` edges after the 62nd copy write, so that its choice
+  // reads the set around that mark. Every way is dirty by then.
+  task automatic late_mark_attempt(int write_delay, int hot_delay);
+    logic [33:0]   dirty [$];
+    logic [33:0]   page;
+    logic [33:0]   hot;
+    logic [8:0]    set;
+    int unsigned   fourth;
+    int unsigned   dir_before;
+    int unsigned   dir_writes;
+    int unsigned   demotions;
+    longint signed copy_end;
+
+    fresh_block();
+    set = 9'd330;
+    for (int k = 0; k < 3; k++)
+      dirty.push_back(make_page(set, 19'(700 + k)));
+    page = make_page(set, 19'd703);
+    hot  = make_page(set, 19'd704);
+    heat_together(dirty, 4);
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 3, "PROMOTIONS");
+    wait_slots_idle();
+    foreach (dirty[k])
+      push_write(page_line_addr(dirty[k], 9));
+    wait_host_idle();
+    wait_cycles(16);
+    read_counter(REG_DIR_WRITES, dir_before);
+
+    // promote the fourth page, then time the write and the fifth page
+    clear_logs();
+    watch_set   = set;
+    watch_count = 0;
+    for (int i = 60; i < 64; i++)
+      push_read(page_line_addr(page, i));
+    for (int i = 60; i < 63; i++)
+      push_read(page_line_addr(hot, i));
+    fork
+      begin
+        wait (watch_count >= 64);
+        @(negedge core_clk);
+        push_idle(write_delay);
+        push_write(page_line_addr(page, 7));
+      end
+      begin
+        wait (watch_count >= 62);
+        @(negedge core_clk);
+        push_idle(hot_delay);
+        fourth = next_seq;
+        push_read(page_line_addr(hot, 63));
+      end
+    join
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 5, "PROMOTIONS");
+    wait_slots_idle();
+    watch_set  = -1;
+    log_events = 1'b0;
+    copy_end   = frame_write_of(set, 63);
+
+    // one dirty victim went back, whichever way was chosen
+    read_counter(REG_DIR_WRITES, dir_writes);
+    dir_writes -= dir_before;
+    read_counter(REG_DEMOTIONS, demotions);
+    note($sformatf("late_mark: fifth page's fourth access %0d edges after the last copy write, %0d directory writes, DEMOTIONS %0d",
+                   longint'(accept_log[fourth]) - copy_end, dir_writes, demotions));
+    if (demotions != 1)
+      fail($sformatf("late_mark: DEMOTIONS reads %0d after a fifth page took a way of a set whose four pages were written",
+                     demotions));
+    if (dir_writes < 3 || dir_writes > 4)
+      fail($sformatf("late_mark: %0d directory writes for two fills, an invalidate and at most one dirty mark",
+                     dir_writes));
+    enter_quiet();
+    read_back('{page});
+    read_back(dirty);
+  endtask
+
+  task automatic test_late_mark();
+    for (int write_delay = 0; write_delay <= 1; write_delay++)
+      for (int hot_delay = 2; hot_delay <= 10; hot_delay++) begin
+        note($sformatf("late_mark: write %0d edges after the last copy write, fifth page %0d edges after the 62nd",
+                       write_delay, hot_delay));
+        late_mark_attempt(write_delay, hot_delay);
+      end
+  endtask
+
   // flush_hold and flush_stall runs
 
   // wait for a scheduler hold to start
@@ -4212,9 +4444,10 @@ module hpp_tb;
 
   // Give each test its own process. Verilator copies every task into its
   // caller, and a single process holding all tests takes twenty minutes to build.
-  string run_names [19] = '{"workload", "random", "copy_window", "same_set", "dir_row", "victim_race",
+  string run_names [21] = '{"workload", "random", "copy_window", "same_set", "dir_row", "victim_race",
                             "lanes", "flush", "core_reset", "ahb_reset", "resets", "sketch", "pm1", "pm2",
-                            "pm3", "flush_hold", "flush_stall", "hits_hold", "copy_hold"};
+                            "pm3", "flush_hold", "flush_stall", "hits_hold", "copy_hold", "victim_write",
+                            "late_mark"};
   int    run_now        = -1;
   bit    run_done       = 1'b0;
 
@@ -4418,6 +4651,24 @@ module hpp_tb;
     code = run_code("copy_hold");
     wait (run_now == code);
     test_copy_hold();
+    drain_run();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    int code;
+    code = run_code("victim_write");
+    wait (run_now == code);
+    test_victim_write();
+    drain_run();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    int code;
+    code = run_code("late_mark");
+    wait (run_now == code);
+    test_late_mark();
     drain_run();
     run_done = 1'b1;
   end
