@@ -500,6 +500,16 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 5
      - —
+   * - 50
+     - ``make signoff`` of ``06a81f7``: acceptance-time counts, copy end on
+       the last write beat, 64 completion entries (:doc:`50_accept_rtl`)
+     - 5_2 detailed routing (running when recorded)
+     - -108.3 (global route)
+     - -1287.2
+     - -28.5 (global route)
+     - 0
+     - —
+     - 73,377 placed, 59.9%
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

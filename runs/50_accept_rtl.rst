@@ -1,0 +1,120 @@
+Run 50: the acceptance change on the full flow
+==============================================
+
+Run 50 is ``make signoff`` from a clean checkout of ``06a81f7`` at 10
+threads, the first layout of the RTL that counts ``HITS`` and ``COPY_LINES``
+at the scheduler's acceptance, ends a copy on its last write beat and holds
+64 write completions. The floorplan, grid and flow settings are run 49's.
+
+Placement and the tree
+----------------------
+
+.. code-block:: text
+
+   place: placed cells 73377, SLVT 2.6 percent, cell area 12357 um2, utilization 59.9 percent
+   cts: core_clk, 25 fed groups after 6 passes, mean 348.7 ps
+   [INFO RSZ-0046] Found 11987 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -76.850 | -84111.203 | u_host_if.g_write[4].entry_lower_q[222]$_DFF_P_/SI
+       final |       3 |      76 |            0 |    +3.8% | -35.304 |  -1044.695 | u_host_if.g_write[4].entry_lower_q[222]$_DFF_P_/SI
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 49
+     - Run 50
+   * - Setup at detailed placement (SS)
+     - -68.3 ps
+     - -65.0 ps
+   * - Hold left by the tree repair
+     - -18.4 ps
+     - -35.3 ps
+   * - Global-route usage, overflow
+     - 33.17%, 0
+     - 35.30%, 0
+   * - Setup at global route, before repair
+     - -69.1 ps
+     - -121.9 ps
+   * - Setup, hold at the end of the global-route stage
+     - -2.2, +0.4 ps
+     - -108.3, -28.5 ps
+
+Global routing
+--------------
+
+The stage's setup repair reached -6.4 ps. Its hold repair then found 2,157
+endpoints short, the worst by 60.9 ps on a scan input of the host write
+buffer, and after it the final incremental routing read -108.3 ps of setup,
+-28.5 ps of hold (host write data into ``g_write[4]``) and slews of up to
+745 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2157 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -60.945 | -19775.738 | u_host_if.g_write[4].entry_lower_q[222]$_DFF_P_/SI
+       final |      71 |       4 |            0 |    +0.5% |  -6.630 |     -6.630 | u_wr_lane0.phy_data[253]$_DFFE_PP_/SI
+   worst slack max -108.3
+   tns max -1287.2
+   worst slack min -28.5
+
+The slew and design-rule repair that opens the detailed-routing stage, run
+again on a copy of ``5_1_grt.odb`` with the write lanes left out as the flow
+does, took ``core_clk`` setup to -56.4 ps. The worst path is a host write-data
+input into the write buffer through two hold cells that the global-route
+stage put there (they are not in ``4_2_cts_repair.odb``):
+
+.. code-block:: text
+
+   420.0  807.1 v input external delay
+    19.8  826.9 v host_req_wdata[482] (in)
+   173.8 1000.6 v hold24500/Y (HB4xp67_ASAP7_75t_R)
+   100.0 1100.7 v hold22802/Y (BUFx2_ASAP7_75t_R)
+    60.4 1161.1 v input527/Y (BUFx2_ASAP7_75t_L)
+   142.2 1303.3 v hold22803/Y (HB4xp67_ASAP7_75t_R)
+         1303.8   data arrival time
+         1247.4   data required time
+          -56.4   slack (VIOLATED)
+
+The hold cells answer a clock that is late at FF only. On the same database
+the reference register of the port budgets sees ``core_clk`` at 387.1 ps at SS
+and 231.8 ps at FF, while the write-buffer entry above sees it at 362.6 ps and
+286.0 ps. The entry's branch is 24.5 ps early at SS and 54.2 ps late at FF, so
+most of its delay does not scale with the corner, as wire delay does not. A
+host write-data input (0 ps of minimum input delay) then needs about 45 ps of
+hold delay at FF, and cells that give it there take about 300 ps at SS, more
+than the input's setup budget of about 460 ps after the input buffers can
+spare. The FF path of ``host_req_wdata[31]`` into ``g_write[1]`` reads:
+
+.. code-block:: text
+
+   231.8  231.8   clock network delay (propagated)
+     0.0  231.8 v input external delay
+          309.8   data arrival time
+   286.0  286.0   clock network delay (propagated)
+          299.6   data required time
+           10.2   slack (MET)
+
+The branch of write-buffer entry 1, read on the same database, shows where
+the delay sits. Its second level drives 27 fF and takes 90.1 ps at SS and
+68.7 ps at FF, where the other stages of the path take 20 to 30 ps at FF:
+
+.. code-block:: text
+
+   SS:  231.6 ^ u_host_if.g_write[1].u_entry_gate.u_cell/GCLK (ICGx2_ASAP7_75t_SL)
+         90.1  347.5 ^ core_clk_g12_l2_1/Y (BUFx12_ASAP7_75t_SL)
+               399.2 ^ u_host_if.g_write[1].entry_lower_q[31]$_DFF_P_/CLK
+   FF:  164.1 ^ u_host_if.g_write[1].u_entry_gate.u_cell/GCLK (ICGx2_ASAP7_75t_SL)
+         68.7  248.0 ^ core_clk_g12_l2_1/Y (BUFx12_ASAP7_75t_SL)
+               286.0 ^ u_host_if.g_write[1].entry_lower_q[31]$_DFF_P_/CLK
+
+Run 49's global-route stage ended at -2.2 ps of setup and +0.4 ps of hold on
+the same flow. Its database is not on this machine, so whether its
+write-buffer branches were balanced differently was not read. Balancing those branches at FF
+as well as at SS (shorter or higher-layer leaf wires under the entry gates) is
+the change that this points to. It needs a new run from the tree stage.
+
+Detailed routing
+----------------
+
+Detailed routing was running when this record was written.
