@@ -92,7 +92,7 @@ present bench), and the frozen outline is that of run 12.
 | Port-register skew, clock slew | 46.85 ps, 60 ps | 29.5 ps, 38.5 ps at TT | not reached |
 | Read lanes | 240 ps window at the pin | met: setup at least 78.4 ps, hold at least 67.7 ps, SS and FF | not reached |
 | Write lanes | 45 ps window at the pin | at least +0.1 ps at SS; lane 0 at least +2.2 ps, lane 1 -0.2 ps at FF | not reached |
-| Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% (run 12, frozen) | the same |
+| Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% (run 12, frozen) | the same outline, 56.8% of it for the present netlist with scan flops (11,203 um2 of cells) |
 | Placed cells | about 50,000 (estimate) | 85,799 routed | 73,377 placed, 88,906 after global routing |
 | SLVT share | at most 25% of cells | 3.10% | 2.6% placed |
 | Layers | M1 to M7 | no overflow; the routing repair cleared 7 violations; LVS and DRC pass | no global-route overflow; detailed routing running |
