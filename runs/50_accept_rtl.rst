@@ -76,22 +76,25 @@ stage put there (they are not in ``4_2_cts_repair.odb``):
          1247.4   data required time
           -56.4   slack (VIOLATED)
 
-The hold cells answer a clock that is late at FF only. On the same database
-the reference register of the port budgets sees ``core_clk`` at 387.1 ps at SS
-and 231.8 ps at FF, while the write-buffer entry above sees it at 362.6 ps and
-286.0 ps. The entry's branch is 24.5 ps early at SS and 54.2 ps late at FF, so
-most of its delay does not scale with the corner, as wire delay does not. A
-host write-data input (0 ps of minimum input delay) then needs about 45 ps of
-hold delay at FF, and cells that give it there take about 300 ps at SS, more
-than the input's setup budget of about 460 ps after the input buffers can
-spare. The FF path of ``host_req_wdata[31]`` into ``g_write[1]`` reads:
+The hold cells answer a write-buffer clock that comes late against the
+register that the port budgets count from. On the same database, the
+minimum-delay paths read that register at 337.3 ps at SS and 231.8 ps at FF
+and the write-buffer entry at 399.2 ps and 286.0 ps, each with 5% of
+derate against it. The entry is 62 ps late at SS and 54 ps late at FF, and a
+host write-data input, with 0 ps of minimum input delay, then needs that much
+data delay for hold. Hold cells that give it at FF take about 300 ps at SS,
+and the input's setup budget (937 - 420 - 28 ps, less the capture clock's lead
+of the reference) cannot spare it. The FF path of ``host_req_wdata[31]`` into
+``g_write[1]``, met here without hold cells, reads:
 
 .. code-block:: text
 
-   231.8  231.8   clock network delay (propagated)
+   230.5 ^ core_clk_r0_leaf_6/Y (BUFx12_ASAP7_75t_SL)
+   231.8 ^ u_cmd.g_sub[0].head_q[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_R)
      0.0  231.8 v input external delay
           309.8   data arrival time
-   286.0  286.0   clock network delay (propagated)
+   280.8 ^ core_clk_g12_leaf_15/Y (BUFx12_ASAP7_75t_SL)
+   286.0 ^ u_host_if.g_write[1].entry_lower_q[31]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
           299.6   data required time
            10.2   slack (MET)
 
@@ -109,10 +112,12 @@ the delay sits. Its second level drives 27 fF and takes 90.1 ps at SS and
                286.0 ^ u_host_if.g_write[1].entry_lower_q[31]$_DFF_P_/CLK
 
 Run 49's global-route stage ended at -2.2 ps of setup and +0.4 ps of hold on
-the same flow. Its database is not on this machine, so whether its
-write-buffer branches were balanced differently was not read. Balancing those branches at FF
-as well as at SS (shorter or higher-layer leaf wires under the entry gates) is
-the change that this points to. It needs a new run from the tree stage.
+the same flow. Its database is not on this machine, so where its
+write-buffer branches stood against the reference was not read. Clocking the
+write-buffer entries no later than the reference register (their gated
+branches are the latest part of the tree here, with a second level of 90 ps at
+SS) would leave the host inputs' hold to the input buffers and keep the setup
+budget. It is a tree change and needs a new run from the tree stage.
 
 Detailed routing
 ----------------

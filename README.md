@@ -20,10 +20,10 @@ commands, and its write-completion queue holds 64 entries. Run 50 is
 `make signoff` of that RTL from a clean checkout; the table of targets gives
 how far it has come (`runs/50_accept_rtl.rst`). Its global-route stage ended
 at -108.3 ps of setup and -28.5 ps of hold, where run 49 ended at -2.2 and
-+0.4 ps. The write-buffer entries' gated clock branches arrive 54 ps after
-the port budgets' reference register at FF but 25 ps before it at SS, so hold
-repair put about 300 ps (at SS) of hold cells on host write-data inputs and
-setup failed there. No layout of the present RTL is routed yet, and every
++0.4 ps. The write-buffer entries' gated clock branches arrive 54 to 62 ps
+after the port budgets' reference register on the hold paths, so hold repair
+put about 300 ps (at SS) of hold cells on host write-data inputs and setup
+failed there. No layout of the present RTL is routed yet, and every
 open item stands in `signoff/pending` with its figure.
 
 Run 47, of the RTL before that change, is the best routed database so far.
