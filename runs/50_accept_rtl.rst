@@ -98,6 +98,11 @@ of the reference) cannot spare it. The FF path of ``host_req_wdata[31]`` into
           299.6   data required time
            10.2   slack (MET)
 
+On ``4_2_cts_repair.odb`` with placement parasitics the same two registers
+read 322.3 and 370.4 ps at SS and 219.9 and 259.2 ps at FF, so the entry was
+already 48 and 39 ps late when the tree was built, and global routing added
+about 15 ps.
+
 The branch of write-buffer entry 1, read on the same database, shows where
 the delay sits. Its second level drives 27 fF and takes 90.1 ps at SS and
 68.7 ps at FF, where the other stages of the path take 20 to 30 ps at FF:
@@ -110,6 +115,19 @@ the delay sits. Its second level drives 27 fF and takes 90.1 ps at SS and
    FF:  164.1 ^ u_host_if.g_write[1].u_entry_gate.u_cell/GCLK (ICGx2_ASAP7_75t_SL)
          68.7  248.0 ^ core_clk_g12_l2_1/Y (BUFx12_ASAP7_75t_SL)
                286.0 ^ u_host_if.g_write[1].entry_lower_q[31]$_DFF_P_/CLK
+
+The entry's flops lie along the whole south band, because its data goes to
+both write lanes. The gate's head at x 114.8 um drives four second-level
+buffers whose pins span x 35.5 to 217.0 um, and each of those spans about
+55 um:
+
+.. code-block:: text
+
+   core_clk_g12_head     at 114.75 28.08  pins 5  x 35.515-216.955  y 12.825-28.215
+   core_clk_g12_l2_0     at 35.478 13.23  pins 9  x 7.759-63.217    y 7.965-17.955
+   core_clk_g12_l2_1     at 101.088 14.04 pins 9  x 73.909-130.177  y 8.775-19.845
+   core_clk_g12_l2_2     at 161.73 17.82  pins 10 x 144.649-193.465 y 10.395-25.245
+   core_clk_g12_l2_3     at 216.918 12.69 pins 8  x 192.601-243.145 y 7.965-12.825
 
 Run 49's global-route stage ended at -2.2 ps of setup and +0.4 ps of hold on
 the same flow. Its database is not on this machine, so where its
