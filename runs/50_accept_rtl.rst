@@ -137,6 +137,14 @@ branches are the latest part of the tree here, with a second level of 90 ps at
 SS) would leave the host inputs' hold to the input buffers and keep the setup
 budget. It is a tree change and needs a new run from the tree stage.
 
+Synthesis
+---------
+
+Synthesis gave 69,180 cells. Sign-off's gate-level simulation of run 50's
+synthesized netlist (``signoff run --only gatesim``, with the bench of
+``5a02d82``) passed 12 of its 13 items, all twelve bench entries; the
+thirteenth needs the final database, which run 50 has not reached.
+
 Detailed routing
 ----------------
 
