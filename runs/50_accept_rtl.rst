@@ -2,7 +2,7 @@ Run 50: the acceptance change on the full flow
 ==============================================
 
 Run 50 is ``make signoff`` from a clean checkout of ``06a81f7`` at 10
-threads, the first layout of the RTL that counts ``HITS`` and ``COPY_LINES``
+threads, which took about 4 h 10 min from synthesis to the own checks, the first layout of the RTL that counts ``HITS`` and ``COPY_LINES``
 at the scheduler's acceptance, ends a copy on its last write beat and holds
 64 write completions. The floorplan, grid and flow settings are run 49's.
 
@@ -148,4 +148,113 @@ thirteenth needs the final database, which run 50 has not reached.
 Detailed routing
 ----------------
 
-Detailed routing was running when this record was written.
+Detailed routing ended with no violation after 20 iterations and about
+1 h 20 min at 10 threads, so the routing repair stage only copied the
+database. No marker came up in the corridor below copy bank 1 where runs 46
+to 49 held theirs:
+
+.. code-block:: text
+
+   69055 21909 18769 3927 2201 1580 1197 1010 883 636 276 53 41 21 13 13 1 1 1 0
+   route: 0 routing violations after 0 antenna rounds
+   mend: 0 violations after routing
+
+ECO and sign-off
+----------------
+
+The ECO's threshold swaps took ``core_clk`` setup at SS from -79.0 to
++2.1 ps (55 cells), balanced the write lanes at SS by slowing ten
+second-level buffers, and found no faster cell for two write-lane 0 bits at
+FF. The write-buffer scan inputs kept their hold misses at FF:
+
+.. code-block:: text
+
+   eco: core_clk sinks 328.1 to 424.8 ps, skew 96.8 ps
+   eco: write lane 1 setup -2.3 ps, hold -2.4 ps balanced
+   eco fast: phy_wr0_data[254] setup -1.4 ps, no faster cell fits
+   eco fast: shift at FF
+   worst slack min -14.6
+
+Sign-off of run 50's checkout failed its bench, coverage, mutant and
+gate-level runs on the one check of the bench that ``6e853c6`` changed (the
+queue holds 16 completions, now 64). The same groups run from ``5a02d82``'s
+bench on run 50's netlists and database pass: bench 18 of 18, coverage,
+gate-level simulation 24 of 24, mutants 26 of 30. Every layout group passes
+(placement, macros, grid, routing, DRC, LVS, IR drop 1.02%, power), and
+timing, clocks and electrical fail:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.005093 ns (at least 0), host_req_wdata[486] to u_host_if.g_write[4].entry_upper_q[230]$_DFF_P_/D; 10 of 36128 endpoints miss
+   fail output_setup/func/SS: -0.00232 ns (at least 0), u_wr_lane1.phy_data[217]$_DFFE_PP_/QN to phy_wr1_data[217]; 72 of 1253 endpoints miss
+   fail output_hold/func/SS: -0.002373 ns (at least 0), u_wr_lane1.phy_data[191]$_DFFE_PP_/QN to phy_wr1_data[191]; 103 of 1253 endpoints miss
+   fail output_setup/func/FF: -0.001387 ns (at least 0), u_wr_lane0.phy_data[254]$_DFFE_PP_/QN to phy_wr0_data[254]; 2 of 1253 endpoints miss
+   fail hold/func/FF: -0.014605 ns (at least 0), u_host_if.g_write[7].entry_lower_q[145]$_DFF_P_/QN to u_host_if.g_write[4].entry_lower_q[149]$_DFF_P_/SI; 35 of 36124 endpoints miss
+   fail hold/shift/FF: -0.014605 ns (the same 35 endpoints)
+   fail port_skew/func/SS/core_clk: 0.065067 ns (at most 0.04685), u_host_if.g_write[4].entry_lower_q[216]$_DFF_P_/CLK at 0.4248, mean 0.3598; 234 of 5978 port registers over
+   fail slew/func/TT: 63.929 ps (at most 60), u_sketch.written_data_q[1][55]$_DFF_P_/CLK; 11 of 16919 pins over
+   fail slew/func/SS: 3 pins over; worst core_clk_g9_leaf_31/A 0.3343 ns (at most 0.32)
+
+Of the own checks, scan shift through the 16 chains, the four-state reset
+simulation, the final floorplan and scan check, the SLVT share (2.80%) and
+utilization (64.33%) pass. The lane report and the clock check fail:
+
+.. code-block:: text
+
+   lane        bits  setup ps   hold ps  off. min  off. max    launch
+   wr0 (SS)     289      -0.1       1.8     -12.7      -6.6      22.4
+   wr1 (SS)     289      -2.3      -2.4     -13.8      -1.3      22.0
+   wr0 (FF)     289      -1.4       9.4     -14.2       3.3      18.6
+   wr1 (FF)     289       3.1       6.5     -16.4      -1.6      16.2
+   core_clk  13959 sinks at SS: 328.1 to 424.8 ps, skew 96.8 ps (limits 80 ps, 350 ps)
+   core_clk  13959 sinks at FF: 207.8 to 317.5 ps, skew 109.7 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure (sign-off)
+     - Run 47 (earlier RTL)
+     - Run 50
+   * - Setup at SS, TT, FF in ``func``
+     - +0.1, +0.8, -0.25 ps
+     - -5.1, +0.3, -1.4 ps
+   * - Hold at SS, TT, FF in ``func``
+     - +1.8, +4.9, +3.2 ps
+     - -2.4, +2.4, -14.6 ps
+   * - Hold in ``shift`` at FF
+     - -0.7 ps (one endpoint)
+     - -14.6 ps (35 endpoints)
+   * - Port-register skew, clock slew
+     - 29.5 ps, 38.5 ps at TT
+     - 77.9 ps at FF, 63.9 ps at TT
+   * - Routing violations before the repair stage
+     - 7
+     - 0
+   * - Routed cells, SLVT, utilization
+     - 85,799, 3.10%, 63.04%
+     - 89,495, 2.80%, 64.33%
+   * - Sign-off
+     - SIGNOFF OPEN (timing only)
+     - SIGNOFF FAIL (timing, clocks, electrical)
+
+Cause and next step
+-------------------
+
+Every new miss traces to the write buffer's gated clock branches, whose
+flops lie along the whole south band. They arrive late against the mean, so
+the port registers among them break the port-skew limit, the host write-data
+inputs take hold cells that then cost setup, their scan inputs miss hold at
+FF, and the ECO's balancing of the write lanes beside them lifts insertion
+to 424.8 ps. The tree step needs to bring these branches to the mean, for
+example by a gate head near each quarter of the band. Run 50 needed no
+routing repair, so the corridor below copy bank 1 routed clean with this
+placement and grid. The read-lane inputs, which missed hold in ``shift`` at
+FF in runs 45 to 47, met it with the 10 ps shift hold margin that run 48
+introduced.
+
+Not run
+-------
+
+The hand-off views were written but not read back. The SRAM timing views are
+typical only, so paths through the macros are estimates.

@@ -503,13 +503,13 @@ global and detailed routing. Figures before extraction are estimates.
    * - 50
      - ``make signoff`` of ``06a81f7``: acceptance-time counts, copy end on
        the last write beat, 64 completion entries (:doc:`50_accept_rtl`)
-     - 5_2 detailed routing (running when recorded)
-     - -108.3 (global route)
-     - -1287.2
-     - -28.5 (global route)
+     - 6_final, sign-off
+     - -5.1 (-108.3 at global route)
+     - -0.02
+     - -14.6 (FF, func and shift)
      - 0
-     - —
-     - 73,377 placed, 59.9%
+     - 0
+     - 89,495 cells, 64.3%
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.
