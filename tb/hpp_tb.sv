@@ -3816,6 +3816,21 @@ module hpp_tb;
     read_back('{page});
   endtask
 
+  // Promote three pages of a set and write one line of each, so that three
+  // of its ways hold dirty pages
+  task automatic promote_dirty(logic [8:0] set, int tag_base, ref logic [33:0] dirty [$]);
+    for (int k = 0; k < 3; k++)
+      dirty.push_back(make_page(set, 19'(tag_base + k)));
+    heat_together(dirty, 4);
+    wait_host_idle();
+    wait_counter(REG_PROMOTIONS, 3, "PROMOTIONS");
+    wait_slots_idle();
+    foreach (dirty[k])
+      push_write(page_line_addr(dirty[k], 9));
+    wait_host_idle();
+    wait_cycles(16);
+  endtask
+
   // Fill three ways of a set with dirty pages and promote a fourth page into
   // the last way. Write it `write_delay` edges after its 63rd copy write, so
   // that its slot ends with a late dirty mark, and follow the write with
@@ -3834,18 +3849,9 @@ module hpp_tb;
 
     fresh_block();
     set  = 9'd45;
-    for (int k = 0; k < 3; k++)
-      dirty.push_back(make_page(set, 19'(80 + k)));
     page = make_page(set, 19'd90);
     hot  = make_page(set, 19'd91);
-    heat_together(dirty, 4);
-    wait_host_idle();
-    wait_counter(REG_PROMOTIONS, 3, "PROMOTIONS");
-    wait_slots_idle();
-    foreach (dirty[k])
-      push_write(page_line_addr(dirty[k], 9));
-    wait_host_idle();
-    wait_cycles(16);
+    promote_dirty(set, 80, dirty);
     read_counter(REG_DIR_WRITES, dir_writes);
 
     clear_logs();
@@ -4087,19 +4093,10 @@ module hpp_tb;
     longint signed copy_end;
 
     fresh_block();
-    set = 9'd330;
-    for (int k = 0; k < 3; k++)
-      dirty.push_back(make_page(set, 19'(700 + k)));
+    set  = 9'd330;
     page = make_page(set, 19'd703);
     hot  = make_page(set, 19'd704);
-    heat_together(dirty, 4);
-    wait_host_idle();
-    wait_counter(REG_PROMOTIONS, 3, "PROMOTIONS");
-    wait_slots_idle();
-    foreach (dirty[k])
-      push_write(page_line_addr(dirty[k], 9));
-    wait_host_idle();
-    wait_cycles(16);
+    promote_dirty(set, 700, dirty);
     read_counter(REG_DIR_WRITES, dir_before);
 
     // promote the fourth page, then time the write and the fifth page
