@@ -521,61 +521,57 @@ tree exists yet.
 On the routed layout
 --------------------
 
-Run 16 gave the first figures from extraction, on a layout whose clock nets
-detoured around 5,535 global-route overflows (``core_clk`` skew 369.3 ps,
-insertion up to 629.3 ps). From run 17 on the block routes without overflow.
-The figures below are run 45's, the committed ECO and later stages on run
-44's routed layout, with one corner loaded at a time and ``6_final.spef``
-(``make clock-check`` and ``make lane_final``):
+From run 17 on the block routes without global-route overflow. The figures
+below are those of run 47 (the RTL before the change to command acceptance)
+and run 50 (the present RTL), with one corner loaded at a time and
+``6_final.spef`` (``make clock-check`` and ``make lane_final``):
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 20 20
 
    * - Clock, corner
-     - Skew (ps)
-     - Insertion (ps)
-     - Limit skew
-     - Limit insertion
-   * - ``core_clk``, SS
-     - 74.3
-     - 271.3 to 345.6
-     - 80
-     - 350
-   * - ``core_clk``, FF
-     - 49.8
-     - 186.4 to 236.1
-     - 80
+     - Run 47 skew (ps)
+     - Run 47 insertion (ps)
+     - Run 50 skew (ps)
+     - Run 50 insertion (ps)
+   * - ``core_clk``, SS (limits 80, 350)
+     - 72.3
+     - 275.2 to 347.5
+     - 96.8
+     - 328.1 to 424.8
+   * - ``core_clk``, FF (limit 80)
      - —
-   * - ``rck0``, SS
-     - 14.7
-     - 207.2 to 221.8
-     - 60
-     - 250
-   * - ``rck1``, SS
-     - 28.6
-     - 179.4 to 208.0
-     - 60
-     - 250
+     - —
+     - 109.7
+     - 207.8 to 317.5
+   * - ``rck0``, SS (limits 60, 250)
+     - at most 28.5
+     - 221.1
+     - 15.4
+     - 201.5 to 216.9
+   * - ``rck1``, SS (limits 60, 250)
+     - at most 28.5
+     - 207.6
+     - 28.0
+     - 174.7 to 202.7
 
-The ``rck`` figures are over the capture flops. Run 38's own tree read
-88.3 ps of ``core_clk`` skew at SS (253.5 to 341.8 ps), where the tree stage
-had read 69.9 ps with the flow's wire estimate. Its 30 earliest sinks hung on
-seven small leaves, which the ECO stage now makes slower by threshold swaps
-(see the physical design guide, Routing). In run 45 the read lanes meet their
-window with at least 95.8 ps of setup and 54.8 ps of hold. The write lanes
-meet theirs at SS with at least 0.5 ps, and lane 0 at FF with 2.1 ps, but
-lane 1 misses setup at FF by 0.3 ps on one bit whose cells are all SLVT
-already. Sign-off's clock group passed on run 45 (28 of 28 items),
-port-register skew and clock-pin slew included.
+The ``rck`` figures are over the capture flops. In run 50 the write buffer's
+gated branches are the latest part of ``core_clk``: its flops lie along the
+whole south band, and each entry's gate head drives four second-level
+buffers across about 181 um. Its port registers reach 77.9 ps past the mean
+at FF, and the ECO's balancing of the write lanes raised the last sinks to
+424.8 ps. Run 50's read lanes meet their window with at least 56.7 ps of
+setup and 61.9 ps of hold, and its write lanes miss by up to 2.4 ps (see the
+run records).
 
 Not yet checked
 ---------------
 
-* A fix for the two misses that run 45 keeps, write lane 1 at FF (-0.3 ps on
-  one bit) and the hold of the read-lane 0 inputs in ``shift`` at FF
-  (-4.3 ps). Neither has been tried beyond threshold swaps (see the run
-  records).
+* A tree that brings the write buffer's gated branches to the mean. Run 50
+  points to it and no run has tried it.
+* A fix for the write-lane bits that are far sinks of their leaves, beyond
+  threshold swaps.
 * Figures without SRAM estimates. The numbers ahead of the routed-layout
   section rest on placement estimates, and every number rests on SRAM models
   that have a typical view only.
