@@ -185,8 +185,10 @@ Beat     ``phy_wr<s>_data`` and ``phy_rd<s>_data``
 =======  ===========================================================
 
 In cycles without a beat, ``phy_wr<s>_valid`` is low and the data bits hold
-their last value. The data bits are not reset and hold their last value
-through a core reset. Before the first beat after power-up they are
+their last value. The data bits are not reset. A write accepted in the
+first four edges of a core reset can change them at the fifth edge, with
+``phy_wr<s>_valid`` low and ``tck<s>`` stopped. After that they hold their
+last value through the reset. Before the first beat after power-up they are
 undefined. At the pins every data and valid bit changes within 45 ps of
 the rising edge of ``tck<s>``, at the slow and fast corners.
 
