@@ -21,6 +21,12 @@ if {$::env(CTS_STEP) eq "repair"} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
+  # Repair slew and capacitance on the nets that the tree step made
+  # The gate copies share their gate's enable and test enable nets, which then span up to 250 um. On run 50's
+  # placement with copied gates they read up to 948 ps of slew here, and timing repair began at -400.7 ps.
+  repair_design -slew_margin 20 -cap_margin 10
+  estimate_parasitics -placement
+
   # Repair setup with SLVT
   repair_timing -setup -setup_margin 0 -max_utilization 80 -skip_last_gasp
 
@@ -85,6 +91,7 @@ set leaf_span [expr {20 * $dbu}]
 set fanout 8
 set region_limit 800
 set trunk_step [expr {90 * $dbu}]
+set gate_span [expr {64 * $dbu}]
 set stage_delay 30.0
 set tree_cells {}
 
@@ -204,11 +211,42 @@ proc input_points {net} {
   return $points
 }
 
+# Split a gate's register pins into parts of equal count along the wider side, each at most span wide
+proc split_gate {points span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {max(1, int(ceil(max($dx, $dy) / double($span))))}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set parts {}
+  for {set part 0} {$part < $count} {incr part} {
+    lappend parts [lrange $sorted [expr {$part * [llength $sorted] / $count}] [expr {($part + 1) * [llength $sorted] / $count - 1}]]
+  }
+  return $parts
+}
+
+# Copy a clock gate with its enable and test enable, with a net of its own on the gated clock
+proc copy_gate {inst copy} {
+  set cell [odb::dbInst_create $::block [$inst getMaster] "[$inst getName]_copy$copy"]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK GCLK} || [$iterm getNet] eq "NULL"} continue
+    [$cell findITerm $pin] connect [$iterm getNet]
+  }
+  set net [odb::dbNet_create $::block "[$inst getName]_copy${copy}_gclk"]
+  $net setSigType CLOCK
+  [$cell findITerm GCLK] connect $net
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
 # Build one clock: a tree under every gate and every register region, each with its top left open
 proc build_clock {name net} {
   set registers {}
   set entries {}
   set index 0
+  set copies 0
   foreach point [input_points $net] {
     set inst [[lindex $point 2] getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -217,22 +255,45 @@ proc build_clock {name net} {
     }
     set gated [[$inst findITerm GCLK] getNet]
     set sinks [input_points $gated]
-
-    # Move a read-lane FIFO gate to the middle of its entries
-    # The placer left these gates up to 100 um from the far end of their entries, so their trees were the
-    # latest of the lane and set the whole rck insertion. Their enables have about 490 ps of slack at SS.
-    if {[string match rck* $name]} {
-      lassign [clear_point {*}[box_center $sinks]] x y
-      set master [$inst getMaster]
-      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    }
-    set top [build_levels ${name}_g$index $sinks $::fanout]
-    set head [add_buffer ${name}_g${index}_head {*}[pin_point [$inst findITerm GCLK]]]
-    move_pins $top [[$head findITerm Y] getNet]
-    [$head findITerm A] connect $gated
     [lindex $point 2] disconnect
-    lappend entries [lindex $point 2]
-    incr index
+
+    # Give a core_clk gate whose registers spread wide a copy of the gate for each part of them
+    # Each write-buffer entry's registers lie along the whole south band (x 2 to 248 um), since their data go to
+    # both write lanes. With one gate, its head drove four second-level buffers across 181 um, the entries'
+    # clocks came 48 ps (SS) after the port reference register at this stage of run 50, and its balancing
+    # could not feed the gates early enough. A copy shares the gate's enable and test enable, so it passes the
+    # same edges. Each copy then sits in the middle of its part, is fed by the balanced tree like any other
+    # gate, and drives only local leaves.
+    set parts [list $sinks]
+    if {$name eq "core_clk"} {
+      set parts [split_gate $sinks $::gate_span]
+    }
+    set copy 0
+    foreach part $parts {
+      if {$copy == 0} {
+        set cell $inst
+      } else {
+        set cell [copy_gate $inst $copy]
+        move_pins $part [[$cell findITerm GCLK] getNet]
+      }
+      incr copies [expr {$copy > 0}]
+      incr copy
+
+      # Move the gate to the middle of its registers
+      # The placer left the read-lane FIFO gates up to 100 um from the far end of their entries, so their
+      # trees were the latest of the lane and set the whole rck insertion. Their enables have about 490 ps of
+      # slack at SS.
+      lassign [clear_point {*}[box_center $part]] x y
+      set master [$cell getMaster]
+      $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      set top [build_levels ${name}_g$index $part $::fanout]
+      set head [add_buffer ${name}_g${index}_head {*}[pin_point [$cell findITerm GCLK]]]
+      set gated [[$cell findITerm GCLK] getNet]
+      move_pins $top [[$head findITerm Y] getNet]
+      [$head findITerm A] connect $gated
+      lappend entries [$cell findITerm CLK]
+      incr index
+    }
   }
   set gates $index
   set regions [split_points $registers $::region_limit 1000000000]
@@ -244,7 +305,7 @@ proc build_clock {name net} {
   set box [[lindex [$net getBTerms] 0] getBBox]
   set root [add_buffer ${name}_root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   [$root findITerm A] connect $net
-  puts "cts: $name, [llength $registers] registers in [llength $regions] regions, $gates gates"
+  puts "cts: $name, [llength $registers] registers in [llength $regions] regions, $gates gated trees, $copies gate copies"
   return $entries
 }
 
@@ -415,7 +476,7 @@ proc balance_clock {name entries} {
   }
 
   # Correct by whole stages, then move each chain's first input
-  for {set pass 0} {$pass < 6} {incr pass} {
+  for {set pass 0} {$pass < 10} {incr pass} {
     estimate_parasitics -placement
     set means {}
     foreach group $groups {
@@ -423,6 +484,14 @@ proc balance_clock {name entries} {
     }
     set all [concat {*}[lmap point $points {registers_below [lindex $point 2]}]]
     set goal [mean_arrival $all]
+
+    # Stop on a measured state once every group lies near the goal
+    # Each correction re-hangs inputs that other groups may hang on, so late passes swing rather than settle.
+    # On run 50's placement with copied gates, the groups came within 14.3 ps after three passes and 19.1 after
+    # six, and ten unchecked passes left two gated trees 45 ps early and one 28 ps late.
+    set worst [tcl::mathfunc::max {*}[lmap group $groups {expr {abs([dict get $means $group] - $goal)}}]]
+    puts [format "cts: %s, pass %d, worst group %.1f ps from %.1f ps" $name $pass $worst $goal]
+    if {$worst <= 10 || ($pass >= 3 && $worst <= 15)} break
     set candidates {}
     foreach inst [$::block getInsts] {
       if {[regexp "^${name}_(root|feed_\\d+)$" [$inst getName]]} {
@@ -497,7 +566,7 @@ proc trim_leaves {name tolerance} {
   set candidates {}
   foreach inst [$::block getInsts] {
     set iname [$inst getName]
-    if {![dict exists $::tree_cells $iname]} continue
+    if {![dict exists $::tree_cells $iname] || [regexp {_leaf_\d+(_delay(_\d+)?)?$} $iname]} continue
     if {[regexp "^${name}_(g\\d+)_" $iname -> domain]} {
     } elseif {[regexp "^${name}_(r\\d+_|root|feed_)" $iname]} {
       set domain free
@@ -507,8 +576,9 @@ proc trim_leaves {name tolerance} {
     set output [$inst findITerm Y]
     lappend candidates [list $output [mid_arrival $output] {*}[pin_point $output] $domain]
   }
-  # A leaf that moved takes no loads and one that took a load stays, within a pass. The second pass
-  # could still hang a leaf below itself, so a net under the leaf is never a candidate.
+  # Leaves are no candidates: hung on each other's nets they formed chains of two or three leaves under
+  # one gate, 85 ps apart, when a whole gated tree came early. A leaf that moved takes no loads and one
+  # that took a load stays, within a pass. A net under the leaf is never a candidate.
   set fixed {}
   set moved 0
   foreach leaf $leaves {
@@ -569,12 +639,12 @@ proc step_leaves {name tolerance} {
     set input [$inst findITerm A]
     set net [$input getNet]
     if {$error < -$tolerance} {
-      set name [$inst getName]_delay
+      set buffer_name [$inst getName]_delay
       set count 1
-      while {[$::block findInst $name] ne "NULL"} {
-        set name [$inst getName]_delay_[incr count]
+      while {[$::block findInst $buffer_name] ne "NULL"} {
+        set buffer_name [$inst getName]_delay_[incr count]
       }
-      set buffer [add_buffer $name {*}[pin_point $input]]
+      set buffer [add_buffer $buffer_name {*}[pin_point $input]]
       $input disconnect
       $input connect [[$buffer findITerm Y] getNet]
       [$buffer findITerm A] connect $net
