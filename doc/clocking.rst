@@ -69,10 +69,18 @@ insertion and 96 ps of skew on ``core_clk``, because it buffers every binary
 level of its H-tree and then adds balancing buffers ahead of the register tree
 to match the gated branches. The script builds each tree in four steps:
 
-#. Every clock gate gets a tree of its own below its ``GCLK`` pin, with a head
-   buffer next to the gate, so that the gate drives a single short load. The
-   read-lane FIFO gates first move to the middle of their entries, because the
-   placer leaves them up to 100 um from the far end (see below).
+#. A ``core_clk`` gate whose registers span more than 64 um gets a copy for
+   each part of them: the registers are cut along the wider side into parts
+   of equal count, each at most 64 um wide, and each part gets a copy of the
+   gate that shares its enable and test enable. Each entry of the host write
+   buffer holds 576 registers along the whole south band (x 2 to 248 um),
+   because its data go to both write lanes, so it gets four gates; the
+   first-beat buffers, the held request, the copy stages and the read-lane
+   beat registers get two each, 47 gates in all for 16 in the RTL. Every gate
+   then moves to the middle of its registers and gets a tree of its own below
+   its ``GCLK`` pin, with a head buffer next to it, so that it drives a single
+   short load. The read-lane FIFO gates move likewise, because the placer
+   leaves them up to 100 um from the far end (see below).
 #. The ungated registers are halved along the wider side until each region
    holds at most 800 registers, and each region gets its own tree.
 #. A tree is built bottom up. Leaves hold at most 28 sinks within 20 um, and
@@ -84,11 +92,13 @@ to match the gated branches. The script builds each tree in four steps:
    arrival, then corrected by whole stages (about 30 ps) and finally by moving
    the chain's first input to the root or feed net whose arrival removes the
    rest. Gates at one place whose trees differ by less than 15 ps share a
-   chain.
+   chain. The corrections stop on a measured state, once every group lies
+   within 10 ps of the mean, or within 15 ps after three passes, since a
+   correction can move the groups that hang on the chain it rebuilds.
 
 After balancing, each leaf whose registers sit more than 20 ps from the mean
-may move its input to a nearby net of its own tree (never across a clock gate)
-whose arrival suits it. Each SRAM then gets a buffer of its own next to its
+may move its input to a nearby upper-level net of its own tree (never across a
+clock gate, and never onto another leaf's net) whose arrival suits it. Each SRAM then gets a buffer of its own next to its
 clock pins, driven from a tap buffer that sits on an upper tree level (a feed,
 ``l2`` or ``l3`` net) and drives the long wire to the SRAM. The tap is chosen
 to arrive early, and delay pads (``BUFx4``, about 21 ps each at SS) beside the
@@ -110,6 +120,9 @@ on its write data. With the tap buffers the tree stage of run 25 placed the
 SRAMs within -13.8 to +6.9 ps of their aims after one correction, and the
 ``core_clk`` skew at the tree stage fell from 73.6 to 55.3 ps.
 
+The tree stage of run 51 built these trees (buffers counted by name in its
+``4_1_cts.odb``):
+
 .. list-table::
    :header-rows: 1
    :widths: 16 16 16 16 36
@@ -120,14 +133,14 @@ SRAMs within -13.8 to +6.9 ps of their aims after one correction, and the
      - Buffers
      - Notes
    * - ``core_clk``
-     - 8
      - 16
-     - About 1,140
-     - About 815 leaves, 85 feed stages, 13 SRAM buffers
+     - 47 (16 in the RTL)
+     - 1,077
+     - 681 leaves, 242 feed stages, 13 SRAM buffers with their taps and 9 pads
    * - ``rck<s>``
      - 1
      - 4
-     - 109, 110
+     - 125, 150
      - The capture register is one region, the FIFO entries are gated
    * - ``hclk``
      - 1
@@ -137,10 +150,13 @@ SRAMs within -13.8 to +6.9 ps of their aims after one correction, and the
 
 Three smaller steps complete the tree stage. The eight host write-buffer
 gates (``u_host_if.g_write[*].u_entry_gate``) are swapped to the SLVT gate
-before the trees are built. Their enables come from ``host_req_valid``, 420 ps
-into the cycle, and a gate's clock arrives about 200 ps ahead of its
-registers, so the regular gate's 75 ps of setup left them 28 ps short after
-the tree stage of run 27. The SLVT gate needs 53 ps. An SRAM retap that lands
+before the trees are built and copied, so their copies are SLVT too. Their
+enables come from ``host_req_valid``, 420 ps into the cycle, and the regular
+gate's 75 ps of setup left them 28 ps short after the tree stage of run 27,
+when one gate served each entry. The SLVT gate needs 53 ps. The repair step
+that follows the tree first repairs slew on the nets that the tree step
+lengthened, above all the enable and test-enable nets that a gate shares with
+its copies. An SRAM retap that lands
 on the net it already had is not counted as a correction, so the SRAM loop
 ends once nothing changes. A last pass of the leaf correction follows the SRAM
 buffers, because their taps load upper tree nets (skew after the tree stage
