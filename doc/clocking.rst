@@ -539,8 +539,8 @@ On the routed layout
 
 From run 17 on the block routes without global-route overflow. The figures
 below are those of run 47 (the RTL before the change to command acceptance)
-and run 50 (the present RTL), with one corner loaded at a time and
-``6_final.spef`` (``make clock-check`` and ``make lane_final``):
+and run 51 (the present RTL and tree step), with one corner loaded at a time
+and ``6_final.spef`` (``make clock-check`` and ``make lane_final``):
 
 .. list-table::
    :header-rows: 1
@@ -549,45 +549,45 @@ and run 50 (the present RTL), with one corner loaded at a time and
    * - Clock, corner
      - Run 47 skew (ps)
      - Run 47 insertion (ps)
-     - Run 50 skew (ps)
-     - Run 50 insertion (ps)
+     - Run 51 skew (ps)
+     - Run 51 insertion (ps)
    * - ``core_clk``, SS (limits 80, 350)
      - 72.3
      - 275.2 to 347.5
-     - 96.8
-     - 328.1 to 424.8
+     - 75.8
+     - 298.0 to 373.8
    * - ``core_clk``, FF (limit 80)
      - —
      - —
-     - 109.7
-     - 207.8 to 317.5
+     - 73.7
+     - 199.6 to 273.3
    * - ``rck0``, SS (limits 60, 250)
      - at most 28.5
      - 221.1
-     - 15.4
-     - 201.5 to 216.9
+     - 15.6
+     - 205.1 to 220.8
    * - ``rck1``, SS (limits 60, 250)
      - at most 28.5
      - 207.6
-     - 28.0
-     - 174.7 to 202.7
+     - 21.4
+     - 178.9 to 200.3
 
-The ``rck`` figures are over the capture flops. In run 50 the write buffer's
-gated branches are the latest part of ``core_clk``: its flops lie along the
-whole south band, and each entry's gate head drives four second-level
-buffers across about 181 um. Its port registers reach 77.9 ps past the mean
-at FF, and the ECO's balancing of the write lanes raised the last sinks to
-424.8 ps. Run 50's read lanes meet their window with at least 56.7 ps of
-setup and 61.9 ps of hold, and its write lanes miss by up to 2.4 ps (see the
-run records).
+The ``rck`` figures are over the capture flops. In run 51 the latest
+``core_clk`` sinks are the write-buffer registers of the west part of the
+south band (x 2 to 68 um), behind the feed chains that run about 230 um from
+the root at the east edge. The tree step placed them within 15 ps of the
+mean on its estimate; routed, such a branch read about 35 ps more than its
+estimate at global route, and the last sinks reach 373.8 ps at SS against the
+350 ps limit. Port-register skew is 40.8 ps at FF (limit 46.85 ps). Run 51's
+read lanes meet their window with at least 63.7 ps of setup and 59.0 ps of
+hold, and its write lanes with at least 1.3 ps at SS and FF (see the run
+records).
 
 Not yet checked
 ---------------
 
-* A tree that brings the write buffer's gated branches to the mean. Run 50
-  points to it and no run has tried it.
-* A fix for the write-lane bits that are far sinks of their leaves, beyond
-  threshold swaps.
+* A tree whose long feed chains keep their balance once routed, so that
+  ``core_clk`` insertion stays under 350 ps at SS.
 * Figures without SRAM estimates. The numbers ahead of the routed-layout
   section rest on placement estimates, and every number rests on SRAM models
   that have a typical view only.

@@ -510,6 +510,17 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 0
      - 89,495 cells, 64.3%
+   * - 51
+     - ``make signoff`` of ``be659bb``: a gate copy for each 64 um of a wide
+       ``core_clk`` gate's registers, balancing that stops on a measured
+       state (:doc:`51_gate_copies`)
+     - 6_final, sign-off
+     - +1.3 (-60.3 at global route)
+     - 0
+     - -10.8 (FF, func and shift)
+     - 0
+     - 0
+     - 88,476 cells, 64.1%
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

@@ -11,44 +11,38 @@ source-synchronous lanes and write data leaves on two forwarded-clock lanes.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run 50, of the present RTL (see
+The picture is the routed layout of run 51, of the present RTL (see
 `runs/runs.rst`).
 
-**Status: not signed off.** The RTL changed at `06a81f7`, after the layout of
-run 47: the block now counts `HITS` and `COPY_LINES` and ends a copy (so
-raises `STATUS.FLUSH_DONE`) only once the scheduler has accepted the
-commands, and its write-completion queue holds 64 entries. Run 50 is
-`make signoff` of that RTL from a clean checkout (`runs/50_accept_rtl.rst`).
-It routed with no violation and passed every layout group (placement, grid,
-routing, DRC, LVS, IR drop, power), and with the present bench every
-function group too. It fails timing, clocks and electrical, and every miss
-traces to the write buffer's gated clock branches, whose flops lie along the
-whole south band and whose clocks arrive up to 78 ps after the mean:
+**Status: not signed off.** Run 51 is `make signoff` of `be659bb` from a clean
+checkout (`runs/51_gate_copies.rst`), and the hand-off views come from its
+database. It routed with no violation and passes every layout and function
+group (placement, grid, routing, DRC, LVS, IR drop, power, equivalence,
+bench, coverage, mutants, gate-level simulation), setup at every corner,
+port-register skew, signal slew and both write lanes at SS and FF. Sign-off
+fails on:
 
-- port-register skew up to 77.9 ps (limit 46.85 ps) at the write buffer;
-- hold -14.6 ps at FF on 35 write-buffer scan inputs, in both modes;
-- setup -5.1 ps at SS on 10 host write-data inputs, through hold cells that
-  the late capture clock called for;
-- core_clk skew 96.8 ps and insertion 424.8 ps at SS (limits 80 and 350 ps),
-  after the ECO slowed ten second-level buffers to balance the write lanes
-  beside those branches;
-- write lane 1 at SS (setup -2.3 ps and hold -2.4 ps at once) and write
-  lane 0 at FF (setup -1.4 ps);
-- clock-pin slew 63.9 ps at TT (limit 60 ps) and 334 ps at three leaf-buffer
-  inputs (limit 320 ps).
+- hold -10.8 ps at FF on four endpoints in both modes: two write-data inputs
+  of copy RAM bank 3 (an SRAM with 50 ps of hold, clocked 38 ps after the
+  read-lane register that feeds it), one migration register and one scan
+  input of the sketch;
+- hold -0.3 ps at TT on that scan input (`scan_in[8]`);
+- clock-pin slew 60.2 ps at TT on three pins of one sketch leaf (limit 60 ps).
 
-The next change is in the tree step, to bring the write-buffer branches to
-the mean. Every open item stands in `signoff/pending` with its figure.
+The own clock check reads `core_clk` insertion up to 373.8 ps at SS (limit
+350 ps), with skew 75.8 ps at SS and 73.7 ps at FF (limit 80 ps). Every open
+item stands in `signoff/pending` with its figure. The hold misses want delay
+that the threshold-swap ECO cannot give, so they need a routed ECO with hold
+buffers.
 
-Run 47, of the RTL before `06a81f7`, remains the routed database with the
-smallest misses: timing only, 0.25 ps at FF on two write-lane 1 bits and
-0.7 ps in `shift` at FF on one read-lane 1 input. Its detailed routing held
-7 violations below copy bank 1, which the routing repair stage
-(`flow/scripts/route_mend.tcl`) cleared; run 50's routing held none there.
-The late write-lane bits of both runs are far sinks of their lane's leaves,
-whose wires take up to 11 ps at both corners while the ECO balances the bits
-with cells whose delays shrink at FF (see the write-lane clocks in
-`doc/clocking.rst`).
+The tree step copies each `core_clk` clock gate whose registers span more
+than 64 um, one copy for each part of them (31 copies, 24 of them in the host
+write buffer, whose entries lie along the whole south band). Run 47, of the
+RTL before `06a81f7`, missed only 0.25 ps of setup at FF on two write-lane
+bits and 0.7 ps of hold in `shift` at FF; run 51 misses hold by more than
+that, at FF and TT. The routing repair stage (`flow/scripts/route_mend.tcl`)
+clears violations that the detailed router leaves by moving the cells beside
+them; run 51's routing left none, so the stage only copied the database.
 
 ## RTL freeze
 
@@ -82,30 +76,30 @@ whole 0.54 um rows, and the width is the area over that height, rounded to
 
 Run 47 is `make signoff` from a clean checkout of `c9833d0`, resumed at
 detailed routing and carried to `59c8a54` for the routing repair and every
-later stage. It is the best routed database, of the RTL before `06a81f7`.
-Run 50 is `make signoff` of `06a81f7`, the present RTL. Sign-off and the own
-checks give both columns. The bench gives the first two rows (the throughput
-of run 47's column is that RTL's, measured with the present bench), and the
-frozen outline is that of run 12.
+later stage, of the RTL before `06a81f7`. Run 51 is `make signoff` of
+`be659bb`, the present RTL and flow. Sign-off and the own checks give both
+columns. The bench gives the first two rows (the throughput of run 47's
+column is that RTL's, measured with the present bench), and the frozen
+outline is that of run 12.
 
-| Target | Specification | Run 47 (earlier RTL) | Run 50 (present RTL) |
+| Target | Specification | Run 47 (earlier RTL) | Run 51 (present RTL) |
 |---|---|---|---|
 | Host throughput | at least 68 GB/s | 67.44 GB/s with a random read and write mix (68.30 with strict alternation) | 68.30 GB/s with a random read and write mix, `host_req_ready` never low |
 | Demand request to command port | at most 5 cycles | 5 cycles, checked on every quiet request | the same |
-| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +0.1 ps; -0.25 ps at FF on two write-lane 1 bits | -5.1 ps at SS on 10 host write-data inputs; +0.3 ps at TT; -1.4 ps at FF on two write-lane 0 bits |
-| Hold at SS and FF | slack at least 0 | func: +1.8 ps at SS, +3.2 ps at FF; shift: -0.7 ps at FF on one read-lane 1 input | func: -2.4 ps at SS (write lane 1 outputs), -14.6 ps at FF on 35 write-buffer scan inputs; shift: -14.6 ps at FF on the same inputs |
-| core_clk skew, insertion | 80 ps, 350 ps | 72.3 ps, 275.2 to 347.5 ps at SS | 96.8 ps, 328.1 to 424.8 ps at SS; 109.7 ps at FF |
-| rck skew, insertion | 60 ps, 250 ps | at most 28.5 ps; rck0 221.1 ps, rck1 207.6 ps at SS | at most 28.0 ps; rck0 216.9 ps, rck1 202.7 ps at SS |
-| Port-register skew, clock slew | 46.85 ps, 60 ps | 29.5 ps, 38.5 ps at TT | 77.9 ps at FF (65.1 ps at SS), 63.9 ps at TT |
-| Read lanes | 240 ps window at the pin | met: setup at least 78.4 ps, hold at least 67.7 ps, SS and FF | met: setup at least 56.7 ps, hold at least 61.9 ps, SS and FF |
-| Write lanes | 45 ps window at the pin | at least +0.1 ps at SS; lane 0 at least +2.2 ps, lane 1 -0.2 ps at FF | lane 0 -0.1 ps setup at SS, -1.4 ps at FF; lane 1 -2.3 ps setup and -2.4 ps hold at SS, met at FF |
+| Setup at SS, 937 ps, 5% OCV | slack at least 0 | +0.1 ps; -0.25 ps at FF on two write-lane 1 bits | +1.3 ps (write lane 1 pins; +2.1 ps inside the block); +2.1 ps at TT; +1.3 ps at FF |
+| Hold at SS and FF | slack at least 0 | func: +1.8 ps at SS, +3.2 ps at FF; shift: -0.7 ps at FF on one read-lane 1 input | +1.3 ps at SS; -0.3 ps at TT on one scan input; -10.8 ps at FF on four endpoints (two copy-RAM write-data inputs), in both modes |
+| core_clk skew, insertion | 80 ps, 350 ps | 72.3 ps, 275.2 to 347.5 ps at SS | 75.8 ps, 298.0 to 373.8 ps at SS; 73.7 ps at FF |
+| rck skew, insertion | 60 ps, 250 ps | at most 28.5 ps; rck0 221.1 ps, rck1 207.6 ps at SS | at most 21.4 ps; rck0 220.8 ps, rck1 200.3 ps at SS |
+| Port-register skew, clock slew | 46.85 ps, 60 ps | 29.5 ps, 38.5 ps at TT | 40.8 ps at FF (31.5 ps at SS), 60.2 ps at TT on three pins |
+| Read lanes | 240 ps window at the pin | met: setup at least 78.4 ps, hold at least 67.7 ps, SS and FF | met: setup at least 63.7 ps, hold at least 59.0 ps, SS and FF |
+| Write lanes | 45 ps window at the pin | at least +0.1 ps at SS; lane 0 at least +2.2 ps, lane 1 -0.2 ps at FF | met: at least +1.3 ps at SS and at FF |
 | Outline | about 1.6:1 from 56% | 262.440 x 164.160 um core, 1.60, 56.0% (run 12, frozen) | the same outline, 56.8% of it for the present netlist with scan flops (11,203 um2 of cells) |
-| Placed cells | about 50,000 (estimate) | 85,799 routed | 73,377 placed, 89,495 routed |
-| SLVT share | at most 25% of cells | 3.10% | 2.80% |
+| Placed cells | about 50,000 (estimate) | 85,799 routed | 73,377 placed, 88,476 routed |
+| SLVT share | at most 25% of cells | 3.10% | 3.61% |
 | Layers | M1 to M7 | no overflow; the routing repair cleared 7 violations; LVS and DRC pass | M2 to M7, no overflow, no routing violation; LVS and DRC pass |
-| Slew, capacitance | limits of the SDC and Liberty | met | three leaf-buffer inputs of the core_clk tree at 334 ps (limit 320 ps); capacitance met |
+| Slew, capacitance | limits of the SDC and Liberty | met | met (worst 302.4 ps against 320 ps at SS) |
 | Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | 1.02% (estimate) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: timing only | SIGNOFF FAIL on clocks and electrical, timing open, and the checkout's bench, coverage, mutant and gate-level runs, which pass with the present bench (`runs/50_accept_rtl.rst`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: timing only | SIGNOFF FAIL: slack (hold at TT and FF), clocks (clock slew at TT) and electrical, the last only on pending rows that the layout no longer needed, since removed (`runs/51_gate_copies.rst`) |
 
 Figures marked as estimates rest on placement parasitics and on the SRAMs'
 typical-only timing views. The placed count is well over the planned 50,000
