@@ -136,6 +136,10 @@ were stale (sign-off reported each as a pending row to remove). What fails:
    fail slew/func/TT: 60.195 ps (at most 60), u_sketch.written_data_q[1][55]$_DFF_P_/CLK; 3 of 16919 pins over
    fail slew/shift/TT: the same 3 pins
 
+With those rows removed, ``signoff run --only electrical,slack`` on run 51's
+database gives ``PASS electrical`` (13 of 13) and leaves slack open on the four
+hold items listed in the pending file.
+
 The four FF hold endpoints are two write-data inputs of copy RAM bank 3
 (-10.8 and -5.7 ps), ``u_migrate.superseded_q[1][0]`` (-4.9 ps) and
 ``u_sketch.written_data_q[2][5]`` SI (-1.2 ps). On the worst, the launching

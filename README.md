@@ -99,7 +99,7 @@ outline is that of run 12.
 | Layers | M1 to M7 | no overflow; the routing repair cleared 7 violations; LVS and DRC pass | M2 to M7, no overflow, no routing violation; LVS and DRC pass |
 | Slew, capacitance | limits of the SDC and Liberty | met | met (worst 302.4 ps against 320 ps at SS) |
 | Static IR drop | at most 3% per rail | 1.02% (estimate: SRAM power assumed) | 1.02% (estimate) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: timing only | SIGNOFF FAIL: slack (hold at TT and FF), clocks (clock slew at TT) and electrical, the last only on pending rows that the layout no longer needed, since removed (`runs/51_gate_copies.rst`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: timing only | SIGNOFF FAIL: slack (hold at TT and FF), clocks (clock slew at TT) and electrical, the last only on pending rows that the layout no longer needed, since removed; read again with the present rows (`--only electrical,slack`), electrical passes and slack is open (`runs/51_gate_copies.rst`) |
 
 Figures marked as estimates rest on placement parasitics and on the SRAMs'
 typical-only timing views. The placed count is well over the planned 50,000
