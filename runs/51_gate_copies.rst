@@ -2,7 +2,7 @@ Run 51: gate copies for the wide gated branches
 ================================================
 
 Run 51 is ``make signoff`` from a clean checkout of ``be659bb`` at 10
-threads, about 3 h 30 min from synthesis to the own checks. RTL, floorplan,
+threads, about 3 h 40 min from synthesis to the own checks. RTL, floorplan,
 grid and every stage before the tree are run 50's, and synthesis and
 placement came out the same (69,180 cells, 73,377 placed). The change is in
 the tree step (``flow/scripts/cts.tcl``):
