@@ -117,7 +117,7 @@ $(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/4_1_cts.odb $(call sums,$(STAGE_
 ROUTE_COMMON = $(call sums,$(STAGE_SCRIPTS)/corners.tcl $(STAGE_SCRIPTS)/wire_rc.tcl $(SDC_FUNC))
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
-route: $(FLOW_BUILD)/5_2_mend.odb
+route: $(FLOW_BUILD)/5_4_mend.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 # The shift mode's hold is repaired in a session of its own, since one session holds one mode's constraints.
@@ -129,22 +129,25 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(call sums,$(STAGE_
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call sums,$(STAGE_SCRIPTS)/detail_route.tcl) $(ROUTE_COMMON)
 	$(call run_stage,5_2_route,detail_route.tcl)
 
-# Violations that the router holds are cleared by moving the cells beside them, on the routed database.
-$(FLOW_BUILD)/5_2_mend.odb: $(FLOW_BUILD)/5_2_route.odb $(call sums,$(STAGE_SCRIPTS)/route_mend.tcl) $(ROUTE_COMMON)
-	$(call run_stage,5_2_mend,route_mend.tcl)
+# Threshold swaps, which move no cell and no wire, on a routed layout: once on the first routes, for the hold
+# stage, and once on the last
+ECO_SCRIPTS = $(call sums,$(STAGE_SCRIPTS)/eco.tcl $(STAGE_SCRIPTS)/eco_procs.tcl $(STAGE_SCRIPTS)/eco_fast.tcl) \
+	$(STAGE_COMMON)
 
-# Setup is mended on the routed layout by threshold swaps alone, which move no cell and no wire.
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_mend.odb $(call sums,$(STAGE_SCRIPTS)/eco.tcl \
-		$(STAGE_SCRIPTS)/eco_procs.tcl $(STAGE_SCRIPTS)/eco_fast.tcl) $(STAGE_COMMON)
+define run_eco
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	cd $(FLOW_BUILD) && ECO_STEP=find openroad -exit -no_splash -threads $(NUM_CORES) \
-		-log logs/5_3_eco_find.log $(STAGE_SCRIPTS)/eco.tcl
-	cd $(FLOW_BUILD) && ECO_MODE=func openroad -exit -no_splash -threads $(NUM_CORES) \
-		-log logs/5_3_eco_fast_func.log $(STAGE_SCRIPTS)/eco_fast.tcl
-	cd $(FLOW_BUILD) && ECO_MODE=shift openroad -exit -no_splash -threads $(NUM_CORES) \
-		-log logs/5_3_eco_fast_shift.log $(STAGE_SCRIPTS)/eco_fast.tcl
-	cd $(FLOW_BUILD) && ECO_STEP=apply openroad -exit -no_splash -threads $(NUM_CORES) \
-		-log logs/5_3_eco.log $(STAGE_SCRIPTS)/eco.tcl
+	cd $(FLOW_BUILD) && ECO_STEP=find ECO_INPUT=$(1) ECO_NAME=$(2) openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/$(2)_find.log $(STAGE_SCRIPTS)/eco.tcl
+	cd $(FLOW_BUILD) && ECO_MODE=func ECO_INPUT=$(1) ECO_NAME=$(2) openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/$(2)_fast_func.log $(STAGE_SCRIPTS)/eco_fast.tcl
+	cd $(FLOW_BUILD) && ECO_MODE=shift ECO_INPUT=$(1) ECO_NAME=$(2) openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/$(2)_fast_shift.log $(STAGE_SCRIPTS)/eco_fast.tcl
+	cd $(FLOW_BUILD) && ECO_STEP=apply ECO_INPUT=$(1) ECO_NAME=$(2) openroad -exit -no_splash -threads $(NUM_CORES) \
+		-log logs/$(2).log $(STAGE_SCRIPTS)/eco.tcl
+endef
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(ECO_SCRIPTS)
+	$(call run_eco,5_2_route.odb,5_3_eco)
 
 # Hold misses that the swaps leave get delay buffers at their endpoints, one timing session a corner and mode.
 HOLD_SESSIONS = FF_func FF_shift TT_func TT_shift SS_func SS_shift
@@ -159,11 +162,18 @@ $(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/5_3_eco.odb $(call sums,$(STAGE_SCRIPT
 	cd $(FLOW_BUILD) && HOLD_STEP=apply openroad -exit -no_splash -threads $(NUM_CORES) \
 		-log logs/5_3_hold.log $(STAGE_SCRIPTS)/eco_hold.tcl
 
-$(FLOW_BUILD)/5_4_fill.odb: $(FLOW_BUILD)/5_3_hold.odb $(call sums,$(STAGE_SCRIPTS)/fill.tcl) $(ROUTE_COMMON)
-	$(call run_stage,5_4_fill,fill.tcl)
+# Violations that the last routing holds are cleared by moving the cells beside them.
+$(FLOW_BUILD)/5_4_mend.odb: $(FLOW_BUILD)/5_3_hold.odb $(call sums,$(STAGE_SCRIPTS)/route_mend.tcl) $(ROUTE_COMMON)
+	$(call run_stage,5_4_mend,route_mend.tcl)
+
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_mend.odb $(ECO_SCRIPTS)
+	$(call run_eco,5_4_mend.odb,5_5_eco)
+
+$(FLOW_BUILD)/5_6_fill.odb: $(FLOW_BUILD)/5_5_eco.odb $(call sums,$(STAGE_SCRIPTS)/fill.tcl) $(ROUTE_COMMON)
+	$(call run_stage,5_6_fill,fill.tcl)
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef &: \
-		$(FLOW_BUILD)/5_4_fill.odb $(call sums,$(STAGE_SCRIPTS)/final.tcl) $(ROUTE_COMMON)
+		$(FLOW_BUILD)/5_6_fill.odb $(call sums,$(STAGE_SCRIPTS)/final.tcl) $(ROUTE_COMMON)
 	$(call run_stage,6_final,final.tcl)
 
 # Stream out with KLayout

@@ -5,10 +5,13 @@
 # balance the write lanes against tck and mend failing setup paths. Two more at FF add what that corner
 # needs (eco_fast.tcl). The last applies them all to a fresh copy of the routed database. Applied by the resizer, the swaps dropped the detailed routes of
 # 65 nets that they touched (trial on run 23), while a plain master swap keeps every wire.
+# The flow runs the ECO twice: on the first routes, ahead of the hold stage, and on the last routes, since every
+# reroute moves the slacks again. ECO_INPUT names the database and ECO_NAME the stage.
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-load_stage 5_2_mend.odb
+set eco_name $::env(ECO_NAME)
+load_stage $::env(ECO_INPUT)
 set block [ord::get_db_block]
-set swap_file $flow_build/reports/5_3_eco_swaps.txt
+set swap_file $flow_build/reports/${eco_name}_swaps.txt
 
 # Limit and margin of the core_clk spread at SS
 set clock_skew_limit 80.0
@@ -176,8 +179,8 @@ if {$::env(ECO_STEP) eq "find"} {
   # Time the routed wires
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $flow_build/5_3_eco.spef
-  read_spef $flow_build/5_3_eco.spef
+  write_spef $flow_build/$eco_name.spef
+  read_spef $flow_build/$eco_name.spef
 
   # Read the slow corner's constraints as the earlier repairs do
   # They are read over the extracted wires, so that the port budgets count from the register that sign-off
@@ -189,7 +192,7 @@ if {$::env(ECO_STEP) eq "find"} {
   set_propagated_clock [all_clocks]
   source $::env(FLOW_ROOT)/flow/scripts/wire_rc.tcl
   set_flow_dont_use
-  read_spef $flow_build/5_3_eco.spef
+  read_spef $flow_build/$eco_name.spef
   puts "eco: before"
   report_worst_slack -max -digits 1
   report_tns -digits 1
@@ -259,7 +262,7 @@ if {$::env(ECO_STEP) eq "find"} {
   }
 
   # Record each write-lane bit's slacks at SS for the fast-corner pass
-  set file [open $flow_build/reports/5_3_eco_lanes_SS.txt w]
+  set file [open $flow_build/reports/${eco_name}_lanes_SS.txt w]
   foreach port [get_ports {phy_wr0_* phy_wr1_*}] {
     lassign [port_slacks $port] setup hold
     puts $file [format "%s %.2f %.2f" [get_full_name $port] $setup $hold]
@@ -356,5 +359,5 @@ if {$::env(ECO_STEP) eq "find"} {
   if {$bare > 0} {
     error "eco: $bare nets lost their wires"
   }
-  save_stage 5_3_eco.odb
+  save_stage $eco_name.odb
 }

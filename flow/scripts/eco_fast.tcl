@@ -10,10 +10,11 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $flow_build/5_2_mend.odb
+set eco_name $::env(ECO_NAME)
+read_db $flow_build/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 source $::env(FLOW_ROOT)/flow/scripts/eco_procs.tcl
-set swap_file $flow_build/reports/5_3_eco_swaps.txt
+set swap_file $flow_build/reports/${eco_name}_swaps.txt
 set lane_flop_names {}
 
 # Setup margin of a late write-lane bit at FF, and the hold that its faster cell must leave at SS
@@ -43,7 +44,7 @@ foreach net [$block getNets] {
     $net rename "[$net getName]_net"
   }
 }
-read_spef $flow_build/5_3_eco.spef
+read_spef $flow_build/$eco_name.spef
 set clock_tree_built 1
 set sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 puts "constraints: $sdc"
@@ -60,7 +61,7 @@ if {$mode eq "func"} {
   set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
 }
 set_propagated_clock [all_clocks]
-read_spef $flow_build/5_3_eco.spef
+read_spef $flow_build/$eco_name.spef
 puts "eco fast: $mode at FF"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -69,7 +70,7 @@ if {$mode eq "func"} {
 
   # Read each bit's slacks at SS
   set slow {}
-  set file [open $flow_build/reports/5_3_eco_lanes_SS.txt]
+  set file [open $flow_build/reports/${eco_name}_lanes_SS.txt]
   foreach line [split [string trim [read $file]] \n] {
     lassign $line port setup hold
     dict set slow $port $hold

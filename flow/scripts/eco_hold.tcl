@@ -225,6 +225,11 @@ if {$step eq "find"} {
     if {![design_is_routed]} {
       error "hold: some nets are not routed"
     }
+  } else {
+
+    # Pass the routing report on with the unchanged routes
+    file copy -force $flow_build/reports/5_2_route_drc.rpt $flow_build/reports/5_3_hold_drc.rpt
+    puts "hold: [count_violations $flow_build/reports/5_3_hold_drc.rpt] routing violations, routes unchanged"
   }
 
   save_stage 5_3_hold.odb

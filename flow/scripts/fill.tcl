@@ -1,7 +1,7 @@
 # Filler cells
 
 source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
-load_stage 5_3_hold.odb
+load_stage 5_5_eco.odb
 set block [ord::get_db_block]
 
 # Open the lane rows to the filler
@@ -25,4 +25,4 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
-save_stage 5_4_fill.odb
+save_stage 5_6_fill.odb

@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics
 
 source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
-load_stage 5_4_fill.odb
+load_stage 5_6_fill.odb
 read_tree_constraints
 
 # Connect the supplies of every cell that the later stages added

@@ -1,9 +1,10 @@
 # Routing repair by cell moves
 
 # Runs 43 and 46 held a few violations through their last iterations where dense logic meets a column of the
-# grid's M2 to M5 via stacks, with signal wires shorted to the stacks' M4 pads.
+# grid's M2 to M5 via stacks, with signal wires shorted to the stacks' M4 pads. The stage follows the hold stage,
+# whose routing is the last, and reads the report of the layout it loads.
 source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
-load_stage 5_2_route.odb
+load_stage 5_3_hold.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,7 +82,7 @@ proc cells_near {x0 y0 x1 y1} {
 }
 
 set route_args [list -droute_end_iter 40 -verbose 1]
-set report $flow_build/reports/5_2_route_drc.rpt
+set report $flow_build/reports/5_3_hold_drc.rpt
 set markers [read_markers $report]
 puts "mend: [llength $markers] violations after routing"
 
@@ -158,7 +159,7 @@ for {set round 1} {[llength $markers] > 0 && $round <= $max_rounds} {incr round}
   # (GRT-0232) on the nets of 14 moved cells at copy bank 1's pin edge, and the detailed router that follows
   # routes every net again in any case.
   global_route -end_incremental -allow_congestion
-  set report $flow_build/reports/5_2_mend_drc_$round.rpt
+  set report $flow_build/reports/5_4_mend_drc_$round.rpt
   file delete -force $report
   detailed_route -output_drc $report {*}$route_args
   set previous [llength $markers]
@@ -168,11 +169,11 @@ for {set round 1} {[llength $markers] > 0 && $round <= $max_rounds} {incr round}
 
 # Report antennas
 # Diodes are not added here, since placing them would need another routing pass on a routed database.
-check_antennas -report_file $flow_build/reports/5_2_mend_antenna.txt
-file copy -force $report $flow_build/reports/5_2_mend_drc.rpt
+check_antennas -report_file $flow_build/reports/5_4_mend_antenna.txt
+file copy -force $report $flow_build/reports/5_4_mend_drc.rpt
 puts "mend: [llength $markers] routing violations left"
 if {![design_is_routed]} {
   error "mend: some nets are not routed"
 }
 
-save_stage 5_2_mend.odb
+save_stage 5_4_mend.odb
