@@ -84,19 +84,23 @@ name. The sources come from ``design.json`` and the constraints from
      - ``detail_route.tcl``
      - Slew repair on the global routes, detailed routing, up to three rounds
        of antenna repair
-   * - ``5_2_mend.odb``
-     - ``route_mend.tcl``
-     - Where routing left violations, the cells beside them moved and the
-       design routed again
    * - ``5_3_eco.odb``
-     - ``eco.tcl``
+     - ``eco.tcl``, ``eco_fast.tcl``
      - Extraction at SS, then threshold swaps alone, which move no cell and
-       no wire: early ``core_clk`` leaves, write-lane balance, setup repair
+       no wire: early ``core_clk`` leaves, write-lane balance, setup repair,
+       hold, slew
    * - ``5_3_hold.odb``
      - ``eco_hold.tcl``
      - Delay cells in front of the pins that still miss hold at FF, TT or SS
        in either mode, and the design routed again
-   * - ``5_4_fill.odb``
+   * - ``5_4_mend.odb``
+     - ``route_mend.tcl``
+     - Where the last routing left violations, the cells beside them moved
+       and the design routed again
+   * - ``5_5_eco.odb``
+     - ``eco.tcl``, ``eco_fast.tcl``
+     - The threshold swaps again, on the last routes
+   * - ``5_6_fill.odb``
      - ``fill.tcl``
      - Decap and filler cells
    * - ``6_final.odb``
@@ -606,14 +610,16 @@ named net removed, the second attempt routed, but held 194 violations from its
 10th to its 40th iteration, shorts among the read-lane 0 port nets at their
 pins. Antennas are repaired on the global routes
 first, and runs 44 and 46 needed no round after detailed routing. Violations that routing holds are therefore cleared in a stage of
-their own, ``flow/scripts/route_mend.tcl``. It reads the markers of
-``reports/5_2_route_drc.rpt`` and moves every movable cell within 1.5 um
+their own, ``flow/scripts/route_mend.tcl``, which follows the hold stage,
+since that stage can route the design again. It reads the markers of the last
+routing's report, ``reports/5_3_hold_drc.rpt`` (the hold stage copies
+``reports/5_2_route_drc.rpt`` there when it routes nothing), and moves every movable cell within 1.5 um
 (x) and two rows (y) of a marker 12 sites away from the marker's centre. Only
 combinational cells on nets of at most 16 pins move, and detailed placement
 legalizes them with every register, clock cell and cell on a wider net held
 in place. The stage then removes every signal route, routes the moved cells'
 nets globally with congestion allowed (run 48's repair stopped there with
-GRT-0232 otherwise), and routes the design again with the same 40 iterations, and writes ``reports/5_2_mend_drc.rpt``.
+GRT-0232 otherwise), and routes the design again with the same 40 iterations, and writes ``reports/5_4_mend_drc.rpt``.
 With no marker it only copies the database. The stage fails when the
 report is missing or gives a violation without its box.
 
@@ -720,6 +726,11 @@ router stopped twice with DRT-1231, each time about 7 minutes into its first
 iteration on the scan-enable pin of a register, and once the two named nets
 had lost their wires too, the third start ended its 40 iterations with 758
 violations, where the layout had held one.
+
+Each routing moves the slacks and slews of the whole layout, so the swap ECO
+runs a second time, as ``5_5_eco``, on the routes that the layout keeps, after
+the hold and routing repair stages. It makes the same swaps in the same
+sessions, and writes ``5_5_eco.spef`` and ``reports/5_5_eco_swaps.txt``.
 
 Fill first removes the placement blockages of the write-lane rows and then
 puts decap cells into the rows, and plain filler after them, of each threshold
