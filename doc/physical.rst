@@ -669,6 +669,16 @@ swaps, in this order:
 #. Setup repair by the resizer, threshold swaps only, with 2 ps of margin and
    the write lanes left out. A lane flop that it makes faster for another path
    gets its balanced flavour back.
+#. Late clock for what setup repair leaves, in the second run of the ECO
+   only. A path whose cells are all SLVT can gain only from a later capture
+   clock. The clock buffer that drives such an endpoint goes one flavour
+   slower at a time while the endpoint gains, the worst setup of the paths
+   into and out of the registers below that buffer improves, their hold at
+   SS keeps 20 ps (or what it had) and no sink below it becomes later than
+   the latest ``core_clk`` sink. On run 53's first routes the scheduler's
+   ready input reached ``u_cmd.g_sub[1].total_q[5]`` 8.7 ps late at SS
+   through seven SLVT buffers, and its leaf, two flavours slower, took it to
+   +4.7 ps.
 #. Hold. Each endpoint that still misses hold is walked back through
    single-input cells to its launch flop, and those cells are slowed one step
    at a time while the endpoint gains and every setup path through the cell

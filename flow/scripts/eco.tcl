@@ -282,6 +282,67 @@ if {$::env(ECO_STEP) eq "find"} {
     }
   }
 
+  # Delay the clock of registers that still miss setup
+  # A path whose cells are all SLVT gains only from a later capture clock, as the scheduler's ready input into the
+  # command counters needed on run 53's first routes (-8.7 ps at SS). The clock cell that drives such an endpoint
+  # goes one flavour slower at a time while the endpoint gains, the worst setup into and out of every register
+  # below that cell improves, their hold keeps the lane hold room and no sink below passes the latest core_clk
+  # sink. The step runs on the last routes alone, whose setup is the one that sign-off reads.
+  if {$eco_name eq "5_5_eco"} {
+    set latest [lindex [clock_spread $clock_sinks] 1]
+    set endpoints [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] \
+      {get_full_name [get_property $path endpoint]}]
+    set drivers {}
+    foreach endpoint $endpoints {
+      set pin [sta::find_pin $endpoint]
+      if {$pin eq "" || $pin eq "NULL"} continue
+      set cell [get_cells -of_objects $pin]
+      set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        set clock_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      }
+      if {[llength $clock_pins] != 1} continue
+      set driver [driver_cell $clock_pins]
+      if {[llength $driver] != 1 || ![string match BUF* [get_property $driver ref_name]]} continue
+      if {[[sta::sta_to_db_inst $driver] isDoNotTouch]} continue
+      dict lappend drivers [get_full_name $driver] $pin
+    }
+    set delayed 0
+    dict for {name pins} $drivers {
+      set driver [get_cells $name]
+      set below [registers_below $driver]
+      if {[llength [lmap cell $below {expr {[get_full_name $cell] in $lane_flop_names ? $cell : [continue]}}]]} continue
+      set inputs [get_pins -of_objects $below -filter "direction == input && is_register_clock == 0"]
+      set outputs [get_pins -of_objects $below -filter "direction == output"]
+      set below_clocks [get_pins -of_objects $below -filter "is_register_clock == 1"]
+      while {[set slower [slower_cell $driver]] ne ""} {
+        set end_before [worst_slack [find_timing_paths -to $pins -path_delay max]]
+        if {$end_before >= 2.0} break
+        set group_before [expr {min([worst_slack [find_timing_paths -to $inputs -path_delay max]], \
+          [worst_slack [find_timing_paths -through $outputs -path_delay max]])}]
+        set hold_before [worst_slack [find_timing_paths -to $inputs -path_delay min]]
+        set master [get_lib_cells */[get_property $driver ref_name]]
+        swap_cell $driver $slower
+        sta::delays_invalid
+        set end_after [worst_slack [find_timing_paths -to $pins -path_delay max]]
+        set group_after [expr {min([worst_slack [find_timing_paths -to $inputs -path_delay max]], \
+          [worst_slack [find_timing_paths -through $outputs -path_delay max]])}]
+        set hold_after [worst_slack [find_timing_paths -to $inputs -path_delay min]]
+        set last [tcl::mathfunc::max {*}[lmap clock_pin $below_clocks {mid_arrival $clock_pin}]]
+        set last [expr {$last - [mid_arrival [sta::find_pin core_clk]]}]
+        if {$end_after <= $end_before + 0.2 || $group_after <= $group_before || \
+            $hold_after < min($hold_before, $lane_hold_room) || $last > $latest} {
+          swap_cell $driver $master
+          sta::delays_invalid
+          break
+        }
+        puts [format "eco: %s to %s, setup %.1f to %.1f ps" $name [get_name $slower] $end_before $end_after]
+        incr delayed
+      }
+    }
+    puts "eco: $delayed clock swaps for setup"
+  }
+
   # Slow the cells of paths that still miss hold
   # The endpoints are named before any swap, which leaves the timer's paths stale. Ports are left out.
   set endpoints [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] \

@@ -60,6 +60,36 @@ proc clock_spread {sinks} {
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $leaves]
 }
 
+# Worst slack of a list of paths, or a large number where there is none
+proc worst_slack {paths} {
+  set worst 1000.0
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Registers and SRAMs that a clock cell drives, through the clock buffers and gates below it
+proc registers_below {cell} {
+  set found {}
+  set front [list $cell]
+  while {[llength $front]} {
+    set next {}
+    foreach driver $front {
+      set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+      foreach load [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]] {
+        if {[regexp {^(BUF|INV|ICG)} [get_property $load ref_name]]} {
+          lappend next $load
+        } else {
+          lappend found $load
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
 # Setup and hold slack of a port's worst paths
 proc port_slacks {ports} {
   set slacks {}

@@ -135,7 +135,7 @@ Other targets:
 |---|---|
 | `make place` | synthesis through detailed placement, in `build/flow` |
 | `make cts` | clock trees and their repair |
-| `make views` | routing, the threshold-swap ECO, the hold stage, fill, the final database, GDS and the hand-off views in `build/flow/views` |
+| `make views` | routing, the threshold-swap ECO, the hold stage, the routing repair, the ECO again on the last routes, fill, the final database, GDS and the hand-off views in `build/flow/views` |
 | `make check` | floorplan and scan targets on the detailed placement |
 | `make image` | the layout picture |
 | `make model` | the two Murphi models of the migration protocol (outside CI) |
