@@ -604,8 +604,9 @@ Not yet checked
 ---------------
 
 * The tree step described above on a finished layout. It has been run only
-  up to detailed routing (run 52), whose global routes estimate ``core_clk``
-  at up to 372.8 ps at SS. The latest registers hang on feed chains that
+  up to detailed routing and the hold stage (runs 52 and 53). Its global
+  routes estimate ``core_clk`` at up to 372.8 ps at SS, and run 53's first
+  routes, extracted, read 263.9 to 356.4 ps at SS before the ECO. The latest registers hang on feed chains that
   cross copy RAM banks 2 and 3, where the global routes take about twice the
   straight length, so insertion under 350 ps at SS is not shown.
 * Figures without SRAM estimates. The numbers ahead of the routed-layout

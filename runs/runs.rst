@@ -532,6 +532,17 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 1
      - 89,615 cells without taps, 64.6% (routed)
+   * - 53
+     - ``make signoff`` of ``7e2d41e``: routing repair and a second swap ECO
+       after the hold stage; in the routing repair stage when recorded
+       (:doc:`53_route_order`)
+     - 5_3_hold
+     - -8.4 after the first ECO (SS)
+     - -0.01 after the first ECO
+     - -14.1 (FF) before the hold stage
+     - 0
+     - 1 (first routes), 7 (hold stage)
+     - 89,615 + 86 delay cells
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

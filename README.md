@@ -34,18 +34,24 @@ The own clock check reads `core_clk` insertion up to 373.8 ps at SS (limit
 item stands in `signoff/pending` with its figure. The hold misses want delay
 that the threshold-swap ECO cannot give.
 
-The present flow differs from `be659bb` in three places, and no finished
-layout has been built with it. The tree step (`flow/scripts/cts.tcl`) feeds
-each group through a chain that starts beside the root, with stronger trunk
-buffers, smaller regions and leaves and a measured target (see the clocking
-guide, Tree structure). The ECO also slows register paths that miss hold at
-FF. A hold stage (`flow/scripts/eco_hold.tcl`) puts delay cells in front of
-the pins that still miss hold and routes the design again. Run 52, `make
-signoff` of `67e22e0`, routed with one violation left and was stopped in the
-routing repair stage (`runs/52_feed_chains.rst`). On its routed layout,
-before the ECO, 71 endpoints missed hold at FF in `func` by up to 15.8 ps, and its global
-routes estimate `core_clk` insertion at up to 372.8 ps at SS, so the new tree
-alone is not expected to meet the 350 ps limit.
+The present flow differs from `be659bb` in these places. The tree step
+(`flow/scripts/cts.tcl`) feeds each group through a chain that starts beside
+the root, with stronger trunk buffers, smaller regions and leaves and a
+measured target (see the clocking guide, Tree structure). The ECO also slows
+register paths that miss hold at FF. A hold stage (`flow/scripts/eco_hold.tcl`)
+puts delay cells in front of the pins that still miss hold and routes the
+design again. `make signoff` of `d336fae`, the first finished run with the
+hold stage, also failed on a short to `VDD` that the hold stage's routing
+left, on nine slew misses (up to 367.3 ps), on setup at SS (-10.8 ps from
+`sched_cmd_ready`) and on write-lane 0 output setup at SS and TT (-6.4 ps),
+because nothing after that routing repaired it or timed it. The routing
+repair and a second threshold-swap ECO now follow the hold stage, and that ECO
+delays the clock of registers whose paths are all SLVT already. Each of these
+items stands in `signoff/pending` with its figure until a finished run clears
+it. Run 53, `make signoff` of the new stage order, had reached the routing
+repair after the hold stage when it was recorded (`runs/53_route_order.rst`).
+On its first routes, before the ECO, `core_clk` reached up to 356.4 ps at SS,
+so the new tree alone does not meet the 350 ps limit.
 
 The tree step copies each `core_clk` clock gate whose registers span more
 than 64 um, one copy for each part of them (31 copies, 24 of them in the host
