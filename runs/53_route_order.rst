@@ -97,3 +97,13 @@ others. Its routing of the whole design ended its 40 iterations with 7
 violations (67,316, 22,271, 18,619, 4,490 and so on, 7 from the 34th
 iteration on), shorts and spacing on M2 and M3 in two spots, at (163.4,
 20.0) um and (174.3, 112.3) um, four of them against ``VDD`` or ``VSS``.
+
+Timed at SS outside the run on the hold stage's layout (``5_3_hold.odb``,
+extracted), setup read -13.4 ps (``u_migrate.read_line_q[0][5]``), -5.3 ps
+at ``u_cmd.g_sub[1].total_q[5]`` and TNS -23.4 ps, hold -5.8 ps, and the pins
+that missed slew in ``d336fae``'s layout, on net ``net22311`` (driver
+``wire22317``), read 188.7 to 192.1 ps, with no slew miss at SS. The routing
+repair stage moved 69 cells beside the 7 markers (188 with legalization) and
+was routing the whole design again when the run was recorded, at 639
+violations after 8 iterations. The second ECO, fill, the final database and
+sign-off of run 53 have not run.
