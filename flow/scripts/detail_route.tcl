@@ -1,6 +1,7 @@
 # Detailed routing and antenna repair
 
 source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
+source $::env(FLOW_ROOT)/flow/scripts/route_procs.tcl
 load_stage 5_1_grt.odb
 read_tree_constraints
 set_flow_dont_use
@@ -49,6 +50,11 @@ while {[check_antennas] && $round < $antenna_rounds} {
   puts "route: antenna repair round $round"
   repair_antennas -ratio_margin 10
   detailed_route {*}$route_args
+}
+
+# Clear the violations that routing leaves by moving the cells beside them
+if {$overflow == 0} {
+  mend_in_session $drc_report 2 -droute_end_iter $iterations -verbose 1
 }
 check_antennas -report_file $flow_build/reports/5_2_antenna.txt
 

@@ -102,6 +102,7 @@ if {$step eq "find"} {
 
 } else {
   source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
+  source $::env(FLOW_ROOT)/flow/scripts/route_procs.tcl
   load_stage 5_3_eco.odb
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -222,6 +223,8 @@ if {$step eq "find"} {
     file delete -force $report
     detailed_route -output_drc $report -droute_end_iter 40 -verbose 1
     puts "hold: [count_violations $report] routing violations"
+    mend_in_session $report 2 -droute_end_iter 40 -verbose 1
+    puts "hold: [count_violations $report] routing violations after the mend"
     if {![design_is_routed]} {
       error "hold: some nets are not routed"
     }
