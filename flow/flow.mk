@@ -127,7 +127,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(call sums,$(STAGE_
 	$(call run_stage,5_1_shift_hold,shift_hold.tcl)
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call sums,$(STAGE_SCRIPTS)/detail_route.tcl \
-		$(STAGE_SCRIPTS)/route_procs.tcl) $(ROUTE_COMMON)
+		$(STAGE_SCRIPTS)/route_procs.tcl $(STAGE_SCRIPTS)/hold_procs.tcl) $(ROUTE_COMMON)
 	$(call run_stage,5_2_route,detail_route.tcl)
 
 # Threshold swaps, which move no cell and no wire, on a routed layout: once on the first routes, for the hold
@@ -153,7 +153,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(ECO_SCRIPTS)
 # Hold misses that the swaps leave get delay buffers at their endpoints, one timing session a corner and mode.
 HOLD_SESSIONS = FF_func FF_shift TT_func TT_shift SS_func SS_shift
 $(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/5_3_eco.odb $(call sums,$(STAGE_SCRIPTS)/eco_hold.tcl \
-		$(STAGE_SCRIPTS)/route_procs.tcl $(SDC_SHIFT)) \
+		$(STAGE_SCRIPTS)/route_procs.tcl $(STAGE_SCRIPTS)/hold_procs.tcl $(SDC_SHIFT)) \
 		$(ROUTE_COMMON)
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	rm -f $(FLOW_BUILD)/reports/5_3_hold_endpoints.txt
