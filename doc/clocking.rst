@@ -105,7 +105,14 @@ to match the gated branches. The script builds each tree in four steps:
    of the aim, or within 15 ps after three passes, since a correction can move
    the groups that hang on the chain it rebuilds.
 
-After balancing, each leaf whose registers sit more than 14 ps from the mean
+After balancing, the root's loads (the first stages of the chains that start
+beside it, 37 on run 54's tree) are shared between the root and a second
+``BUFx24`` beside it, split by height. On run 54's placement and global routes
+this took the root's output slew at SS from 64.7 to 38.3 ps and the latest
+``core_clk`` sink from 374.9 to 372.4 ps. A third root loads the port's driver
+more and gained less.
+
+After that, each leaf whose registers sit more than 14 ps from the mean
 may move its input to a nearby upper-level net of its own tree (never across a
 clock gate, and never onto another leaf's net) whose arrival suits it. Each SRAM then gets a buffer of its own next to its
 clock pins, driven from a tap buffer that sits on an upper tree level (a feed,

@@ -690,7 +690,7 @@ proc step_leaves {name tolerance} {
       incr delayed
     } elseif {$error > $tolerance} {
       set parent [[$net getFirstOutput] getInst]
-      if {![dict exists $::tree_cells [$parent getName]] || [regexp {_(root|head)$} [$parent getName]]} continue
+      if {![dict exists $::tree_cells [$parent getName]] || [regexp {_(root|root_\d+|head)$} [$parent getName]]} continue
       $input disconnect
       $input connect [[$parent findITerm A] getNet]
       incr raised
@@ -741,6 +741,31 @@ set_propagated_clock [all_clocks]
 foreach clock {core_clk rck0 rck1 hclk} {
   balance_clock $clock [dict get $entries $clock]
 }
+
+# Share the root's loads between two root buffers on the clock pin
+# After balancing, the root drives the first stage of every chain that starts beside it, 37 inputs on run 54's
+# tree, whose global routes gave the root's output 64.7 ps of slew at SS. With the loads split by height between
+# two roots, the same tree step on the same placement gave core_clk 291.9 to 372.4 ps at SS on global routes
+# (mean 332.9 ps, skew 80.4 ps), against 291.1 to 374.9 ps (mean 339.3 ps, skew 83.9 ps) with one root.
+# Three roots load the port's driver more and gained less.
+proc split_root {name} {
+  set root [$::block findInst ${name}_root]
+  set net [[$root findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [list {*}[pin_point $iterm] $iterm]
+    }
+  }
+  set loads [lsort -integer -index 1 $loads]
+  lassign [pin_point [$root findITerm Y]] x y
+  set second [add_buffer ${name}_root_1 $x [expr {$y + 2 * [[$root getMaster] getHeight]}] $::root_buffer]
+  [$second findITerm A] connect [[$root findITerm A] getNet]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  move_pins $moved [[$second findITerm Y] getNet]
+  puts "cts: $name, [llength $moved] of [llength $loads] root loads on a second root"
+}
+split_root core_clk
 
 # Trim leaves twice
 # A leaf more than 14 ps from the mean moves. With 20 ps, run 51's placement kept leaves up to 20 ps late,
