@@ -610,12 +610,14 @@ records).
 Not yet checked
 ---------------
 
-* The tree step described above on a finished layout. It has been run only
-  up to detailed routing and the hold stage (runs 52 and 53). Its global
-  routes estimate ``core_clk`` at up to 372.8 ps at SS, and run 53's first
-  routes, extracted, read 263.9 to 356.4 ps at SS before the ECO. The latest registers hang on feed chains that
-  cross copy RAM banks 2 and 3, where the global routes take about twice the
-  straight length, so insertion under 350 ps at SS is not shown.
+* The tree step described above on a finished layout. Without the second
+  root it has been routed in detail only (runs 52 to 54), and run 53's first
+  routes, extracted, read 263.9 to 356.4 ps at SS before the ECO. With the
+  second root it has been routed only globally (run 54's placement), where
+  ``core_clk`` reaches 372.4 ps at SS. The latest registers hang on feed
+  chains with a stage beside a copy bank, where one hop takes 52 to 70 ps
+  against about 25 ps elsewhere, so insertion under 350 ps at SS is not
+  shown.
 * Figures without SRAM estimates. The numbers ahead of the routed-layout
   section rest on placement estimates, and every number rests on SRAM models
   that have a typical view only.

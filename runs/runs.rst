@@ -534,8 +534,8 @@ global and detailed routing. Figures before extraction are estimates.
      - 89,615 cells without taps, 64.6% (routed)
    * - 53
      - ``make signoff`` of ``7e2d41e``: routing repair and a second swap ECO
-       after the hold stage; in the routing repair stage when recorded
-       (:doc:`53_route_order`)
+       after the hold stage; ended in the routing repair stage without a
+       result (:doc:`53_route_order`)
      - 5_3_hold
      - -8.4 after the first ECO (SS)
      - -0.01 after the first ECO
@@ -543,6 +543,17 @@ global and detailed routing. Figures before extraction are estimates.
      - 0
      - 1 (first routes), 7 (hold stage)
      - 89,615 + 86 delay cells
+   * - 54
+     - ``make signoff`` of ``681b81e`` to global routing, resumed at ``3cdb289``:
+       hold cells and routing repair inside the routing session; in detailed
+       routing when recorded (:doc:`54_session_route`)
+     - 5_2_route
+     - -63.2 at global route
+     - -1.47 at global route
+     - -6.5 at global route (SS and FF); +7.4 (FF alone)
+     - 0
+     - 9 at the 21st iteration, then 1
+     - as run 53 up to global routing
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check
 figure, so the flow rebuilds its result from the committed files alone.

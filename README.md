@@ -11,16 +11,15 @@ source-synchronous lanes and write data leaves on two forwarded-clock lanes.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run 51, of the present RTL (see
-`runs/runs.rst`).
+The picture is the routed layout of run 51 (see `runs/runs.rst`).
 
 **Status: not signed off.** The last finished layout is run 51, `make
 signoff` of `be659bb` from a clean checkout (`runs/51_gate_copies.rst`), and
-the hand-off views come from its database. It routed with no violation and passes every layout and function
-group (placement, grid, routing, DRC, LVS, IR drop, power, equivalence,
-bench, coverage, mutants, gate-level simulation), setup at every corner,
-port-register skew, signal slew and both write lanes at SS and FF. Sign-off
-fails on:
+the hand-off views come from its database. It routed with no violation and
+passes every layout and function group (placement, grid, routing, DRC, LVS,
+IR drop, power, equivalence, bench, coverage, mutants, gate-level
+simulation), setup at every corner, port-register skew, signal slew and both
+write lanes at SS and FF. Sign-off fails on:
 
 - hold -10.8 ps at FF on four endpoints in both modes: two write-data inputs
   of copy RAM bank 3 (an SRAM with 50 ps of hold, clocked 38 ps after the
@@ -31,36 +30,17 @@ fails on:
 
 The own clock check reads `core_clk` insertion up to 373.8 ps at SS (limit
 350 ps), with skew 75.8 ps at SS and 73.7 ps at FF (limit 80 ps). Every open
-item stands in `signoff/pending` with its figure. The hold misses want delay
-that the threshold-swap ECO cannot give.
+item of run 51 stands in `signoff/pending` with its figure.
 
-The present flow differs from `be659bb` in these places. The tree step
-(`flow/scripts/cts.tcl`) feeds each group through a chain that starts beside
-the root, with stronger trunk buffers, smaller regions and leaves and a
-measured target (see the clocking guide, Tree structure). The ECO also slows
-register paths that miss hold at FF. A hold stage (`flow/scripts/eco_hold.tcl`)
-puts delay cells in front of the pins that still miss hold and routes the
-design again. `make signoff` of `d336fae`, the first finished run with the
-hold stage, also failed on a short to `VDD` that the hold stage's routing
-left, on nine slew misses (up to 367.3 ps), on setup at SS (-10.8 ps from
-`sched_cmd_ready`) and on write-lane 0 output setup at SS and TT (-6.4 ps),
-because nothing after that routing repaired it or timed it. The routing
-repair and a second threshold-swap ECO now follow the hold stage, and that ECO
-delays the clock of registers whose paths are all SLVT already. Each of these
-items stands in `signoff/pending` with its figure until a finished run clears
-it. Run 53, `make signoff` of the new stage order, had reached the routing
-repair after the hold stage when it was recorded (`runs/53_route_order.rst`).
-On its first routes, before the ECO, `core_clk` reached up to 356.4 ps at SS,
-so the new tree alone does not meet the 350 ps limit.
-
-The tree step copies each `core_clk` clock gate whose registers span more
-than 64 um, one copy for each part of them (31 copies, 24 of them in the host
-write buffer, whose entries lie along the whole south band). Run 47, of the
-RTL before `06a81f7`, missed only 0.25 ps of setup at FF on two write-lane
-bits and 0.7 ps of hold in `shift` at FF; run 51 misses hold by more than
-that, at FF and TT. The routing repair stage (`flow/scripts/route_mend.tcl`)
-clears violations that the detailed router leaves by moving the cells beside
-them; run 51's routing left none, so the stage only copied the database.
+The present commit builds a different layout, and no run of it has finished
+yet. Its tree step, its ECO and the steps after detailed routing (hold cells
+and routing repair inside the routing session, a hold stage, the routing
+repair stage and the ECO once more on the last routes) are described in the
+clocking and physical design guides. Run 54 (`runs/54_session_route.rst`)
+was in detailed routing when it was recorded. On global routes of its tree,
+`core_clk` reaches 374.9 ps at SS, and 372.4 ps with the second root buffer
+of the present tree step, so insertion under 350 ps is not shown for the
+present flow.
 
 ## RTL freeze
 
