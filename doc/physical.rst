@@ -595,38 +595,33 @@ routing runs at most 40 iterations, or only its first when global routing left
 overflow, and writes its violations to ``reports/5_2_route_drc.rpt``. The
 router's late iterations only repeat a stuck solution (run 41 held three
 violations from its 27th to its 50th iteration, run 43 eight from its 29th to
-its 40th).
+its 40th). Routing the nets of such violations again, with their wires removed
+and the rest of the layout fixed, was tried in run 43 and made them worse
+(eight, then 15 and 20 after two rounds), so the flow does not do it.
 
-Two more steps follow in the same session, where the router runs again on its
-own routes as it does after an antenna round. First the stage extracts its routes (``5_2_route.spef``),
-times hold at SS and FF in ``func``, and puts hold cells in front of every
-register or SRAM pin with less than 3 ps, by the rule of the hold stage
-below. The wires of the nets that the cells split are removed and the router
-runs again. Then up to two rounds of routing repair
-(``flow/scripts/route_procs.tcl``) each move every movable cell within 1.5 um
-(x) and two rows (y) of a marker 12 sites away from the marker's centre,
-legalize them with every register, clock cell and cell on a net of more than
-16 pins held in place, remove the wires of the moved cells' nets and run the
-router again. A report that gives a violation without its box stops the
-stage. Run 54 is the first run with these steps, and no finished layout has
-them yet.
-
-Loaded in a new session, a routed layout stops the router. Run 46's layout,
+The router cannot work on a routed database either. Run 46's routed layout,
 loaded and routed again with nothing changed, stopped in the first iteration
-with ``[ERROR DRT-1231] Pin ... /SE does not have access point`` on a scan
-flop that the first routing had connected. Removing the wires of the named
-net gets past the error, but on run 47's layout, with the cells beside its
-seven markers moved and only their 57 nets removed, the second attempt held
-194 violations from its 10th to its 40th iteration, and on run 52's layout the
-third start ended with 758 violations where the layout had held one. So the
-stages that load a routed layout and must route it again, the hold stage and
-the routing repair stage (``flow/scripts/route_mend.tcl``), remove every
-signal route and route the whole design from its global routes, and then run
-the same in-session rounds. The routing repair stage follows the hold stage
-and reads the last routing's report, ``reports/5_3_hold_drc.rpt`` (the hold
-stage copies ``reports/5_2_route_drc.rpt`` there when it routes nothing), and
-writes ``reports/5_4_mend_drc.rpt``. With no marker it only copies the
-database.
+with ``[ERROR DRT-1231] Pin ... /SE does not have access point`` on a scan flop
+that the first routing had connected. The same error would stop an antenna
+round after detailed routing. Removing the wires of the net that the router
+names, and routing again, gets past the error: on run 47's routed layout, with
+the cells beside its seven markers moved and only their 57 nets and the one
+named net removed, the second attempt routed, but held 194 violations from its
+10th to its 40th iteration, shorts among the read-lane 0 port nets at their
+pins. Antennas are repaired on the global routes
+first, and runs 44 and 46 needed no round after detailed routing. Violations that routing holds are therefore cleared in a stage of
+their own, ``flow/scripts/route_mend.tcl``, which follows the hold stage,
+since that stage can route the design again. It reads the markers of the last
+routing's report, ``reports/5_3_hold_drc.rpt`` (the hold stage copies
+``reports/5_2_route_drc.rpt`` there when it routes nothing), and moves every movable cell within 1.5 um
+(x) and two rows (y) of a marker 12 sites away from the marker's centre. Only
+combinational cells on nets of at most 16 pins move, and detailed placement
+legalizes them with every register, clock cell and cell on a wider net held
+in place. The stage then removes every signal route, routes the moved cells'
+nets globally with congestion allowed (run 48's repair stopped there with
+GRT-0232 otherwise), and routes the design again with the same 40 iterations, and writes ``reports/5_4_mend_drc.rpt``.
+With no marker it only copies the database. The stage fails when the
+report is missing or gives a violation without its box.
 
 Run 17 routed without overflow (34% of the derated resources used) and
 detailed routing ended with no violation after 10 iterations, 40 minutes at 8
@@ -722,19 +717,25 @@ runs ahead of fill, so that the fill sees the swapped implants.
 
 A swap cannot slow a hold path whose cells are RVT already. In run 51 two
 write-data inputs of copy RAM bank 3 missed hold at FF by up to 10.8 ps on
-such paths. The routing stage gives such pins their cells on the first
-routes, and the hold stage (``flow/scripts/eco_hold.tcl``) checks the
-swapped layout again, once for each corner and mode, FF first and SS last.
-It records in ``reports/5_3_hold_endpoints.txt`` every register or SRAM pin
-with less than 3 ps of hold, with its hold and setup in each session, so that
-the slow corner reads the setup of every pin that a fast one found. Each
-session also measures the delay of the ``HB4xp67`` hold cell, as the median
-over the cells that hold repair placed. A last session puts a chain of these
-cells in front of each such pin, as many as its worst shortfall needs (at
-most four) and no more than leave 15 ps of setup in every session
-(``flow/scripts/hold_procs.tcl``). The cells are legalized with every other
-cell held, and the design is routed again from its global routes. Where no
-pin needs a cell, the stage copies the database.
+such paths. The hold stage (``flow/scripts/eco_hold.tcl``) therefore times
+the swapped layout once for each corner and mode, FF first and SS last, and
+records in ``reports/5_3_hold_endpoints.txt`` every register or SRAM pin with
+less than 3 ps of hold, with its hold and setup in each session, so that the
+slow corner reads the setup of every pin that a fast one found. Each session
+also measures the delay of the ``HB4xp67`` hold cell, as the median over the
+cells that hold repair placed. A last session puts a chain of these cells in
+front of each such pin, as many as its worst shortfall needs (at most four)
+and no more than leave 15 ps of setup in every session. The cells are
+legalized with every other cell held, and the design is routed again from its
+global routes, as in the routing repair stage. Where no pin needs a cell, the
+stage copies the database.
+
+Routing again only the nets that such a change touches does not serve. On run
+52's layout, with the routes of the 114 nets of 50 moved cells removed, the
+router stopped twice with DRT-1231, each time about 7 minutes into its first
+iteration on the scan-enable pin of a register, and once the two named nets
+had lost their wires too, the third start ended its 40 iterations with 758
+violations, where the layout had held one.
 
 Each routing moves the slacks and slews of the whole layout, so the swap ECO
 runs a second time, as ``5_5_eco``, on the routes that the layout keeps, after

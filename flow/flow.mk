@@ -126,8 +126,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_2_cts_repair.odb $(call sums,$(STAGE_
 	$(call run_stage,5_1_grt,global_route.tcl)
 	$(call run_stage,5_1_shift_hold,shift_hold.tcl)
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call sums,$(STAGE_SCRIPTS)/detail_route.tcl \
-		$(STAGE_SCRIPTS)/route_procs.tcl $(STAGE_SCRIPTS)/hold_procs.tcl) $(ROUTE_COMMON)
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call sums,$(STAGE_SCRIPTS)/detail_route.tcl) $(ROUTE_COMMON)
 	$(call run_stage,5_2_route,detail_route.tcl)
 
 # Threshold swaps, which move no cell and no wire, on a routed layout: once on the first routes, for the hold
@@ -152,8 +151,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(ECO_SCRIPTS)
 
 # Hold misses that the swaps leave get delay buffers at their endpoints, one timing session a corner and mode.
 HOLD_SESSIONS = FF_func FF_shift TT_func TT_shift SS_func SS_shift
-$(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/5_3_eco.odb $(call sums,$(STAGE_SCRIPTS)/eco_hold.tcl \
-		$(STAGE_SCRIPTS)/route_procs.tcl $(STAGE_SCRIPTS)/hold_procs.tcl $(SDC_SHIFT)) \
+$(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/5_3_eco.odb $(call sums,$(STAGE_SCRIPTS)/eco_hold.tcl $(SDC_SHIFT)) \
 		$(ROUTE_COMMON)
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	rm -f $(FLOW_BUILD)/reports/5_3_hold_endpoints.txt
@@ -165,8 +163,7 @@ $(FLOW_BUILD)/5_3_hold.odb: $(FLOW_BUILD)/5_3_eco.odb $(call sums,$(STAGE_SCRIPT
 		-log logs/5_3_hold.log $(STAGE_SCRIPTS)/eco_hold.tcl
 
 # Violations that the last routing holds are cleared by moving the cells beside them.
-$(FLOW_BUILD)/5_4_mend.odb: $(FLOW_BUILD)/5_3_hold.odb $(call sums,$(STAGE_SCRIPTS)/route_mend.tcl \
-		$(STAGE_SCRIPTS)/route_procs.tcl) $(ROUTE_COMMON)
+$(FLOW_BUILD)/5_4_mend.odb: $(FLOW_BUILD)/5_3_hold.odb $(call sums,$(STAGE_SCRIPTS)/route_mend.tcl) $(ROUTE_COMMON)
 	$(call run_stage,5_4_mend,route_mend.tcl)
 
 $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_mend.odb $(ECO_SCRIPTS)

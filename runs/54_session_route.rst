@@ -9,7 +9,7 @@ and took longer than the time a run has.
 
 Run 54 is ``make signoff`` from a clean checkout of ``681b81e`` at 14 threads,
 stopped at the start of detailed routing and resumed from there at
-``3cdb289``. The stages up to global routing are unchanged between the two
+``3cdb289``, then stopped in that stage. The stages up to global routing are unchanged between the two
 commits, and they gave run 53's figures:
 
 .. code-block:: text
@@ -30,22 +30,42 @@ ran on one thread.
 Change
 ------
 
-``428349b`` and ``3cdb289`` move the work that needed the later reroutes into
-the routing session, where the router runs again on its own routes as it does
-after an antenna round. After detailed routing the stage extracts its routes,
+``428349b`` and ``3cdb289`` moved the work that needed the later reroutes into
+the routing session, where the router runs again on its own routes after an
+antenna round. After detailed routing the stage extracts its routes,
 times hold at SS and FF, puts hold cells in front of the pins with less than
 3 ps, removes the wires of the split nets and routes again, and then runs up
 to two rounds of the routing repair's cell moves, each routing only the moved
 cells' nets. The hold stage and the repair stage keep their whole reroutes
-for what these steps leave.
+for what these steps leave. Both commits are taken back after this run.
 
 Detailed routing
 ----------------
 
 Detailed routing of run 54 gave the same violations as runs 52 and 53 over its
-first five iterations (67,285, 21,899, 19,559, 4,696, 3,000) and held 9 from
-its 21st iteration and fewer later, where runs 52 and 53 held one from their 22nd. Other probes shared the
-machine during these iterations. RUN54_ROUTE
+first five iterations (67,285, 21,899, 19,559, 4,696, 3,000), held 9 in its
+20th and 21st and one from its 22nd to the last (counted from 0), as runs 52
+and 53 did from their 22nd. Other probes shared the machine during these
+iterations. Then, in the same session:
+
+.. code-block:: text
+
+   route: hold on the routed wires
+   worst slack min -15.8
+   route: 116 buffers at 116 endpoints
+   route: the routes of 0 nets removed for the hold buffers
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 1 violations.
+       Completing 30% with 191378 violations.
+       Completing 100% with 348690 violations.
+
+The resizer had already dropped the routes of the nets that its cells split,
+so no wire was left to remove. The router's pass over the routed layout then
+did not keep to those nets: its first iteration ended with 348,690
+violations, five times the first iteration of a routing from the global
+routes. Routing again inside the routing session therefore does not serve
+either, and ``428349b`` and ``3cdb289`` are taken back. The run was stopped
+there.
 
 Clock tree on global routes
 ---------------------------
@@ -109,4 +129,4 @@ What was not done
 
 The ECO, the hold stage, the routing repair stage, fill, the final database,
 views, sign-off and every own check of run 54. The tree of ``d33dd5a`` has
-not been routed in detail. RUN54_NOTDONE
+not been routed in detail.

@@ -545,14 +545,14 @@ global and detailed routing. Figures before extraction are estimates.
      - 89,615 + 86 delay cells
    * - 54
      - ``make signoff`` of ``681b81e`` to global routing, resumed at ``3cdb289``:
-       hold cells and routing repair inside the routing session; in detailed
-       routing when recorded (:doc:`54_session_route`)
+       hold cells and routing repair inside the routing session, whose reroute
+       began with 348,690 violations; stopped (:doc:`54_session_route`)
      - 5_2_route
      - -63.2 at global route
      - -1.47 at global route
      - -6.5 at global route (SS and FF); +7.4 (FF alone)
      - 0
-     - 9 at the 21st iteration, then 1
+     - 1 (first routes)
      - as run 53 up to global routing
 
 Run 24 repeated run 23 to the picosecond in every sign-off and own-check

@@ -9,7 +9,11 @@ set flow_build $::env(FLOW_BUILD)
 set step $::env(HOLD_STEP)
 set endpoint_file $flow_build/reports/5_3_hold_endpoints.txt
 
-source $::env(FLOW_ROOT)/flow/scripts/hold_procs.tcl
+# Delay cell, the hold that an endpoint is given, and the setup that its buffers must leave
+set delay_cell HB4xp67_ASAP7_75t_R
+set hold_margin 3.0
+set setup_floor 15.0
+set max_buffers 4
 
 if {$step eq "find"} {
   set corner $::env(HOLD_CORNER)
@@ -98,7 +102,6 @@ if {$step eq "find"} {
 
 } else {
   source $::env(FLOW_ROOT)/flow/scripts/corners.tcl
-  source $::env(FLOW_ROOT)/flow/scripts/route_procs.tcl
   load_stage 5_3_eco.odb
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -128,7 +131,7 @@ if {$step eq "find"} {
       }
       endpoint {
         lassign $line - corner mode name hold setup
-        dict lappend records $name [list "$corner $mode" $hold $setup]
+        dict lappend records $name [list $corner $mode $hold $setup]
       }
       default {
         error "hold: cannot read '$line'"
@@ -136,14 +139,68 @@ if {$step eq "find"} {
     }
   }
 
-  # Count the buffers that each endpoint needs, and put them in
-  set plan [hold_plan $records $delays hold]
+  # Count the buffers that each endpoint needs, as its setup allows
+  # Every corner's shortfall is divided by the cell's delay there, and every corner's setup must keep the
+  # floor after the buffers.
+  set plan {}
+  dict for {name list} $records {
+    set need 0
+    set allowed $max_buffers
+    foreach record $list {
+      lassign $record corner mode hold setup
+      set delay [dict get $delays "$corner $mode"]
+      set need [expr {max($need, int(ceil(($hold_margin - $hold) / $delay)))}]
+      set allowed [expr {min($allowed, int(floor(($setup - $setup_floor) / $delay)))}]
+    }
+    if {$need <= 0} continue
+    set count [expr {min($need, $allowed)}]
+    puts [format "hold: %s needs %d buffers, setup allows %d" $name $need $allowed]
+    if {$count > 0} {
+      dict set plan $name $count
+    }
+  }
+
+  # Insert each endpoint's chain at its pin
+  # The resizer appends a number to each buffer and net name given. Incremental global routing is opened first,
+  # so that it routes the new nets.
   if {[dict size $plan]} {
     global_route -start_incremental
   }
-  set added [insert_hold_cells $plan hold hold_eco]
+  set added {}
+  dict for {name count} $plan {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "hold: no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name hold_eco -net_name hold_eco_net]
+      lappend added [get_full_name $cell]
+      set pin [sta::find_pin [get_full_name $cell]/A]
+    }
+  }
+  puts "hold: [llength $added] buffers at [dict size $plan] endpoints"
 
   if {[llength $added]} {
+
+    # Legalize the new buffers with every other cell held in place
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
 
     # Remove every signal wire and route the design again from its global routes
     # Loaded in a new session, a routed layout makes the router stop on pins that it had connected (DRT-1231).
@@ -165,8 +222,6 @@ if {$step eq "find"} {
     file delete -force $report
     detailed_route -output_drc $report -droute_end_iter 40 -verbose 1
     puts "hold: [count_violations $report] routing violations"
-    mend_in_session $report 2 -droute_end_iter 40 -verbose 1
-    puts "hold: [count_violations $report] routing violations after the mend"
     if {![design_is_routed]} {
       error "hold: some nets are not routed"
     }

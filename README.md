@@ -33,11 +33,10 @@ The own clock check reads `core_clk` insertion up to 373.8 ps at SS (limit
 item of run 51 stands in `signoff/pending` with its figure.
 
 The present commit builds a different layout, and no run of it has finished
-yet. Its tree step, its ECO and the steps after detailed routing (hold cells
-and routing repair inside the routing session, a hold stage, the routing
-repair stage and the ECO once more on the last routes) are described in the
-clocking and physical design guides. Run 54 (`runs/54_session_route.rst`)
-was in detailed routing when it was recorded. On global routes of its tree,
+yet. Its tree step, its ECO and the stages after detailed routing (a hold
+stage, the routing repair and the ECO once more on the last routes) are
+described in the clocking and physical design guides. Run 54
+(`runs/54_session_route.rst`) was stopped in detailed routing. On global routes of its tree,
 `core_clk` reaches 374.9 ps at SS, and 372.4 ps with the second root buffer
 of the present tree step, so insertion under 350 ps is not shown for the
 present flow.
